@@ -1,0 +1,23 @@
+# Erinome-MXS port partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 66000
+
+[limits]
+ir_drop_pct = 0.7
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.6667
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
