@@ -1,0 +1,665 @@
+Erinome-MXS specification
+=========================
+
+Erinome-MXS is the eight-port memory expander switch of one quadrant of the
+memory host chip. Requests from the fabric arrive on two upstream lanes, are
+steered by one 3-bit field of their port path to one of eight downstream
+ports, and leave toward a link layer. Responses come back from the link
+layers, are put in order per port, and merge onto the two uplink lanes at two
+flits per cycle, a 4:1 taper against the eight ports. The design is built in
+ASAP7 at 1.5 GHz (SS, 0.63 V, 100 C) as a top level with eight copies of one
+hardened port partition.
+
+What you can see at the ports and in the configuration registers is given in
+the Erinome-MXS interface document. This document covers how the switch is
+built, and derives its main sizes and margins. Figures marked as estimates
+rest on cell-count estimates, on the macros' single abstract timing view, or
+on a trial layout that has not been run yet, and are replaced by measured
+figures as the flow produces them.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 26 24
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - top
+     - ``erinome_mxs``
+     - 1
+     - 35,000 of its own, expected near 45,000
+     - none
+   * - partition
+     - ``mxs_port``
+     - ``u_port0`` to ``u_port7``, west to east
+     - 33,000 each
+     - 6 ``fakeregfile_64x64``, 6 ``fakeregfile_128x64``
+
+The sizing parameter is ``TAGS``, the number of tags per port, with a default
+of 64 in the RTL. The top instantiates the partition without overrides. Any
+value from 32 to 64 is accepted. At 32 the round trip that holds full rate
+halves and about 38% of the partition's cells go (estimate). The first
+synthesis counts cells, and ``TAGS`` is then set to come nearest 33,000 cells
+per partition.
+
+The top contains these units:
+
+- ``mxs_lane_input`` (two instances) holds the lane input register and the
+  8-entry lane buffer, and returns request credits to the fabric.
+- ``mxs_router`` decodes the header, checks hops and opcode, admits requests
+  against the per-port and per-class counts, arbitrates between the lanes
+  for one port, and refuses requests with an error response.
+- ``mxs_port_station`` (eight instances) registers the request and response
+  buses, the credits, and the ``cfg_`` and ``status_`` signals directly above
+  each partition.
+- ``mxs_merge`` holds an 8-flit staging buffer per port, the weighted arbiter
+  over nine requesters (the eight ports and the top's own responses), and
+  the two uplink output registers.
+- ``mxs_config`` holds the configuration registers and error counters and
+  makes the answers to configuration accesses.
+- ``mxs_reset_sync`` holds the two-stage reset synchronizer and the
+  pipelined reset tree to the partitions.
+
+The partition contains these units:
+
+- ``mxs_egress_queue`` keeps a shared 64-entry request queue in the six 64x64
+  macros, with a linked list per class and a free list in flops. Its
+  scheduler picks, round robin over the classes, a class with a head flit, a
+  link credit for that class and a free tag. Each request is written to the
+  macros and read back, with no bypass.
+- ``mxs_tag_tracker`` holds ``TAGS`` tags in flops. Each tag keeps the
+  requester's tag, the class, the expected and arrived response flits, a
+  2-bit generation and a timeout counter. An age matrix orders the tags by
+  allocation, and the oldest-ready select finds the oldest complete tag in one
+  cycle.
+- ``mxs_reorder_buffer`` keeps two flits per tag in the six 128x64 macros,
+  addressed by tag index and flit index, and feeds a six-flit skid buffer at
+  the partition output register.
+
+Shared leaf modules each sit behind a wrapper of their own:
+``mxs_sram_64x64`` and ``mxs_sram_128x64`` for the macros,
+``mxs_secded_encode`` and ``mxs_secded_decode``, ``mxs_clock_gate`` and
+``mxs_sync``. The package ``mxs_pkg`` holds the flit width, the header field
+positions, the opcodes and the error codes.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Each partition port is registered next to its pin, and the top reaches each
+partition only through its port station. The ``dn_`` ports have the same
+meaning as the top's ports of the same names for one port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 7 57
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Clock, and synchronous active-low reset from the reset tree.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - Scan enable and the partition's four chains.
+   * - ``up_ready``
+     - out
+     - 1
+     - The partition is out of reset and not in a link restart.
+   * - ``up_req_valid``, ``up_req_flit``
+     - in
+     - 1, 320
+     - Request from the router, already steered.
+   * - ``up_req_credit``
+     - out
+     - 4
+     - Pulse on bit c when a class-c flit is read out of the egress queue.
+   * - ``up_rsp_valid``, ``up_rsp_flit``
+     - out
+     - 1, 320
+     - Response toward the merge.
+   * - ``up_rsp_credit``
+     - in
+     - 1
+     - Pulse when a merge staging slot is granted or freed.
+   * - ``cfg_port_enable``
+     - in
+     - 1
+     - The port's ``port_enable`` bit.
+   * - ``cfg_tag_timeout``
+     - in
+     - 8
+     - ``tag_timeout``, in units of 16 cycles.
+   * - ``cfg_inject_egress``, ``cfg_inject_reorder``
+     - in
+     - 1, 1
+     - One-cycle pulse that arms an injection into that queue.
+   * - ``cfg_inject_word``, ``cfg_inject_double``
+     - in
+     - 3, 1
+     - Word and kind of the injection, sampled with the pulse.
+   * - ``status_egress_corrected``, ``status_egress_uncorrectable``,
+       ``status_reorder_corrected``, ``status_reorder_uncorrectable``,
+       ``status_timeout``, ``status_stale``, ``status_quarantine``
+     - out
+     - 1 each
+     - One-cycle event pulses for the error counters.
+   * - ``dn_ready``, ``dn_req_valid``, ``dn_req_flit``, ``dn_req_credit``,
+       ``dn_rsp_valid``, ``dn_rsp_flit``, ``dn_rsp_credit``
+     - out, out, out, in, in, in, out
+     - 1, 1, 320, 4, 1, 320, 1
+     - The port's link interface.
+
+Inside the switch the credit rule of the interface document applies as well.
+The merge grants its 8 staging slots to a partition as pulses on
+``up_rsp_credit`` after each rise of that partition's ``up_ready``, and one
+more for each slot freed. The router keeps an occupancy count per port and
+class, holds it at zero while the partition's ``up_ready`` is low, and
+decrements it on each ``up_req_credit`` pulse. The top raises its own
+``up_ready`` once it is out of reset and all eight partitions have raised
+theirs since the reset.
+
+A partition starts a link restart when ``cfg_port_enable`` rises. It waits
+until its egress queue is empty, no tag is waiting for a response, and all 8
+merge credits are back (so the staging buffer holds nothing of this port). It
+then holds ``up_ready`` and ``dn_ready`` low for 16 cycles, frees the
+quarantined tags and drops its link credits. The top marks the port as
+restarting from the write that sets its enable bit until the partition's
+``up_ready`` rises again, and the router refuses requests for it meanwhile.
+Without that mark a steady stream of requests could keep the egress queue
+from ever draining.
+
+Pipeline
+--------
+
+All ports have the same pipeline, so no latency depends on the slice. Cycle 0
+is the cycle in which the flit is on the input port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Request path, register that holds the flit
+   * - 0
+     - none, the flit is on ``up_req_flit``
+   * - 1
+     - lane input register (top, north center)
+   * - 2
+     - route register, after decode, admission and lane arbitration
+   * - 3
+     - port station above the slice
+   * - 4
+     - partition input register, encoded and written to the egress queue at
+       the end of the cycle
+   * - 5
+     - none, the scheduler picks a class, allocates a tag and presents the
+       read address
+   * - 6
+     - none, the macros drive their read data
+   * - 7
+     - read data register, decoded
+   * - 8
+     - downstream output register, on ``dn_req_flit``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - One flit
+     - Read, flit 0
+     - Response path, register that holds the flit
+   * - 0
+     - 0
+     - none, the flit is on ``dn_rsp_flit`` (flit 1 follows in cycle 1)
+   * - 1
+     - 1
+     - partition input register, encoded and written to the reorder buffer,
+       tracker updated
+   * - 2
+     - 3
+     - none, the oldest-ready select registers the chosen tag
+   * - 3
+     - 4
+     - none, the chosen tag is the read address
+   * - 4
+     - 5
+     - none, the macros drive their read data
+   * - 5
+     - 6
+     - read data register, decoded, requester's tag restored
+   * - 6
+     - 7
+     - skid buffer head, in the partition output register
+   * - 7
+     - 8
+     - port station above the slice
+   * - 8
+     - 9
+     - merge staging register, granted at the end of the cycle
+   * - 9
+     - 10
+     - uplink output register, on ``up_rsp_flit``
+
+A read is selected only when both its flits are held, so its first flit
+leaves one cycle later than a one-flit response. The budgets against the
+specification's bounds are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - Path
+     - Planned
+     - Bound
+     - Spare
+   * - request
+     - 8
+     - 10
+     - 2
+   * - one-flit response
+     - 9
+     - 12
+     - 3
+   * - first flit of a read
+     - 10
+     - 12
+     - 2
+
+The spare cycles leave room for one more station on the east-end run to the
+merge if placement needs it. The macros' 218 ps read access is registered
+before the decoder, so neither path decodes in the same cycle as a macro read.
+
+Merge staging depth
+~~~~~~~~~~~~~~~~~~~
+
+A partition spends a merge credit when a flit leaves its skid buffer, and
+the merge returns it when the flit's staging slot is granted. Worked through
+for one flit that leaves the partition in cycle 6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - 6
+     - flit on the partition output register, credit spent
+   * - 7
+     - flit in the port station
+   * - 8
+     - flit in the staging slot, granted at the end of the cycle
+   * - 9
+     - slot free, credit pulse in the merge's output register
+   * - 10
+     - credit pulse in the port station
+   * - 11
+     - credit pulse in the partition input register
+   * - 12
+     - the next flit that uses this credit can be on the partition output
+
+A credit comes back for reuse 6 cycles after it is spent, so one port needs
+6 slots to send one flit per cycle alone. The staging buffer holds 8, which
+covers one added station in each direction (2 more cycles) should the east
+end need them.
+
+Skid buffer depth
+~~~~~~~~~~~~~~~~~
+
+The oldest-ready select picks a tag only while the skid buffer has room for
+the flits already reserved plus all flits of the new response. Room is
+reserved at selection and released as a flit leaves the skid buffer, which is
+seen by the select one cycle later. A read selected in cycle s has its flits
+on the partition output in cycles s+4 and s+5, so its room is free again for
+a selection in cycles s+5 and s+6.
+
+At full rate a port sends one two-flit read every 2 cycles, so selections
+fall in cycles 0, 2, 4 and so on. At the selection in cycle 2k the reads of
+cycles 2k-2 and 2k-4 still hold their room: the read of cycle 2k-4 leaves in
+cycles 2k and 2k+1. That is 4 flits reserved, and the new read needs 2 more,
+so the skid buffer is 6 flits deep. With 4 flits the select must wait until
+the read of cycle 2k-4 has left, so it can only select every 3 cycles and the
+port sends two thirds of a flit per cycle. Reserving less than the whole
+response at selection would let the second flit of a read arrive at a full
+skid buffer and be lost.
+
+Tag round trip and full rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port holds one response flit per cycle for a stream of reads when each
+tag's round trip, from the cycle it is allocated to the first cycle it can be
+allocated again, is at most 128 cycles, because 64 tags times two flits is 128
+flits. The port spends part of that round trip itself:
+
+- A tag allocated in cycle a (cycle 5 of the request path) has its request on
+  ``dn_req_flit`` in cycle a+3.
+- The last response flit is on ``dn_rsp_flit`` in cycle a+3+L, where L is the
+  link round trip.
+- That read is selected in cycle a+3+L+2, and its second flit's read address
+  is presented in cycle a+3+L+4, when the tag is released.
+- The tag can be allocated again in cycle a+3+L+5.
+
+The tag round trip is L + 8 cycles, so the port's planned share is 8 cycles
+and the link round trip budget is 128 - 8 = 120 cycles. This share is the
+planned figure and is to be confirmed from the RTL. The testbench tests full
+rate with the link round trip at exactly the budget.
+
+Note that releasing the tag with its last read address means the index can be
+allocated again before the flit reaches the read data register. The requester's
+tag, the class and the expected response must therefore travel with the read
+down the pipeline, not be read from the tracker later. Releasing later instead
+costs one cycle of link budget per cycle.
+
+A write holds a tag for a one-flit answer and is released a cycle earlier, so
+its share is 7 cycles. A stream of writes holds one flit per cycle only while
+L + 7 is at most 64, that is up to a link round trip of 57 cycles, and gives
+about 64 / 127 = 0.5 flits per cycle at the 120-cycle budget (planned
+figures). The testbench prints the measured write figure. With ``TAGS`` at 32
+the read budget falls to 64 - 8 = 56 cycles.
+
+Clocks, resets and modes
+------------------------
+
+There is one clock, ``clk``, entering at the north center. The design has two
+modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Mode
+     - Period
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 0.6667 ns
+     - 0
+     - Functional operation and capture at speed.
+   * - ``shift``
+     - 10 ns
+     - 1
+     - Scan shift at 100 MHz.
+
+``rst_n`` is asynchronous and active low. It passes the two-flop synchronizer
+in ``mxs_reset_sync`` and a pipelined reset tree, so all registers are reset
+synchronously while the clock runs. Each partition takes its branch of the
+tree on its own ``rst_n`` port as a synchronous reset. Partitions on longer
+branches leave reset a few cycles after the top, which is why the router
+admits nothing for a partition until that partition's ``up_ready`` is high.
+
+Full scan uses the ASAP7 ``SDFH`` flops, swapped in and stitched by the flow.
+Each partition has four chains and the top has eight, and each chain stays
+inside its level. Top chains 4p to 4p+3 run through ``u_port``\ p, and chains
+32 to 39 through the top's own registers. The scan ports are declared in the
+RTL at both levels, with the outputs tied low until stitching.
+
+Clock gates are instantiated through ``mxs_clock_gate``, which wraps
+``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable. The wide registers
+are gated this way: each 320-bit flit register, each tag's state row, the
+configuration registers and each staging slot. Synthesis may infer more.
+
+SRAM wrappers
+-------------
+
+``mxs_sram_64x64`` and ``mxs_sram_128x64`` wrap the kit's
+``fakeregfile_64x64`` and ``fakeregfile_128x64``. The wrappers tie the write
+mask to all ones and both macro clocks to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Wrapper port
+     - Macro pin
+     - Use
+   * - ``clk``
+     - ``wclk``, ``rclk``
+     - One clock for both sides.
+   * - ``write_enable``
+     - ``wen_in``
+     - Write at the rising edge.
+   * - ``write_address``
+     - ``waddr_in``
+     - 6 bits (64 words) or 7 bits (128 words).
+   * - ``write_data``
+     - ``wdata_in``
+     - 64 bits.
+   * - ``read_enable``
+     - ``ren_in``
+     - Read at the rising edge.
+   * - ``read_address``
+     - ``raddr_in``
+     - As ``write_address``.
+   * - ``read_data``
+     - ``rdata_out``
+     - Valid 218 ps after the edge, held until the next read.
+
+A read and a write of the same word at the same edge return the old word. The
+behavioural models of both macros are the project's own, because the kit's
+models do not match the pins of its LEF. The macros have one timing view, so
+they are timed with a 10% derate, and any timing figure through a macro is an
+estimate.
+
+The egress queue spreads each 64-entry slot over the six 64x64 macros, and the
+reorder buffer addresses its six 128x64 macros by ``{tag index, flit index}``.
+Each macro word holds one (64,57) SEC-DED code word, so six words carry the
+320-bit flit and 22 side bits.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition outline is sized from its expected area after layout at the
+specification's 64% utilization. All figures below are estimates until the
+first trial placement corrects them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Area (um2)
+   * - 6 x ``fakeregfile_64x64`` (8.36 x 28.0 um each)
+     - 1,404
+   * - 6 x ``fakeregfile_128x64`` (8.36 x 33.6 um each)
+     - 1,685
+   * - synthesized cells, 33,000 at about 0.13 um2
+     - 4,300
+   * - growth by a sixth for scan, clock tree and repair
+     - 717
+   * - hold buffers, about 5 on each of 948 timed macro inputs (0.058 um2)
+     - 276
+   * - total
+     - 8,382
+
+At 64% this needs 8,382 / 0.64 = 13,100 um2. The outline is 76 x 174 um
+(13,224 um2), which gives 63.4% at these estimates. The height is chosen so
+that a column of three 128x64 macros (100.8 um) and the tag tracker fit
+above one another, and the width so that eight slices, the keep-out and the
+channels fit in a die 2.5 times as wide as tall.
+
+Die and row
+~~~~~~~~~~~
+
+The eight partitions stand in one row along the south edge, ``u_port0`` in the
+west. Each partition's south edge is 2 um above the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Width share
+     - um
+   * - 8 partitions of 76 um
+     - 608.0
+   * - 6 channels of 6 um
+     - 36.0
+   * - gap between ``u_port2`` and ``u_port3``
+     - 73.7
+   * - west and east ends, about 11 um each
+     - 22.0
+   * - die width
+     - 739.7
+
+The die is about 740 x 296 um, a ratio of 2.5. The PLL keep-out is a twelfth
+of the width and a quarter of the height, 740 / 12 = 61.7 um by 296 / 4 =
+74 um, placed at the south edge in the gap between ``u_port2`` and
+``u_port3``. The gap is the keep-out plus a 6 um channel on each side, so the
+plain channels stay at 6 um against the specification's 12 um. The space in
+the gap above the keep-out belongs to the top. With about 11 um at each end
+the row is nearly symmetric, and the west and east end slices are both about
+320 um from the merge.
+
+Top band
+~~~~~~~~
+
+The top's band is the strip above the partitions, 296 - 2 - 174 = 120 um
+high. It holds the lane inputs, the router, the merge and the configuration
+registers at its center under the upstream pins, one port station above each
+partition, and the request and response buses running east and west on M4 and
+M6.
+
+The die center (x = 370 um) lies above ``u_port3``, so the cut just east of
+the merge carries the buses of four ports (``u_port4`` to ``u_port7``) and the
+west cut those of three. The east cut sets the band height:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - East cut
+     - Figure
+   * - request bus per port (valid, flit, 4 credits, ready)
+     - 326 wires
+   * - response bus per port (valid, flit, credit)
+     - 322 wires
+   * - ``cfg_`` and ``status_`` per port
+     - 22 wires
+   * - four ports
+     - 2,680 wires
+   * - M4 tracks (pitch 0.048 um)
+     - 20.8 per um
+   * - M6 tracks (pitch 0.064 um)
+     - 15.6 per um
+   * - height at full use of both layers
+     - 73.5 um
+   * - height at 65% use (estimate)
+     - 113 um
+
+The 65% share leaves the rest of the M4 and M6 tracks to the band's own logic
+and to the power vias from M8 and M9. The 120 um band holds the 113 um with
+about 6% to spare. A trial global route of the top checks the figure before
+the outline is frozen. The band's cells, near 45,000 of about 0.2 um2 in all
+(estimate), fill only about a tenth of its 89,000 um2, so the band is sized by
+wires, not by cells.
+
+Pins
+~~~~
+
+Each port has 648 pins on the south edge (valid, flit and credits both ways,
+and ``dn_ready``), 5,184 in all. A partition's link-side pins lie on M5
+directly above the die pins of its port, in the same order. On a 76 um slice,
+648 pins take 41% of the 1,583 M5 tracks, so the keep-out does not crowd
+them: it lies in the gap between two slices, not under one.
+
+The 1,289 upstream pins (two lanes of requests and responses with their
+valids and credits, and ``up_ready``) lie on the north edge centered over the
+merge, and need about 62 um of M5 tracks at the minimum pitch. ``clk`` enters
+at the north center, ``rst_n`` and ``scan_en`` on the west edge, ``scan_in`` on
+the west and ``scan_out`` on the east edge.
+
+Inside the partition
+~~~~~~~~~~~~~~~~~~~~
+
+The request path runs north to south and the response path south to north.
+The six egress macros form two facing columns of three on the west half, and
+the six reorder buffer macros do the same on the east half. The macros have
+all their signal pins on one long edge on M4, so the western column of each
+pair is flipped to make both columns face the logic between them. The tag
+tracker lies across the northern part, and the port registers line the north
+and south edges. Each timed macro input needs room nearby for about five hold
+buffers. The partition routes on M1 to M6.
+
+Power grid and IR drop
+----------------------
+
+Partitions route on M1 to M6 and take power on M6. The top routes on M1 to M7
+and carries power on M8 and M9.
+
+The specification's static drop of 3% per rail (18.9 mV at 0.63 V) is shared
+between the levels, because the drop inside a partition adds to the drop on
+the top's grid above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Level
+     - Share
+     - mV
+     - Reason
+   * - partition
+     - 0.7%
+     - 4.4
+     - Short M6 straps over a small outline, a few tenths of a percent
+       expected.
+   * - top
+     - 2.3%
+     - 14.5
+     - Carries the current of all eight partitions from the bumps.
+
+Each partition draws 6 x 1.8 + 6 x 1.3 = 18.6 mW in its macros alone, taking
+the specification's analysis figures. Over 13,200 um2 that is 1.4 W/mm2, and
+with the logic over 3 W/mm2 (estimate). The top is fed at bump sites on its M9
+straps no more than 40 um apart per rail, each modeled as feed points under a
+16 um pad.
+
+Budgets and timing
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Value
+   * - clock
+     - 0.6667 ns (1.5 GHz) in ``func``, 10 ns in ``shift``
+   * - setup
+     - 20 ps uncertainty, 5% OCV, SS (0.63 V, 100 C)
+   * - hold
+     - 8 ps uncertainty, at SS and FF
+   * - ``up_`` port delays, input and output
+     - 300 ps
+   * - ``dn_`` port delays, input and output
+     - 235 ps
+   * - SLVT cells
+     - at most 35%, LVT unrestricted
+   * - utilization
+     - 64% per partition
+   * - plain channels
+     - at most 12 um
+   * - static IR drop
+     - 0.7% partition, 2.3% top
+   * - macro power for analysis
+     - 1.8 mW per 128x64, 1.3 mW per 64x64
+
+Top port delays count from the mean clock arrival at the port registers.
+Top and partition ports are registered next to their pins. The partition's
+port budgets are derived from the port station directly above each slice,
+which is the same distance away in all eight placements, so one partition
+abstract holds for the slices beside the keep-out and at the east end too.
+The ``cfg_`` and ``status_`` signals are registered in each station for the
+same reason. Flat timing across both levels uses extracted parasitics at SS
+and FF, and a table gives the flat slack against budget for every partition
+port in each of the eight placements.
