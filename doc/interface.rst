@@ -788,8 +788,7 @@ Each port moves one flit per cycle each way, and the uplink carries two flits
 per cycle. A port holds one response flit per cycle for a stream of reads
 while each tag's round trip, from the cycle it is allocated to the first
 cycle it can be allocated again, is at most 128 cycles. The port's own share
-of that round trip is planned at 8 cycles, so the link round trip budget is
-120 cycles (planned, to be confirmed from the RTL). The link round trip is
+of that round trip is 7 cycles, so the link round trip budget is 121 cycles. The link round trip is
 counted from the cycle in which a request is on ``dn_req_flit`` to the cycle
 in which the last flit of its response is on ``dn_rsp_flit``. A stream of
 writes, which hold a tag each for a one-flit answer, reaches about 0.5 flits

@@ -343,27 +343,25 @@ flits. The port spends part of that round trip itself:
   ``dn_req_flit`` in cycle a+3.
 - The last response flit is on ``dn_rsp_flit`` in cycle a+3+L, where L is the
   link round trip.
-- That read is selected in cycle a+3+L+2, and its second flit's read address
-  is presented in cycle a+3+L+4, when the tag is released.
-- The tag can be allocated again in cycle a+3+L+5.
+- The tag is released, and can be allocated again, in cycle a+3+L+4.
 
-The tag round trip is L + 8 cycles, so the port's planned share is 8 cycles
-and the link round trip budget is 128 - 8 = 120 cycles. This share is the
-planned figure and is to be confirmed from the RTL. The testbench tests full
-rate with the link round trip at exactly the budget.
+The tag round trip is L + 7 cycles, so the port's own share is 7 cycles and
+the link round trip budget is 128 - 7 = 121 cycles. The share was measured on
+the partition RTL with a directed simulation that sustained one flit per cycle
+up to a link round trip of 121 cycles and 0.992 flits per cycle at 122. The
+testbench tests full rate with the link round trip at exactly the budget.
 
-Note that releasing the tag with its last read address means the index can be
-allocated again before the flit reaches the read data register. The requester's
-tag, the class and the expected response must therefore travel with the read
-down the pipeline, not be read from the tracker later. Releasing later instead
-costs one cycle of link budget per cycle.
+Note that the index can be allocated again before the read reaches the read
+data register. The requester's tag, the class and the expected response
+therefore travel with the read down the pipeline, and are not read from the
+tracker later.
 
-A write holds a tag for a one-flit answer and is released a cycle earlier, so
-its share is 7 cycles. A stream of writes holds one flit per cycle only while
-L + 7 is at most 64, that is up to a link round trip of 57 cycles, and gives
-about 64 / 127 = 0.5 flits per cycle at the 120-cycle budget (planned
-figures). The testbench prints the measured write figure. With ``TAGS`` at 32
-the read budget falls to 64 - 8 = 56 cycles.
+A write holds a tag for a one-flit answer, with the same share of 7 cycles.
+A stream of writes holds one flit per cycle only while L + 7 is at most 64,
+that is up to a link round trip of 57 cycles, and gives about
+64 / 128 = 0.5 flits per cycle at the 121-cycle budget. The testbench prints
+the measured write figure. With ``TAGS`` at 32 the read budget falls to
+64 - 7 = 57 cycles.
 
 Clocks, resets and modes
 ------------------------
