@@ -1,0 +1,1117 @@
+// Erinome-MXS top-level testbench
+
+module erinome_mxs_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mxs_reference_pkg::*;
+  import mxs_peers_pkg::*;
+  import mxs_scoreboard_pkg::*;
+
+  // Design ports
+  logic                     clk = 1'b0;
+  logic                     rst_n = 1'b0;
+  logic                     scan_en = 1'b0;
+  logic [39:0]              scan_in = '0;
+  logic [39:0]              scan_out;
+  logic                     up_ready;
+  logic [LANES-1:0]         up_req_valid = '0;
+  logic [LANES*FLIT_BITS-1:0] up_req_flit = '0;
+  logic [LANES-1:0]         up_req_credit;
+  logic [LANES-1:0]         up_rsp_valid;
+  logic [LANES*FLIT_BITS-1:0] up_rsp_flit;
+  logic [LANES-1:0]         up_rsp_credit = '0;
+  logic [PORTS-1:0]         dn_ready;
+  logic [PORTS-1:0]         dn_req_valid;
+  logic [PORTS*FLIT_BITS-1:0] dn_req_flit;
+  logic [PORTS*CLASSES-1:0] dn_req_credit = '0;
+  logic [PORTS-1:0]         dn_rsp_valid = '0;
+  logic [PORTS*FLIT_BITS-1:0] dn_rsp_flit = '0;
+  logic [PORTS-1:0]         dn_rsp_credit;
+
+  erinome_mxs dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .up_ready      (up_ready),
+    .up_req_valid  (up_req_valid),
+    .up_req_flit   (up_req_flit),
+    .up_req_credit (up_req_credit),
+    .up_rsp_valid  (up_rsp_valid),
+    .up_rsp_flit   (up_rsp_flit),
+    .up_rsp_credit (up_rsp_credit),
+    .dn_ready      (dn_ready),
+    .dn_req_valid  (dn_req_valid),
+    .dn_req_flit   (dn_req_flit),
+    .dn_req_credit (dn_req_credit),
+    .dn_rsp_valid  (dn_rsp_valid),
+    .dn_rsp_flit   (dn_rsp_flit),
+    .dn_rsp_credit (dn_rsp_credit)
+  );
+
+  // Run settings
+  real period_ns = 0.6667;
+  string test_name = "";
+  int seed = 1;
+  int cycle = 0;
+  int cycle_limit = 20000;
+  bit running = 1'b0;
+
+  mxs_random random;
+  mxs_reference_model model;
+  mxs_fabric_model fabric;
+  mxs_link_model link[PORTS];
+  mxs_scoreboard scoreboard;
+
+  // Last cycle with a transfer on each interface
+  int last_request_cycle = -1;
+  int last_response_cycle = -1;
+  int last_down_cycle = -1;
+  int last_link_response_cycle = -1;
+
+  // Clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Step the peers and the scoreboard once a cycle. Sampling and driving on
+  // the falling edge keeps the bench clear of races with the design's
+  // rising-edge registers.
+  always @(negedge clk) begin
+    if (running) begin
+      logic [LANES-1:0] request_valid;
+      logic [LANES*FLIT_BITS-1:0] request_flit;
+      logic [LANES-1:0] response_credit;
+      logic [PORTS*CLASSES-1:0] link_credit;
+      logic [PORTS-1:0] link_valid;
+      logic [PORTS*FLIT_BITS-1:0] link_flit;
+
+      now = cycle;
+      scoreboard.observe(up_ready, up_req_credit, up_rsp_valid, up_rsp_flit, dn_ready, dn_req_valid, dn_req_flit,
+                         dn_rsp_credit);
+
+      for (int p = 0; p < PORTS; p++) begin
+        logic [CLASSES-1:0] credit;
+        logic valid;
+        flit_t flit;
+        link[p].step(dn_ready[p] === 1'b1, dn_req_valid[p] === 1'b1, dn_req_flit[FLIT_BITS*p +: FLIT_BITS],
+                     dn_rsp_credit[p] === 1'b1, credit, valid, flit);
+        link_credit[CLASSES*p +: CLASSES] = credit;
+        link_valid[p] = valid;
+        link_flit[FLIT_BITS*p +: FLIT_BITS] = flit;
+      end
+
+      fabric.step(up_ready === 1'b1, up_req_credit, up_rsp_valid, request_valid, request_flit, response_credit);
+      for (int lane = 0; lane < LANES; lane++)
+        if (request_valid[lane]) scoreboard.sent(fabric.last_sent[lane]);
+
+      up_req_valid <= request_valid;
+      up_req_flit <= request_flit;
+      up_rsp_credit <= response_credit;
+      dn_req_credit <= link_credit;
+      dn_rsp_valid <= link_valid;
+      dn_rsp_flit <= link_flit;
+
+      if (request_valid != 0) last_request_cycle = cycle;
+      if (up_rsp_valid != 0) last_response_cycle = cycle;
+      if (dn_req_valid != 0) last_down_cycle = cycle;
+      if (link_valid != 0) last_link_response_cycle = cycle;
+
+      cycle++;
+      if (cycle >= cycle_limit) begin
+        fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+        finish_run();
+      end
+    end
+  end
+
+  function automatic void finish_run();
+    if (finished) return;
+    running = 1'b0;
+    $display("FIGURE cycles %0d", cycle);
+    $display("test %s: %0d failures in %0d cycles", test_name, failures, cycle);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    finished = 1'b1;
+    $finish;
+  endfunction
+
+  // Request builders
+  function automatic flit_t data_flit(logic [2:0] opcode, int port, int traffic_class);
+    flit_t flit = random.flit();
+    flit_t head;
+    logic [23:0] path = random.next();
+    path[2:0] = port[2:0];
+    head = header(opcode, traffic_class, random.range(0, 1), random.chance(50), 1'b0, 8'h00, random.range(1, 8), path,
+                  random.next());
+    flit[63:0] = head[63:0];
+    return flit;
+  endfunction
+
+  function automatic mxs_request queue_request(int lane, flit_t flit);
+    mxs_request request = model.new_request(lane, flit);
+    fabric.pending[lane].push_back(request);
+    return request;
+  endfunction
+
+  function automatic mxs_request read(int lane, int port, int traffic_class);
+    return queue_request(lane, data_flit(OP_READ, port, traffic_class));
+  endfunction
+
+  function automatic mxs_request write(int lane, int port, int traffic_class);
+    return queue_request(lane, data_flit(OP_WRITE, port, traffic_class));
+  endfunction
+
+  function automatic mxs_request config_access(int lane, logic [2:0] opcode, int address, logic [31:0] value,
+                                               logic [11:0] high_attributes = '0);
+    flit_t flit = random.flit();
+    flit_t head = header(opcode, random.range(0, CLASSES - 1), random.range(0, 1), random.chance(50), 1'b0, 8'h00, 0,
+                         random.next(), {high_attributes, address[7:0]});
+    flit[63:0] = head[63:0];
+    flit[95:64] = value;
+    return queue_request(lane, flit);
+  endfunction
+
+  // Waits
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit quiet();
+    if (!fabric.idle() || model.open_requests != 0) return 0;
+    for (int p = 0; p < PORTS; p++)
+      if (link[p].schedule_flit.size() != 0) return 0;
+    return 1;
+  endfunction
+
+  function automatic void report_open();
+    int shown = 0;
+    foreach (model.outstanding[tag]) begin
+      mxs_request request = model.outstanding[tag];
+      if (request.no_response || shown >= 8) continue;
+      $display("  open: %s sent in cycle %0d, on the link %0d, complete %0d, flits up %0d of %0d", request.name(),
+               request.sent_cycle, request.downstream_cycle, request.complete, request.up_seen, request.up_count);
+      shown++;
+    end
+    $display("  fabric queues %0d and %0d", fabric.pending[0].size(), fabric.pending[1].size());
+  endfunction
+
+  task automatic wait_idle(int limit, string what);
+    int start = cycle;
+    while (!quiet() && cycle - start < limit) @(posedge clk);
+    if (!quiet()) begin
+      fail($sformatf("%s: traffic still open %0d cycles later", what, limit));
+      report_open();
+      finish_run();
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic wait_done(mxs_request request, int limit, string what);
+    int start = cycle;
+    while (!request.done && cycle - start < limit) @(posedge clk);
+    if (!request.done) begin
+      fail($sformatf("%s: %s not answered within %0d cycles", what, request.name(), limit));
+      report_open();
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_received(int port, int count, int limit, string what);
+    int start = cycle;
+    while (link[port].received < count && cycle - start < limit) @(posedge clk);
+    if (link[port].received < count) begin
+      fail($sformatf("%s: port %0d passed %0d requests to its link, expected %0d", what, port, link[port].received,
+                     count));
+      report_open();
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_restart(int port, int restarts_before);
+    int start = cycle;
+    while (scoreboard.restarts[port] == restarts_before && cycle - start < 1000) @(posedge clk);
+    if (scoreboard.restarts[port] == restarts_before) begin
+      fail($sformatf("port %0d: no link restart within 1000 cycles of enabling it", port));
+      finish_run();
+    end
+
+    // The router sees the end of the restart a few cycles after dn_ready
+    wait_cycles(8);
+  endtask
+
+  // Configuration
+  task automatic configure(int lane, int address, logic [31:0] value);
+    mxs_request request = config_access(lane, OP_CONFIG_WRITE, address, value);
+    wait_done(request, 600, $sformatf("write of 0x%0h to register 0x%02h", value, address));
+  endtask
+
+  task automatic check_register(int lane, int address);
+    mxs_request request = config_access(lane, OP_CONFIG_READ, address, 0);
+    wait_done(request, 600, $sformatf("read of register 0x%02h", address));
+  endtask
+
+  task automatic check_counters(int port, string what);
+    mxs_request reads[COUNTERS];
+    string values = "";
+    wait_idle(3000, what);
+    for (int k = 0; k < COUNTERS; k++) reads[k] = config_access(0, OP_CONFIG_READ, REG_COUNTER + 8 * port + k, 0);
+    for (int k = 0; k < COUNTERS; k++) begin
+      wait_done(reads[k], 600, what);
+      values = {values, $sformatf(" %0d", reads[k].seen_flit[0][95:64])};
+    end
+    note($sformatf("%s: counters of port %0d read%s", what, port, values));
+  endtask
+
+  // Check that no credit has leaked by an idle moment
+  task automatic check_idle_credits(string what);
+    for (int lane = 0; lane < LANES; lane++)
+      if (fabric.credits[lane] + fabric.credits_seen[lane] != LANE_ENTRIES)
+        fail($sformatf("%s: the fabric holds %0d request credits on lane %0d at idle, expected %0d", what,
+                       fabric.credits[lane] + fabric.credits_seen[lane], lane, LANE_ENTRIES));
+    for (int p = 0; p < PORTS; p++)
+      if (link[p].response_credits + link[p].response_credits_seen != RESPONSE_CREDITS)
+        fail($sformatf("%s: link %0d holds %0d response credits at idle, expected %0d", what, p,
+                       link[p].response_credits + link[p].response_credits_seen, RESPONSE_CREDITS));
+  endtask
+
+  // Gate-level runs start from random states, so the peers and the
+  // scoreboard wake up only once the reset has reached every register.
+  task automatic bring_up();
+    rst_n = 1'b0;
+    scoreboard.reset_expected = 1;
+    repeat (12) @(posedge clk);
+    running = 1'b1;
+    wait_cycles(4);
+    #(period_ns * 0.3) rst_n = 1'b1;
+    begin
+      int start = cycle;
+      while (!(up_ready === 1'b1 && dn_ready === '1) && cycle - start < 300) @(posedge clk);
+    end
+    if (!(up_ready === 1'b1 && dn_ready === '1)) begin
+      fail("up_ready and dn_ready did not rise within 300 cycles of reset");
+      finish_run();
+    end
+    scoreboard.checking = 1;
+    scoreboard.reset_expected = 0;
+    note("out of reset");
+    wait_cycles(40);
+    check_idle_credits("after reset");
+  endtask
+
+  // Fill every tag of a port with held reads, then answer them
+  task automatic fill_tags(int port, string what);
+    int base = link[port].received;
+    link[port].hold_requests = TAGS;
+    for (int i = 0; i < TAGS; i++) void'(read(i % LANES, port, i % CLASSES));
+    wait_received(port, base + TAGS, 600, what);
+    note($sformatf("%s: port %0d holds all %0d tags", what, port, TAGS));
+    link[port].release_held();
+    wait_idle(2000, what);
+  endtask
+
+  // Keep the fabric queues topped up with random traffic. One request in
+  // twenty is a configuration access for a device further down the tree.
+  task automatic keep_busy(int cycles, int read_percent, logic [PORTS-1:0] ports, int depth);
+    repeat (cycles) begin
+      @(posedge clk);
+      for (int lane = 0; lane < LANES; lane++)
+        while (fabric.pending[lane].size() < depth) begin
+          int port = random.range(0, PORTS - 1);
+          int traffic_class = random.range(0, CLASSES - 1);
+          while (!ports[port]) port = random.range(0, PORTS - 1);
+          if (random.chance(5))
+            void'(queue_request(lane, data_flit(random.chance(50) ? OP_CONFIG_READ : OP_CONFIG_WRITE, port,
+                                                traffic_class)));
+          else if (random.chance(read_percent)) void'(read(lane, port, traffic_class));
+          else void'(write(lane, port, traffic_class));
+        end
+    end
+  endtask
+
+  // Keep one port streaming one opcode, classes in turn
+  task automatic stream_port(int cycles, int port, logic [2:0] opcode);
+    int next_class = 0;
+    repeat (cycles) begin
+      @(posedge clk);
+      for (int lane = 0; lane < LANES; lane++)
+        while (fabric.pending[lane].size() < 4) begin
+          void'(queue_request(lane, data_flit(opcode, port, next_class)));
+          next_class = (next_class + 1) % CLASSES;
+        end
+    end
+  endtask
+
+  function automatic real rate(int flits, int cycles);
+    return cycles == 0 ? 0.0 : real'(flits) / real'(cycles);
+  endfunction
+
+  // Latency without contention
+  task automatic run_latency();
+    int worst_request = 0;
+    int worst_response = 0;
+    int worst_single = 0;
+
+    for (int p = 0; p < PORTS; p++) link[p].set_round_trip(6, 6);
+    for (int p = 0; p < PORTS; p++) begin
+      int port_request = 0;
+      int port_response = 0;
+      int single;
+      mxs_request request;
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        request = read(lane, p, (p + lane) % CLASSES);
+        wait_done(request, 300, "latency");
+        if (request.link_cycle[1] != request.link_cycle[0] + 1)
+          fail($sformatf("latency: the link did not return %s back to back", request.name()));
+        if (request.downstream_cycle - request.sent_cycle > port_request)
+          port_request = request.downstream_cycle - request.sent_cycle;
+        if (request.up_cycle[0] - request.link_cycle[0] > port_response)
+          port_response = request.up_cycle[0] - request.link_cycle[0];
+        wait_cycles(6);
+      end
+
+      request = write(p % LANES, p, 3 - p % CLASSES);
+      wait_done(request, 300, "latency");
+      single = request.up_cycle[0] - request.link_cycle[0];
+      if (request.downstream_cycle - request.sent_cycle > port_request)
+        port_request = request.downstream_cycle - request.sent_cycle;
+      wait_cycles(6);
+
+      note($sformatf("latency: port %0d request %0d, read response %0d, one-flit response %0d cycles", p,
+                     port_request, port_response, single));
+      if (port_request > worst_request) worst_request = port_request;
+      if (port_response > worst_response) worst_response = port_response;
+      if (single > worst_single) worst_single = single;
+    end
+
+    $display("FIGURE request_latency_cycles %0d", worst_request);
+    $display("FIGURE response_latency_cycles %0d", worst_response);
+    note($sformatf("latency: worst one-flit response %0d cycles", worst_single));
+    if (worst_request > REQUEST_LATENCY_BOUND)
+      fail($sformatf("request latency %0d cycles is over the bound of %0d", worst_request, REQUEST_LATENCY_BOUND));
+    if (worst_response > RESPONSE_LATENCY_BOUND)
+      fail($sformatf("response latency %0d cycles is over the bound of %0d", worst_response,
+                     RESPONSE_LATENCY_BOUND));
+    if (worst_single > RESPONSE_LATENCY_BOUND)
+      fail($sformatf("one-flit response latency %0d cycles is over the bound of %0d", worst_single,
+                     RESPONSE_LATENCY_BOUND));
+  endtask
+
+  // Sustained traffic on every port
+  task automatic run_workload();
+    real uplink;
+    for (int p = 0; p < PORTS; p++) begin
+      link[p].set_round_trip(16, 48);
+      link[p].reverse_percent = 20;
+    end
+    scoreboard.starvation_check = 1;
+
+    note("workload: warming up");
+    keep_busy(400, 75, '1, 4);
+    note("workload: measuring 2000 cycles");
+    scoreboard.start_window();
+    keep_busy(2000, 75, '1, 4);
+    scoreboard.stop_window();
+    uplink = rate(scoreboard.up_flits, scoreboard.measure_cycles);
+    for (int p = 0; p < PORTS; p++)
+      note($sformatf("workload: port %0d moved %0.3f flits per cycle down and %0.3f up", p,
+                     rate(scoreboard.port_down_flits[p], scoreboard.measure_cycles),
+                     rate(scoreboard.port_up_flits[p], scoreboard.measure_cycles)));
+    $display("FIGURE uplink_flits_per_cycle %0.3f", uplink);
+    if (scoreboard.up_flits < 2 * scoreboard.measure_cycles)
+      fail($sformatf("workload: the uplink carried %0d flits in %0d cycles, below two per cycle",
+                     scoreboard.up_flits, scoreboard.measure_cycles));
+
+    note("workload: draining");
+    wait_idle(4000, "workload");
+    scoreboard.starvation_check = 0;
+  endtask
+
+  // One port alone at full rate
+  task automatic run_fullrate();
+    int port = PORTS - 1;
+    real reads;
+    real writes;
+    real downstream;
+
+    link[port].set_round_trip(LINK_ROUND_TRIP_BUDGET, LINK_ROUND_TRIP_BUDGET);
+    $display("FIGURE link_round_trip_cycles %0d", LINK_ROUND_TRIP_BUDGET);
+
+    note($sformatf("fullrate: reads on port %0d, link round trip %0d cycles", port, LINK_ROUND_TRIP_BUDGET));
+    stream_port(600, port, OP_READ);
+    scoreboard.start_window();
+    stream_port(1000, port, OP_READ);
+    scoreboard.stop_window();
+    reads = rate(scoreboard.port_up_flits[port], scoreboard.measure_cycles);
+    $display("FIGURE read_stream_flits_per_cycle %0.3f", reads);
+    if (scoreboard.port_up_flits[port] < scoreboard.measure_cycles)
+      fail($sformatf("fullrate: port %0d returned %0d read flits in %0d cycles, below one per cycle", port,
+                     scoreboard.port_up_flits[port], scoreboard.measure_cycles));
+    wait_idle(2000, "fullrate reads");
+
+    note($sformatf("fullrate: writes on port %0d, link round trip %0d cycles", port, LINK_ROUND_TRIP_BUDGET));
+    stream_port(600, port, OP_WRITE);
+    scoreboard.start_window();
+    stream_port(1000, port, OP_WRITE);
+    scoreboard.stop_window();
+    writes = rate(scoreboard.port_up_flits[port], scoreboard.measure_cycles);
+    $display("FIGURE write_stream_flits_per_cycle %0.3f", writes);
+    wait_idle(2000, "fullrate writes");
+
+    // A short round trip lets writes run at one flit per cycle both ways
+    link[port].set_round_trip(40, 40);
+    note($sformatf("fullrate: writes on port %0d, link round trip 40 cycles", port));
+    stream_port(300, port, OP_WRITE);
+    scoreboard.start_window();
+    stream_port(600, port, OP_WRITE);
+    scoreboard.stop_window();
+    downstream = rate(scoreboard.port_down_flits[port], scoreboard.measure_cycles);
+    $display("FIGURE downstream_flits_per_cycle %0.3f", downstream);
+    note($sformatf("fullrate: %0.3f response flits per cycle upward", rate(scoreboard.port_up_flits[port],
+                                                                          scoreboard.measure_cycles)));
+    if (scoreboard.port_down_flits[port] < scoreboard.measure_cycles ||
+        scoreboard.port_up_flits[port] < scoreboard.measure_cycles)
+      fail($sformatf("fullrate: port %0d moved %0d flits down and %0d up in %0d cycles, below one per cycle", port,
+                     scoreboard.port_down_flits[port], scoreboard.port_up_flits[port], scoreboard.measure_cycles));
+    wait_idle(2000, "fullrate short writes");
+  endtask
+
+  // Reset alone in mid-traffic
+  task automatic run_reset();
+    mxs_request first;
+    mxs_request probe;
+    int start;
+
+    note("reset: registers away from their reset values");
+    configure(0, REG_TAG_TIMEOUT, 100);
+    configure(1, REG_CREDIT_LIMIT + 2, 20);
+
+    note("reset: traffic on every interface");
+    for (int p = 0; p < PORTS; p++) link[p].set_round_trip(20, 40);
+    fabric.max_open = 120;
+    keep_busy(300, 70, '1, 4);
+    if (cycle - last_request_cycle > 4 || cycle - last_response_cycle > 4 || cycle - last_down_cycle > 4 ||
+        cycle - last_link_response_cycle > 4)
+      fail("reset: the bench did not have traffic on every interface when rst_n fell");
+
+    // Assert the reset between clock edges, as an outside reset arrives
+    scoreboard.reset_expected = 1;
+    #(period_ns * 0.37) rst_n = 1'b0;
+    note("reset: rst_n asserted");
+    fabric.pending[0].delete();
+    fabric.pending[1].delete();
+    start = cycle;
+    while (!(up_ready === 1'b0 && dn_ready === '0) && cycle - start < 40) @(posedge clk);
+    if (!(up_ready === 1'b0 && dn_ready === '0)) begin
+      fail("reset: up_ready and dn_ready did not fall within 40 cycles of rst_n");
+      finish_run();
+    end
+    note($sformatf("reset: readies low %0d cycles after rst_n fell", cycle - start));
+    wait_cycles(20);
+
+    // Queue the first accesses so that they leave with the first credit
+    first = read(0, 3, 1);
+    probe = config_access(1, OP_CONFIG_READ, REG_TAG_TIMEOUT, 0);
+    for (int p = 0; p < PORTS; p++) link[p].set_round_trip(1, 1);
+    #(period_ns * 0.61) rst_n = 1'b1;
+    note("reset: rst_n released");
+    start = cycle;
+    while (!(up_ready === 1'b1 && dn_ready === '1) && cycle - start < 300) @(posedge clk);
+    if (!(up_ready === 1'b1 && dn_ready === '1)) begin
+      fail("reset: up_ready and dn_ready did not rise within 300 cycles of rst_n");
+      finish_run();
+    end
+    scoreboard.reset_expected = 0;
+    wait_done(first, 200, "reset");
+    wait_done(probe, 200, "reset");
+    for (int lane = 0; lane < LANES; lane++) begin
+      mxs_request request = lane == 0 ? first : probe;
+      if (request.sent_cycle != fabric.first_credit_cycle[lane] + 1)
+        fail($sformatf("reset: lane %0d sent its first request in cycle %0d, first credit in cycle %0d", lane,
+                       request.sent_cycle, fabric.first_credit_cycle[lane]));
+    end
+    if (first.link_cycle[0] != first.downstream_cycle + 1)
+      fail("reset: the link did not answer the first request in the next cycle");
+    note($sformatf("reset: first credits in cycles %0d and %0d, first requests sent in the next cycle",
+                   fabric.first_credit_cycle[0], fabric.first_credit_cycle[1]));
+    note($sformatf("reset: first read on port 3 in cycle %0d, answered upward in cycle %0d", first.downstream_cycle,
+                   first.up_cycle[1]));
+    check_register(0, REG_CREDIT_LIMIT + 2);
+
+    note("reset: traffic after the reset");
+    for (int p = 0; p < PORTS; p++) link[p].set_round_trip(20, 40);
+    keep_busy(400, 70, '1, 4);
+    wait_idle(3000, "reset");
+    for (int p = 0; p < PORTS; p++) check_counters(p, "reset");
+    check_register(1, REG_REFUSED);
+    check_idle_credits("reset");
+  endtask
+
+  // Injected memory errors
+  task automatic run_errors();
+    int queues[8] = '{0, 0, 0, 0, 1, 1, 1, 1};
+    int ports[8] = '{1, 2, 4, 3, 5, 6, 7, 0};
+    int words[8] = '{0, 4, 3, 1, 1, 2, 0, 5};
+    bit doubles[8] = '{0, 0, 1, 1, 0, 0, 1, 1};
+
+    for (int i = 0; i < 8; i++) begin
+      int port = ports[i];
+      int address = queues[i] == 0 ? REG_INJECT_EGRESS : REG_INJECT_REORDER;
+      string queue_name = "reorder";
+      string kind = "single";
+      string what;
+      if (queues[i] == 0) queue_name = "egress";
+      if (doubles[i]) kind = "double";
+      what = $sformatf("errors: %s %s-bit error in word %0d of port %0d", queue_name, kind, words[i], port);
+      note(what);
+      configure(0, address, port | (words[i] << 3) | (doubles[i] << 6));
+
+      if (queues[i] == 0 && doubles[i] && words[i] < 2) begin
+        drop_and_recover(port, what);
+      end else begin
+        mxs_request request = read(1, port, 2);
+        wait_done(request, 400, what);
+      end
+      check_counters(port, what);
+      check_register(0, address);
+    end
+  endtask
+
+  // A dropped request must give back its queue credit, link credit and tag.
+  // With the link holding its credits, the class fills the queue to the
+  // credit limit only if the queue credit came back. A leaked credit leaves
+  // the last head request waiting into an admission timeout.
+  task automatic drop_and_recover(int port, string what);
+    mxs_request dropped;
+    int base;
+    link[port].hold_credits = 1;
+    dropped = read(0, port, 0);
+    wait_cycles(40);
+    if (!dropped.no_response) fail($sformatf("%s: bench did not mark the request as dropped", what));
+    base = link[port].received;
+    link[port].hold_requests = TAGS;
+    for (int i = 0; i < 2 * 16; i++) void'(read(i % LANES, port, 0));
+    for (int c = 1; c < CLASSES; c++)
+      for (int i = 0; i < 16; i++) void'(read(i % LANES, port, c));
+    wait_received(port, base + TAGS, 600, what);
+    wait_cycles(model.admission_timeout + 40);
+    if (link[port].received != base + TAGS)
+      fail($sformatf("%s: port %0d sent %0d requests with its link credits held, expected %0d", what, port,
+                     link[port].received - base, TAGS));
+    note($sformatf("%s: after the drop port %0d used all %0d tags and all link credits", what, port, TAGS));
+    link[port].hold_credits = 0;
+    link[port].release_held();
+    wait_idle(2000, what);
+  endtask
+
+  // Tag timeouts, error responses and a link restart
+  task automatic run_timeout();
+    mxs_request late;
+    mxs_request request;
+    mxs_request old;
+    mxs_request during;
+    int index;
+    int reused = 0;
+    int busiest = 0;
+    int restarts_before;
+    int uses[TAGS];
+
+    note("timeout: port 2, a read whose answer comes after 300 more reads");
+    configure(0, REG_TAG_TIMEOUT, 4);
+    link[2].hold_requests = 1;
+    late = read(0, 2, 1);
+    wait_done(late, 400, "timeout");
+    if (!late.timed_out) fail("timeout: the held read was not answered by a tag timeout");
+    index = int'(late.switch_tag[5:0]);
+    note($sformatf("timeout: tag 0x%02h (index %0d) quarantined", late.switch_tag, index));
+    for (int i = 0; i < TAGS; i++) uses[i] = model.index_uses[2][i];
+
+    // Few reads in flight, so that no complete response waits long for the uplink
+    link[2].set_round_trip(8, 8);
+    fabric.max_open = 12;
+    for (int i = 0; i < 300; i++) void'(read(i % LANES, 2, random.range(0, CLASSES - 1)));
+    wait_idle(3000, "timeout");
+    fabric.max_open = REQUESTER_TAGS;
+    for (int i = 0; i < TAGS; i++) begin
+      int count = model.index_uses[2][i] - uses[i];
+      if (count >= 4) reused++;
+      if (count > busiest) busiest = count;
+    end
+    note($sformatf("timeout: %0d indexes were used four times or more, the busiest %0d times, index %0d %0d times",
+                   reused, busiest, index, model.index_uses[2][index] - uses[index]));
+
+    link[2].release_held();
+    wait_cycles(40);
+    check_counters(2, "timeout: late answer dropped");
+    configure(0, REG_TAG_TIMEOUT, 64);
+    fill_tags(2, "timeout: quarantine over");
+
+    note("timeout: port 4, error responses");
+    configure(0, REG_TAG_TIMEOUT, 4);
+    link[4].error_requests = 1;
+    request = read(1, 4, 0);
+    wait_done(request, 400, "timeout");
+    link[4].error_requests = 1;
+    link[4].error_after_first = 1;
+    request = read(1, 4, 3);
+    wait_done(request, 400, "timeout");
+    link[4].error_after_first = 0;
+    wait_cycles(16 * 4 + 32 + TIMEOUT_UPLINK_SLACK);
+    check_counters(4, "timeout: error responses");
+    configure(0, REG_TAG_TIMEOUT, 64);
+    fill_tags(4, "timeout: error responses freed their tags");
+
+    note("timeout: port 5, an old answer after a link restart");
+    configure(0, REG_TAG_TIMEOUT, 4);
+    link[5].hold_requests = 1;
+    link[5].keep_held = 1;
+    old = read(0, 5, 2);
+    wait_done(old, 400, "timeout");
+    note($sformatf("timeout: tag 0x%02h of port 5 quarantined", old.switch_tag));
+    configure(0, REG_PORT_ENABLE, 'hDF);
+    request = read(0, 5, 0);
+    wait_done(request, 200, "timeout: disabled port");
+
+    restarts_before = scoreboard.restarts[5];
+    configure(0, REG_PORT_ENABLE, 'hFF);
+    begin
+      int start = cycle;
+      while (scoreboard.restart_fall_cycle[5] < 0 && scoreboard.restarts[5] == restarts_before &&
+             cycle - start < 400) @(posedge clk);
+    end
+    if (scoreboard.restart_fall_cycle[5] >= 0) begin
+      wait_cycles(4);
+      during = read(1, 5, 1);
+    end
+    wait_restart(5, restarts_before);
+    if (during == null) fail("timeout: no request was sent during the link restart");
+    else wait_done(during, 200, "timeout: request during the link restart");
+    link[5].keep_held = 0;
+    configure(0, REG_TAG_TIMEOUT, 64);
+
+    // Fill every tag, then let the old answer in ahead of the new ones
+    begin
+      int base = link[5].received;
+      link[5].hold_requests = TAGS;
+      for (int i = 0; i < TAGS; i++) void'(read(i % LANES, 5, i % CLASSES));
+      wait_received(5, base + TAGS, 600, "timeout: after the restart");
+    end
+    note($sformatf("timeout: index %0d of port 5 now has generation %0d, the old answer carries %0d",
+                   int'(old.switch_tag[5:0]), model.tag_generation[5][int'(old.switch_tag[5:0])],
+                   int'(old.switch_tag[7:6])));
+    link[5].release_held();
+    wait_idle(2000, "timeout: after the restart");
+    check_counters(5, "timeout: old answer after the restart");
+
+    // A complete response that waits for uplink credits is no longer
+    // waiting for the link, so its tag must not time out.
+    note("timeout: port 6, complete responses held back by the uplink for 200 cycles");
+    configure(0, REG_TAG_TIMEOUT, 4);
+    link[6].set_round_trip(8, 8);
+    fabric.hold_returns = 1;
+    for (int i = 0; i < 40; i++) void'(read(i % LANES, 6, i % CLASSES));
+    wait_cycles(200);
+    fabric.hold_returns = 0;
+    wait_idle(2000, "timeout: held back by the uplink");
+    configure(0, REG_TAG_TIMEOUT, 64);
+    check_counters(6, "timeout: held back by the uplink");
+  endtask
+
+  // A link that stops returning credits
+  task automatic run_stall();
+    mxs_request write_request;
+    mxs_request stalled[$];
+    int admitted = 0;
+    int refused = 0;
+    int waited;
+    int base = link[6].received;
+    int restarts_before;
+
+    configure(0, REG_ADMISSION_TIMEOUT, 64);
+    note("stall: port 6 link holds its credits, both lanes fill its queue");
+    link[6].hold_credits = 1;
+    for (int i = 0; i < 40; i++) begin
+      mxs_request request = read(i % LANES, 6, 0);
+      request.allowed_refusals = i % LANES == 0 ? (1 << CODE_ADMISSION) | (1 << CODE_NOT_READY) : 1 << CODE_ADMISSION;
+      stalled.push_back(request);
+    end
+    wait_received(6, base + 16, 400, "stall");
+    wait_cycles(40);
+
+    // Both lanes now wait at their heads, and the write that disables
+    // port 6 queues on lane 1 behind three more requests for it.
+    note("stall: the write disabling port 6 waits behind blocked requests");
+    for (int i = 0; i < 3; i++) begin
+      mxs_request request = read(0, 6, 0);
+      request.allowed_refusals = (1 << CODE_ADMISSION) | (1 << CODE_NOT_READY);
+      stalled.push_back(request);
+      request = read(1, 6, 0);
+      request.allowed_refusals = 1 << CODE_ADMISSION;
+      stalled.push_back(request);
+    end
+    void'(read(0, 1, 0));
+    void'(read(0, 1, 1));
+    write_request = config_access(1, OP_CONFIG_WRITE, REG_PORT_ENABLE, 'hBF);
+    for (int i = 0; i < 4; i++) void'(read(1, 6, 0));
+
+    wait_done(write_request, 12 * (64 + 4) + 100, "stall: disabling write");
+    waited = write_request.up_cycle[0] - write_request.sent_cycle;
+    note($sformatf("stall: the write disabling port 6 was answered %0d cycles after it was sent", waited));
+    if (waited < 2 * 64)
+      fail($sformatf("stall: the write passed three blocked requests of its lane in %0d cycles", waited));
+
+    // Wait until every request beyond the 32 that fit has been refused
+    begin
+      int start = cycle;
+      while (cycle - start < 3000) begin
+        refused = 0;
+        foreach (stalled[i])
+          if (stalled[i].refused_late) refused++;
+        if (refused >= stalled.size() - 32) break;
+        @(posedge clk);
+      end
+    end
+    foreach (stalled[i])
+      if (stalled[i].seen_downstream) admitted++;
+    note($sformatf("stall: %0d requests on the link, %0d refused, %0d waiting in the queue", admitted, refused,
+                   stalled.size() - admitted - refused));
+    if (refused != stalled.size() - 32)
+      fail($sformatf("stall: %0d of %0d requests refused, expected %0d", refused, stalled.size(),
+                     stalled.size() - 32));
+    if (admitted != 16)
+      fail($sformatf("stall: %0d requests reached the link with 16 link credits", admitted));
+    note($sformatf("stall: %0d admission timeouts came right after the one ahead in their lane",
+                   scoreboard.admission_spacings));
+    if (scoreboard.admission_spacings == 0) fail("stall: no two admission timeouts followed each other in a lane");
+
+    note("stall: link credits return");
+    link[6].hold_credits = 0;
+    wait_idle(3000, "stall");
+    admitted = 0;
+    foreach (stalled[i])
+      if (stalled[i].seen_downstream) admitted++;
+    if (admitted != 32)
+      fail($sformatf("stall: %0d requests admitted for port 6, expected 16 on the link and 16 in the queue",
+                     admitted));
+    check_register(0, REG_REFUSED);
+
+    note("stall: a credit limit of 0 or 65 is refused");
+    configure(0, REG_CREDIT_LIMIT, 0);
+    configure(0, REG_CREDIT_LIMIT, 65);
+    check_register(0, REG_CREDIT_LIMIT);
+
+    restarts_before = scoreboard.restarts[6];
+    configure(0, REG_PORT_ENABLE, 'hFF);
+    wait_restart(6, restarts_before);
+    begin
+      mxs_request request = read(0, 6, 0);
+      wait_done(request, 400, "stall: port 6 enabled again");
+    end
+    configure(0, REG_ADMISSION_TIMEOUT, 256);
+  endtask
+
+  // Refused requests beside port responses
+  task automatic run_refused();
+    int restarts_before;
+    configure(0, REG_PORT_ENABLE, 'hEF);
+    for (int p = 0; p < 4; p++) link[p].set_round_trip(16, 16);
+    scoreboard.starvation_check = 1;
+
+    note("refused: port 4 disabled, refusals on both lanes beside reads of ports 0 to 3");
+    for (int i = 0; i < 90; i++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(read(lane, (2 * i + lane) % 4, random.range(0, CLASSES - 1)));
+        void'(read(lane, 4, random.range(0, CLASSES - 1)));
+        void'(write(lane, 4, random.range(0, CLASSES - 1)));
+      end
+    scoreboard.start_window();
+    wait_idle(3000, "refused");
+    scoreboard.stop_window();
+    note($sformatf("refused: in %0d cycles the uplink carried %0d port flits and %0d refusals",
+                   scoreboard.measure_cycles, scoreboard.up_flits - scoreboard.own_up_flits,
+                   scoreboard.own_up_flits));
+    if (scoreboard.own_up_flits != 360)
+      fail($sformatf("refused: %0d refusals seen, 360 expected", scoreboard.own_up_flits));
+    scoreboard.starvation_check = 0;
+    check_register(0, REG_REFUSED);
+
+    restarts_before = scoreboard.restarts[4];
+    configure(0, REG_PORT_ENABLE, 'hFF);
+    wait_restart(4, restarts_before);
+    begin
+      mxs_request request = read(1, 4, 0);
+      wait_done(request, 400, "refused: port 4 enabled again");
+    end
+
+    // Four ports press on the uplink at once. Port 0 with weight 15 should
+    // clear its backlog well before ports of weight 1 clear theirs, where
+    // equal service would finish all four together.
+    note("refused: port 0 at weight 15 against ports 1 to 3 at weight 1");
+    configure(0, REG_PORT_WEIGHT, 15);
+    begin
+      int start = cycle;
+      int heavy;
+      int light = -1;
+      for (int i = 0; i < 60; i++)
+        for (int p = 0; p < 4; p++) void'(read((i + p) % LANES, p, random.range(0, CLASSES - 1)));
+      wait_idle(3000, "refused: weights");
+      heavy = scoreboard.last_port_flit[0] - start;
+      for (int p = 1; p < 4; p++)
+        if (light < 0 || scoreboard.last_port_flit[p] - start < light) light = scoreboard.last_port_flit[p] - start;
+      note($sformatf("refused: port 0 done after %0d cycles, the first of ports 1 to 3 after %0d", heavy, light));
+      if (4 * heavy > 3 * light)
+        fail($sformatf("refused: port 0 at weight 15 took %0d cycles against %0d for a port at weight 1", heavy,
+                       light));
+    end
+    configure(0, REG_PORT_WEIGHT, 1);
+  endtask
+
+  // Ordering after stalls, on both lanes and among configuration accesses
+  task automatic run_ordering();
+    note("ordering: port 3 class 1 behind a link credit stall");
+    link[3].hold_credits = 1;
+    for (int i = 0; i < 40; i++) void'(read(0, 3, 1));
+    wait_cycles(150);
+    link[3].hold_credits = 0;
+    wait_idle(2000, "ordering");
+
+    note("ordering: port 3 with credits returned late and unevenly");
+    link[3].return_delay_low = 1;
+    link[3].return_delay_high = 12;
+    link[3].set_round_trip(4, 40);
+    for (int i = 0; i < 60; i++) begin
+      void'(read(0, 3, 1));
+      if (i % 2 == 0) void'(write(1, 3, 2));
+    end
+    wait_idle(2000, "ordering");
+    link[3].return_delay_low = 1;
+    link[3].return_delay_high = 2;
+
+    note("ordering: both lanes on port 5, one class");
+    link[5].set_round_trip(4, 30);
+    scoreboard.alternation_port = 5;
+    scoreboard.alternation_class = 2;
+    scoreboard.alternation_check = 1;
+    for (int i = 0; i < 60; i++) begin
+      void'(read(0, 5, 2));
+      void'(write(1, 5, 2));
+    end
+    wait_idle(2000, "ordering");
+    scoreboard.alternation_check = 0;
+    note($sformatf("ordering: longest run of one lane on port 5 was %0d", scoreboard.alternation_longest));
+
+    note("ordering: configuration accesses in traffic, read flits in either order");
+    for (int p = 0; p < PORTS; p++) begin
+      link[p].set_round_trip(8, 40);
+      link[p].reverse_percent = 50;
+    end
+    for (int round = 0; round < 30; round++) begin
+      int port_low = random.range(0, 3);
+      int port_high = random.range(4, 7);
+      keep_busy(20, 70, '1, 3);
+      void'(config_access(0, OP_CONFIG_WRITE, REG_PORT_WEIGHT + port_low, random.range(1, 15)));
+      void'(config_access(0, OP_CONFIG_READ, REG_PORT_WEIGHT + port_low, 0));
+      void'(config_access(0, OP_CONFIG_READ, REG_CREDIT_LIMIT + random.range(0, 3), 0));
+      void'(config_access(1, OP_CONFIG_WRITE, REG_PORT_WEIGHT + port_high, random.range(1, 15)));
+      void'(config_access(1, OP_CONFIG_READ, REG_PORT_WEIGHT + port_high, 0));
+      if (round % 3 == 0) void'(config_access(1, OP_CONFIG_WRITE, REG_TOP_WEIGHT, random.range(1, 15)));
+      void'(config_access(1, OP_CONFIG_READ, REG_TOP_WEIGHT, 0));
+      void'(config_access(1, OP_CONFIG_READ, REG_COUNTER + 8 * port_high + random.range(0, COUNTERS - 1), 0));
+    end
+    wait_idle(3000, "ordering");
+    check_register(0, REG_REFUSED);
+    check_idle_credits("ordering");
+  endtask
+
+  // Configuration registers
+  task automatic run_config();
+    int addresses[$];
+    int reserved[9] = '{'h04, 'h07, 'h16, 'h1F, 'h27, 'h5F, 'h61, 'h80, 'hFF};
+    int restarts_before[PORTS];
+    mxs_request request;
+    mxs_request refused_read;
+
+    note("config: every register at its reset value");
+    for (int address = 0; address < 256; address++)
+      if (model.register_exists(address)) addresses.push_back(address);
+    foreach (addresses[i]) void'(config_access(i % LANES, OP_CONFIG_READ, addresses[i], 0));
+    wait_idle(2000, "config");
+
+    note("config: reserved addresses and attribute bits");
+    foreach (reserved[i]) begin
+      void'(config_access(0, OP_CONFIG_READ, reserved[i], 0));
+      void'(config_access(0, OP_CONFIG_WRITE, reserved[i], 1));
+    end
+    void'(config_access(0, OP_CONFIG_READ, REG_CREDIT_LIMIT, 0, 12'h001));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_TOP_WEIGHT, 2, 12'h800));
+    void'(config_access(0, OP_CONFIG_READ, REG_TOP_WEIGHT, 0));
+    wait_idle(2000, "config");
+
+    note("config: writes read back");
+    for (int c = 0; c < CLASSES; c++) begin
+      void'(config_access(c % LANES, OP_CONFIG_WRITE, REG_CREDIT_LIMIT + c, c == 1 ? 64 : 1 + 12 * c));
+      void'(config_access(c % LANES, OP_CONFIG_READ, REG_CREDIT_LIMIT + c, 0));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      void'(config_access(p % LANES, OP_CONFIG_WRITE, REG_PORT_WEIGHT + p, p == 7 ? 15 : p + 2));
+      void'(config_access(p % LANES, OP_CONFIG_READ, REG_PORT_WEIGHT + p, 0));
+    end
+    void'(config_access(0, OP_CONFIG_WRITE, REG_TOP_WEIGHT, 15));
+    void'(config_access(0, OP_CONFIG_READ, REG_TOP_WEIGHT, 0));
+    void'(config_access(1, OP_CONFIG_WRITE, REG_TAG_TIMEOUT, 255));
+    void'(config_access(1, OP_CONFIG_READ, REG_TAG_TIMEOUT, 0));
+    void'(config_access(1, OP_CONFIG_WRITE, REG_TAG_TIMEOUT, 1));
+    void'(config_access(1, OP_CONFIG_READ, REG_TAG_TIMEOUT, 0));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_ADMISSION_TIMEOUT, 1023));
+    void'(config_access(0, OP_CONFIG_READ, REG_ADMISSION_TIMEOUT, 0));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_ADMISSION_TIMEOUT, 1));
+    void'(config_access(0, OP_CONFIG_READ, REG_ADMISSION_TIMEOUT, 0));
+    wait_idle(2000, "config");
+
+    note("config: values out of range are refused and change nothing");
+    void'(config_access(0, OP_CONFIG_WRITE, REG_CREDIT_LIMIT, 0));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_CREDIT_LIMIT + 1, 65));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_CREDIT_LIMIT + 2, 'h100 + 16));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_PORT_WEIGHT + 3, 0));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_PORT_WEIGHT + 4, 16));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_TOP_WEIGHT, 0));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_TOP_WEIGHT, 'h8000_0001));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_TAG_TIMEOUT, 0));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_TAG_TIMEOUT, 256));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_ADMISSION_TIMEOUT, 0));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_ADMISSION_TIMEOUT, 1024));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_PORT_ENABLE, 'h1FF));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_INJECT_EGRESS, 1 | (6 << 3)));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_INJECT_REORDER, 2 | (7 << 3)));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_INJECT_EGRESS, 'h80));
+    foreach (addresses[i])
+      if (addresses[i] < REG_COUNTER) void'(config_access(1, OP_CONFIG_READ, addresses[i], 0));
+    wait_idle(2000, "config");
+
+    note("config: reset values restored by writes");
+    for (int c = 0; c < CLASSES; c++) void'(config_access(0, OP_CONFIG_WRITE, REG_CREDIT_LIMIT + c, 16));
+    for (int p = 0; p < PORTS; p++) void'(config_access(1, OP_CONFIG_WRITE, REG_PORT_WEIGHT + p, 1));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_TOP_WEIGHT, 1));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_TAG_TIMEOUT, 64));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_ADMISSION_TIMEOUT, 256));
+    wait_idle(2000, "config");
+
+    note("config: port enables, ports 0, 2, 5 and 7 off");
+    configure(0, REG_PORT_ENABLE, 'h5A);
+    refused_read = read(0, 0, 0);
+    request = read(1, 1, 0);
+    wait_done(refused_read, 200, "config");
+    wait_done(request, 200, "config");
+    for (int p = 0; p < PORTS; p++) restarts_before[p] = scoreboard.restarts[p];
+    configure(0, REG_PORT_ENABLE, 'hFF);
+    for (int p = 0; p < PORTS; p++)
+      if (p == 0 || p == 2 || p == 5 || p == 7) wait_restart(p, restarts_before[p]);
+    request = read(0, 0, 0);
+    wait_done(request, 200, "config");
+
+    note("config: counters count and clear");
+    begin
+      flit_t stale = header(OP_READ_RESPONSE, 0, 0, 1'b0, 1'b0, 8'h00, 0, 24'h0, 20'h0);
+      flit_t unknown = data_flit(OP_RESERVED, 1, 0);
+      flit_t local_read = data_flit(OP_READ, 1, 0);
+      local_read[19:16] = 4'd0;
+      link[2].inject(stale);
+      void'(queue_request(0, unknown));
+      void'(queue_request(1, local_read));
+    end
+    check_counters(2, "config: one stale flit");
+    check_register(0, REG_REFUSED);
+    configure(0, REG_COUNTER + 8 * 2 + COUNT_STALE, 'h1234);
+    configure(1, REG_REFUSED, 0);
+    check_register(0, REG_COUNTER + 8 * 2 + COUNT_STALE);
+    check_register(0, REG_REFUSED);
+
+    note("config: a credit limit of 1 admits one queued request");
+    configure(0, REG_CREDIT_LIMIT, 1);
+    configure(0, REG_ADMISSION_TIMEOUT, 32);
+    link[1].hold_credits = 1;
+    begin
+      mxs_request limited[$];
+      int admitted = 0;
+      for (int i = 0; i < 20; i++) begin
+        mxs_request held_back = read(0, 1, 0);
+        held_back.allowed_refusals = 1 << CODE_ADMISSION;
+        limited.push_back(held_back);
+      end
+      begin
+        int start = cycle;
+        int refused = 0;
+        while (refused < 3 && cycle - start < 2000) begin
+          @(posedge clk);
+          refused = 0;
+          foreach (limited[i])
+            if (limited[i].refused_late) refused++;
+        end
+        if (refused != 3) fail($sformatf("config: %0d of 20 requests refused with a credit limit of 1, expected 3",
+                                         refused));
+      end
+      wait_cycles(20);
+      link[1].hold_credits = 0;
+      wait_idle(2000, "config");
+      foreach (limited[i])
+        if (limited[i].seen_downstream) admitted++;
+      note($sformatf("config: %0d of 20 requests admitted with 16 link credits and a limit of 1", admitted));
+      if (admitted != 17) fail($sformatf("config: %0d requests admitted, expected 17", admitted));
+    end
+    configure(0, REG_CREDIT_LIMIT, 16);
+    configure(0, REG_ADMISSION_TIMEOUT, 256);
+
+    note("config: injection registers");
+    configure(0, REG_INJECT_EGRESS, 5 | (2 << 3));
+    check_register(0, REG_INJECT_EGRESS);
+    request = read(1, 5, 0);
+    wait_done(request, 200, "config");
+    check_counters(5, "config: egress injection");
+    configure(0, REG_INJECT_REORDER, 6 | (4 << 3));
+    check_register(1, REG_INJECT_REORDER);
+    request = read(1, 6, 3);
+    wait_done(request, 200, "config");
+    check_counters(6, "config: reorder injection");
+    check_idle_credits("config");
+  endtask
+
+  // Test sequence
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    seed = 0;
+    for (int i = 0; i < test_name.len(); i++) seed = seed * 31 + test_name[i];
+    seed &= 'h7FFF_FFFF;
+    void'($value$plusargs("seed=%d", seed));
+
+    random = new(seed);
+    model = new();
+    fabric = new(model);
+    scoreboard = new(model);
+    for (int p = 0; p < PORTS; p++) link[p] = new(p, model, seed + 101 * (p + 1));
+    $display("test %s, seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
+
+    bring_up();
+    case (test_name)
+      "latency": run_latency();
+      "workload": run_workload();
+      "fullrate": run_fullrate();
+      "reset": run_reset();
+      "errors": run_errors();
+      "timeout": run_timeout();
+      "stall": run_stall();
+      "refused": run_refused();
+      "ordering": run_ordering();
+      "config": run_config();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle(2000, "end of test");
+    check_idle_credits("end of test");
+    finish_run();
+  end
+
+endmodule

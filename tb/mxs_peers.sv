@@ -1,0 +1,313 @@
+// Erinome-MXS fabric and link-layer models
+
+package mxs_peers_pkg;
+
+  import mxs_reference_pkg::*;
+
+  // Fabric on the two upstream lanes
+  class mxs_fabric_model;
+    mxs_reference_model model;
+
+    // Requests waiting for a lane credit
+    mxs_request pending[LANES][$];
+    int max_open = REQUESTER_TAGS;
+
+    // Request credits, each spent from the cycle after it is seen
+    int credits[LANES];
+    int credits_seen[LANES];
+    int first_credit_cycle[LANES];
+    int first_send_cycle[LANES];
+    int sent[LANES];
+    mxs_request last_sent[LANES];
+    bit ready_last;
+
+    // Response credits granted to the switch
+    int initial_response_credits = 31;
+    int return_delay = 1;
+    bit hold_returns;
+    int response_credits[LANES];
+    int grants[LANES];
+    int returns[LANES][$];
+
+    function new(mxs_reference_model model);
+      this.model = model;
+      for (int lane = 0; lane < LANES; lane++) begin
+        first_credit_cycle[lane] = -1;
+        first_send_cycle[lane] = -1;
+      end
+    endfunction
+
+    function bit idle();
+      return pending[0].size() == 0 && pending[1].size() == 0;
+    endfunction
+
+    function void step(input bit ready, input logic [LANES-1:0] request_credit, input logic [LANES-1:0] response_valid,
+                       output logic [LANES-1:0] request_valid, output logic [LANES*FLIT_BITS-1:0] request_flit,
+                       output logic [LANES-1:0] response_credit);
+      request_valid = '0;
+      request_flit = '0;
+      response_credit = '0;
+
+      // Drop every credit while the switch is not ready
+      if (!ready) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          credits[lane] = 0;
+          credits_seen[lane] = 0;
+          response_credits[lane] = 0;
+          grants[lane] = 0;
+          returns[lane].delete();
+        end
+        ready_last = 0;
+        return;
+      end
+
+      // Grant the initial response credits at each rise
+      if (!ready_last)
+        for (int lane = 0; lane < LANES; lane++) begin
+          grants[lane] = initial_response_credits;
+          first_credit_cycle[lane] = -1;
+          first_send_cycle[lane] = -1;
+        end
+      ready_last = 1;
+
+      for (int lane = 0; lane < LANES; lane++) begin
+
+        // Collect request credits
+        credits[lane] += credits_seen[lane];
+        credits_seen[lane] = request_credit[lane];
+        if (request_credit[lane] && first_credit_cycle[lane] < 0) first_credit_cycle[lane] = now;
+        if (credits[lane] + credits_seen[lane] > LANE_ENTRIES)
+          fail($sformatf("lane %0d: the switch granted more than %0d request credits", lane, LANE_ENTRIES));
+
+        // Take response flits and return their credits
+        if (response_valid[lane]) begin
+          if (response_credits[lane] == 0) fail($sformatf("uplink lane %0d: response flit without a credit", lane));
+          else response_credits[lane]--;
+          returns[lane].push_back(now + return_delay);
+        end
+        if (grants[lane] > 0) begin
+          response_credit[lane] = 1'b1;
+          grants[lane]--;
+          response_credits[lane]++;
+        end else if (!hold_returns && returns[lane].size() > 0 && returns[lane][0] <= now) begin
+          void'(returns[lane].pop_front());
+          response_credit[lane] = 1'b1;
+          response_credits[lane]++;
+        end
+
+        // Send the next request
+        if (credits[lane] > 0 && pending[lane].size() > 0 && model.open_requests < max_open &&
+            model.free_tags.size() > 0) begin
+          mxs_request request = pending[lane].pop_front();
+          int tag = model.take_requester_tag();
+          request.requester_tag = tag[7:0];
+          request.flit[15:8] = tag[7:0];
+          request.lane = lane;
+          model.accept_request(request);
+          request_valid[lane] = 1'b1;
+          request_flit[FLIT_BITS*lane +: FLIT_BITS] = request.flit;
+          credits[lane]--;
+          sent[lane]++;
+          last_sent[lane] = request;
+          if (first_send_cycle[lane] < 0) first_send_cycle[lane] = now;
+        end
+      end
+    endfunction
+  endclass
+
+  // Link layer and memory buffer on one port
+  class mxs_link_model;
+    int port;
+    mxs_reference_model model;
+    mxs_random random;
+    bit ready_last;
+    int ready_fall_cycle = -1;
+
+    // Request credits granted to the switch
+    int initial_credits[CLASSES];
+    int credits_out[CLASSES];
+    int grants[CLASSES];
+    int returns[CLASSES][$];
+    int return_delay_low = 1;
+    int return_delay_high = 2;
+    bit hold_credits;
+
+    // Response credits granted by the switch
+    int response_credits;
+    int response_credits_seen;
+
+    // Round trip, from the request on dn_req_flit to the last response flit
+    int round_trip_low = 8;
+    int round_trip_high = 8;
+
+    // Share of reads whose flit 1 comes back ahead of flit 0
+    int reverse_percent;
+
+    // Requests answered out of the ordinary
+    int hold_requests;
+    int error_requests;
+    bit error_after_first;
+    bit keep_held;
+    flit_t held[$];
+
+    // Response flits in order of their due cycle
+    flit_t schedule_flit[$];
+    int schedule_due[$];
+    int received;
+    int received_class[CLASSES];
+    int sent_flits;
+
+    function new(int port, mxs_reference_model model, int seed);
+      this.port = port;
+      this.model = model;
+      random = new(seed);
+      for (int c = 0; c < CLASSES; c++) initial_credits[c] = 16;
+    endfunction
+
+    function bit idle();
+      return schedule_flit.size() == 0 && held.size() == 0;
+    endfunction
+
+    function void set_round_trip(int low, int high);
+      round_trip_low = low;
+      round_trip_high = high;
+    endfunction
+
+    function logic [255:0] response_data(logic [255:0] request_data, int slot);
+      logic [255:0] data = {request_data[127:0], request_data[255:128]};
+      return data ^ {8{32'h9E37_79B9 * (slot + 1) + port}};
+    endfunction
+
+    function void schedule(flit_t flit, int due);
+      int position = schedule_due.size();
+      while (position > 0 && schedule_due[position - 1] > due) position--;
+      schedule_flit.insert(position, flit);
+      schedule_due.insert(position, due);
+    endfunction
+
+    // Answer a request as the memory buffer does
+    function void answer(flit_t request, int round_trip, bit error);
+      logic [2:0] opcode = opcode_of(request);
+      int flits = opcode == OP_READ ? 2 : 1;
+      logic [2:0] response_opcode = (opcode == OP_READ || opcode == OP_CONFIG_READ) ? OP_READ_RESPONSE
+                                                                                   : OP_WRITE_RESPONSE;
+      int last_due = now + (round_trip < flits ? flits : round_trip);
+      bit reverse = flits == 2 && random.chance(reverse_percent);
+      flit_t flit;
+
+      if (error) begin
+        if (error_after_first && flits == 2) begin
+          flit = header(response_opcode, class_of(request), 0, 1'b0, 1'b0, tag_of(request), hops_of(request),
+                        request[43:20], request[63:44]);
+          flit[319:64] = response_data(request[319:64], 0);
+          schedule(flit, last_due - 1);
+        end
+        flit = header(OP_ERROR, class_of(request), 0, 1'b1, 1'b0, tag_of(request), hops_of(request), request[43:20],
+                      request[63:44]);
+        flit[319:64] = response_data(request[319:64], 2);
+        schedule(flit, last_due);
+        return;
+      end
+
+      for (int slot = 0; slot < flits; slot++) begin
+        int position = reverse ? slot : flits - 1 - slot;
+        flit = header(response_opcode, class_of(request), slot, slot == flits - 1, 1'b0, tag_of(request),
+                      hops_of(request), request[43:20], request[63:44]);
+        flit[319:64] = response_data(request[319:64], slot);
+        schedule(flit, last_due - position);
+      end
+    endfunction
+
+    function void receive(flit_t request);
+      int traffic_class = class_of(request);
+      if (credits_out[traffic_class] == 0) begin
+        fail($sformatf("port %0d: request of class %0d sent without a link credit", port, traffic_class));
+      end else begin
+        credits_out[traffic_class]--;
+      end
+      returns[traffic_class].push_back(now + random.range(return_delay_low, return_delay_high));
+      received++;
+      received_class[traffic_class]++;
+
+      if (hold_requests > 0) begin
+        hold_requests--;
+        held.push_back(request);
+      end else if (error_requests > 0) begin
+        error_requests--;
+        answer(request, random.range(round_trip_low, round_trip_high), 1);
+      end else begin
+        answer(request, random.range(round_trip_low, round_trip_high), 0);
+      end
+    endfunction
+
+    // Answer the held requests from now on
+    function void release_held();
+      while (held.size() > 0) answer(held.pop_front(), random.range(round_trip_low, round_trip_high), 0);
+    endfunction
+
+    // Send a flit that no request asked for
+    function void inject(flit_t flit);
+      schedule(flit, now);
+    endfunction
+
+    function void step(input bit ready, input bit request_valid, input flit_t request_flit, input bit response_credit,
+                       output logic [CLASSES-1:0] request_credit, output logic response_valid,
+                       output flit_t response_flit);
+      request_credit = '0;
+      response_valid = 1'b0;
+      response_flit = '0;
+
+      // Drop credits and unanswered requests while the port is not ready
+      if (!ready) begin
+        if (ready_last) ready_fall_cycle = now;
+        for (int c = 0; c < CLASSES; c++) begin
+          credits_out[c] = 0;
+          grants[c] = 0;
+          returns[c].delete();
+        end
+        response_credits = 0;
+        response_credits_seen = 0;
+        schedule_flit.delete();
+        schedule_due.delete();
+        if (!keep_held) held.delete();
+        ready_last = 0;
+        return;
+      end
+      if (!ready_last)
+        for (int c = 0; c < CLASSES; c++) grants[c] = initial_credits[c];
+      ready_last = 1;
+
+      // Collect response credits
+      response_credits += response_credits_seen;
+      response_credits_seen = response_credit;
+      if (response_credits + response_credits_seen > RESPONSE_CREDITS)
+        fail($sformatf("port %0d: the switch granted more than %0d response credits", port, RESPONSE_CREDITS));
+
+      if (request_valid) receive(request_flit);
+
+      // Grant and return request credits, one per class and cycle
+      for (int c = 0; c < CLASSES; c++) begin
+        if (grants[c] > 0) begin
+          request_credit[c] = 1'b1;
+          grants[c]--;
+          credits_out[c]++;
+        end else if (!hold_credits && returns[c].size() > 0 && returns[c][0] <= now) begin
+          void'(returns[c].pop_front());
+          request_credit[c] = 1'b1;
+          credits_out[c]++;
+        end
+      end
+
+      // Send the next due response flit
+      if (response_credits > 0 && schedule_flit.size() > 0 && schedule_due[0] <= now) begin
+        response_valid = 1'b1;
+        response_flit = schedule_flit.pop_front();
+        void'(schedule_due.pop_front());
+        response_credits--;
+        sent_flits++;
+        model.link_flit(port, response_flit);
+      end
+    endfunction
+  endclass
+
+endpackage
