@@ -167,15 +167,15 @@ decrements it on each ``up_req_credit`` pulse. The top raises its own
 ``up_ready`` once it is out of reset and all eight partitions have raised
 theirs since the reset.
 
-A partition starts a link restart when ``cfg_port_enable`` rises. It waits
-until its egress queue is empty, no tag is waiting for a response, and all 8
-merge credits are back (so the staging buffer holds nothing of this port). It
-then holds ``up_ready`` and ``dn_ready`` low for 16 cycles, frees the
-quarantined tags and drops its link credits. The top marks the port as
-restarting from the write that sets its enable bit until the partition's
-``up_ready`` rises again, and the router refuses requests for it meanwhile.
-Without that mark a steady stream of requests could keep the egress queue
-from ever draining.
+A partition starts a link restart when ``cfg_port_enable`` rises. It lowers
+``up_ready`` at once, so the router refuses requests for the port and holds
+its counts at zero, and its egress scheduler stops. It then waits until no tag
+is active, its read pipeline and skid buffer are empty, and all 8 merge
+credits are back. The merge keeps taking the port's flits and returning
+credits while that ``up_ready`` is low. The partition then holds ``dn_ready``
+low for 16 cycles, discards the requests still queued, frees the quarantined
+tags, drops its link and merge credits, and raises both readies together. A
+power-up reset enters the same 16 low cycles with everything empty.
 
 Pipeline
 --------

@@ -9,12 +9,13 @@ module mxs_egress_queue
 
   input  logic                       request_valid,
   input  logic [FLIT_BITS-1:0]       request_flit,
-  input  logic                       request_uncounted,
 
   input  logic                       inject_arm,
   input  logic [2:0]                 inject_word,
   input  logic                       inject_double,
 
+  input  logic                       schedule_enable,
+  input  logic                       discard,
   input  logic                       link_up,
   input  logic [CLASSES-1:0]         link_credit,
 
@@ -35,8 +36,7 @@ module mxs_egress_queue
   output logic [FLIT_BITS-1:0]       link_flit,
 
   output logic                       corrected,
-  output logic                       uncorrectable,
-  output logic                       idle
+  output logic                       uncorrectable
 );
 
   localparam int CODE_BITS = WORDS * WORD_BITS;
@@ -61,11 +61,13 @@ module mxs_egress_queue
     .index   (write_entry)
   );
 
-  assign write = request_valid && entry_found;
+  // A restart discards the queue and every flit that arrives during it. The
+  // router stopped counting them when up_ready fell, so they return no credit.
+  assign write = request_valid && entry_found && !discard;
   assign write_class = request_flit[CLASS_LSB +: CLASS_BITS];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || discard) begin
       free_q <= '1;
     end else begin
       free_q <= (free_q & ~(write ? write_onehot : '0)) | read_onehot;
@@ -117,7 +119,6 @@ module mxs_egress_queue
   logic [ENTRY_BITS-1:0]    tail_q    [CLASSES];
   logic [6:0]               count_q   [CLASSES];
   logic [ENTRY_BITS-1:0]    next_entry [EGRESS_ENTRIES];
-  logic [EGRESS_ENTRIES-1:0] uncounted_q;
   logic [CLASSES-1:0]       grant;
   logic [CLASSES-1:0]       link_after;
 
@@ -134,7 +135,7 @@ module mxs_egress_queue
     assign head_next = next_entry[head_q[class_index]];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n || discard) begin
         count_q[class_index] <= '0;
       end else begin
         count_q[class_index] <= count_q[class_index] + (class_write ? 7'd1 : 7'd0) - (class_read ? 7'd1 : 7'd0);
@@ -175,12 +176,6 @@ module mxs_egress_queue
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (write && write_onehot[entry]) begin
-        uncounted_q[entry] <= request_uncounted;
-      end
-    end
-
     assign next_entry[entry] = next_q;
   end
 
@@ -198,7 +193,7 @@ module mxs_egress_queue
       end
     end
 
-    assign eligible[class_index] = tag_ready && count_q[class_index] != 7'd0 && link_credits_q[class_index] != '0;
+    assign eligible[class_index] = schedule_enable && tag_ready && count_q[class_index] != 7'd0 && link_credits_q[class_index] != '0;
   end
 
   // schedule classes round robin
@@ -234,7 +229,7 @@ module mxs_egress_queue
   assign read_entry = head_q[read_class];
   assign read_onehot = read ? EGRESS_ENTRIES'(1) << read_entry : '0;
   assign tag_alloc = read;
-  assign queue_credit = uncounted_q[read_entry] ? '0 : grant;
+  assign queue_credit = grant;
 
   // store the flits
   logic [CODE_BITS-1:0] read_data;
@@ -258,7 +253,7 @@ module mxs_egress_queue
   logic [GENERATION_BITS-1:0] access_generation_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || discard) begin
       access_valid_q <= 1'b0;
     end else begin
       access_valid_q <= read;
@@ -282,7 +277,7 @@ module mxs_egress_queue
   logic                       read_data_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || discard) begin
       decode_valid_q <= 1'b0;
     end else begin
       decode_valid_q <= access_valid_q;
@@ -339,7 +334,7 @@ module mxs_egress_queue
   // The tracker is filled one cycle after the decode, because the drop
   // decision would otherwise reach every tag row behind the decoder.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || discard) begin
       fill_valid <= 1'b0;
     end else begin
       fill_valid <= decode_valid_q;
@@ -361,15 +356,6 @@ module mxs_egress_queue
   // count errors once per flit
   assign corrected = decode_valid_q && |word_corrected;
   assign uncorrectable = decode_valid_q && |word_uncorrectable;
-
-  // report an empty queue
-  logic [CLASSES-1:0] class_empty;
-
-  for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_empty
-    assign class_empty[class_index] = count_q[class_index] == 7'd0;
-  end
-
-  assign idle = &class_empty && !request_valid && !access_valid_q && !decode_valid_q && !fill_valid;
 
   // check for overflow
   always_comb begin

@@ -47,7 +47,6 @@ module mxs_port
 
   // register the control inputs
   logic                 request_valid_q;
-  logic                 request_uncounted_q;
   logic                 merge_credit_q;
   logic                 port_enable_q;
   logic                 port_enable_last_q;
@@ -123,63 +122,67 @@ module mxs_port
   } link_state_t;
 
   link_state_t link_state_q;
+  link_state_t link_state_d;
   logic [3:0]  down_count_q;
   logic        link_rise;
+  logic        link_run;
+  logic        link_down;
   logic        quiet;
   logic        tracker_busy;
-  logic        egress_idle;
   logic        reorder_idle;
+  logic        merge_credits_full;
 
-  assign quiet = !tracker_busy && egress_idle && reorder_idle;
+  assign quiet = !tracker_busy && reorder_idle && merge_credits_full;
   assign link_rise = link_state_q == LINK_DOWN && down_count_q == 4'd0;
+  assign link_run = link_state_q == LINK_RUN;
+  assign link_down = link_state_q == LINK_DOWN;
+
+  always_comb begin
+    link_state_d = link_state_q;
+    unique case (link_state_q)
+      LINK_DOWN: begin
+        if (down_count_q == 4'd0) begin
+          link_state_d = LINK_RUN;
+        end
+      end
+      LINK_RUN: begin
+        if (port_enable_q && !port_enable_last_q) begin
+          link_state_d = LINK_WAIT;
+        end
+      end
+      LINK_WAIT: begin
+        if (quiet) begin
+          link_state_d = LINK_DOWN;
+        end
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_state_q <= LINK_DOWN;
       down_count_q <= 4'hF;
     end else begin
-      unique case (link_state_q)
-        LINK_DOWN: begin
-          down_count_q <= down_count_q - 4'd1;
-          if (down_count_q == 4'd0) begin
-            link_state_q <= LINK_RUN;
-          end
-        end
-        LINK_RUN: begin
-          if (port_enable_q && !port_enable_last_q) begin
-            link_state_q <= LINK_WAIT;
-          end
-        end
-        LINK_WAIT: begin
-          down_count_q <= 4'hF;
-          if (quiet) begin
-            link_state_q <= LINK_DOWN;
-          end
-        end
-      endcase
+      link_state_q <= link_state_d;
+      if (link_down) begin
+        down_count_q <= down_count_q - 4'd1;
+      end else begin
+        down_count_q <= 4'hF;
+      end
     end
   end
 
   // drive the readies
-  logic ready_next;
-
-  assign ready_next = link_rise || (link_state_q != LINK_DOWN && !(link_state_q == LINK_WAIT && quiet));
-
+  // A restart drops up_ready at once but keeps dn_ready high until the port
+  // is quiet, so that open tags can still complete or time out meanwhile.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       up_ready <= 1'b0;
       dn_ready <= 1'b0;
     end else begin
-      up_ready <= ready_next;
-      dn_ready <= ready_next;
+      up_ready <= link_state_d == LINK_RUN;
+      dn_ready <= link_state_d != LINK_DOWN;
     end
-  end
-
-  // The router forgets every flit it admitted once it sees up_ready low,
-  // so a flit that is registered as up_ready falls, or while it is low,
-  // returns no credit.
-  always_ff @(posedge clk) begin
-    request_uncounted_q <= !ready_next;
   end
 
   // return link response credits
@@ -263,7 +266,7 @@ module mxs_port
     .select_requester_tag (select_requester_tag),
     .select_class         (select_class),
     .select_write         (select_write),
-    .release_quarantine   (link_state_q == LINK_DOWN),
+    .release_quarantine   (link_down),
     .busy                 (tracker_busy)
   );
 
@@ -280,10 +283,11 @@ module mxs_port
     .scan_en            (scan_en),
     .request_valid      (request_valid_q),
     .request_flit       (request_flit_q),
-    .request_uncounted  (request_uncounted_q),
     .inject_arm         (inject_egress_q),
     .inject_word        (inject_word_q),
     .inject_double      (inject_double_q),
+    .schedule_enable    (link_run),
+    .discard            (link_down),
     .link_up            (dn_ready),
     .link_credit        (link_credit_q),
     .tag_ready          (alloc_ready),
@@ -300,8 +304,7 @@ module mxs_port
     .link_valid         (link_valid),
     .link_flit          (link_flit),
     .corrected          (egress_corrected),
-    .uncorrectable      (egress_uncorrectable),
-    .idle               (egress_idle)
+    .uncorrectable      (egress_uncorrectable)
   );
 
   // reorder buffer
@@ -328,8 +331,9 @@ module mxs_port
     .inject_arm           (inject_reorder_q),
     .inject_word          (inject_word_q),
     .inject_double        (inject_double_q),
-    .link_up              (up_ready),
+    .discard              (link_down),
     .merge_credit         (merge_credit_q),
+    .merge_credits_full   (merge_credits_full),
     .up_rsp_valid         (up_rsp_valid),
     .up_rsp_flit          (up_rsp_flit),
     .corrected            (reorder_corrected),

@@ -26,8 +26,9 @@ module mxs_reorder_buffer
   input  logic [2:0]                 inject_word,
   input  logic                       inject_double,
 
-  input  logic                       link_up,
+  input  logic                       discard,
   input  logic                       merge_credit,
+  output logic                       merge_credits_full,
   output logic                       up_rsp_valid,
   output logic [FLIT_BITS-1:0]       up_rsp_flit,
 
@@ -311,12 +312,14 @@ module mxs_reorder_buffer
   logic       send;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_up) begin
+    if (!rst_n || discard) begin
       merge_credits_q <= '0;
     end else begin
       merge_credits_q <= merge_credits_q + (merge_credit ? 4'd1 : 4'd0) - (send ? 4'd1 : 4'd0);
     end
   end
+
+  assign merge_credits_full = merge_credits_q == 4'(STAGING_DEPTH);
 
   // Entry 0 of the skid buffer is the partition output register. Entries
   // move down by one as a flit leaves, and a new flit fills the first empty one.
@@ -327,7 +330,7 @@ module mxs_reorder_buffer
 
   assign fill_position = skid_count_q - (up_rsp_valid ? 3'd1 : 3'd0);
   assign skid_count_d = fill_position + (build_valid_q ? 3'd1 : 3'd0);
-  assign send = link_up && skid_count_d != 3'd0 && merge_credits_q != 4'd0;
+  assign send = skid_count_d != 3'd0 && merge_credits_q != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
