@@ -358,8 +358,10 @@ module mxs_egress_queue
   assign uncorrectable = decode_valid_q && |word_uncorrectable;
 
   // check for overflow
-  always_comb begin
-    assert (!rst_n || !request_valid || entry_found);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!request_valid || entry_found);
+    end
   end
 
 endmodule

@@ -374,8 +374,10 @@ module mxs_reorder_buffer
   assign up_rsp_flit = skid_entry[0];
 
   // check the reservation
-  always_comb begin
-    assert (!rst_n || skid_count_d <= 3'(SKID_DEPTH));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (skid_count_d <= 3'(SKID_DEPTH));
+    end
   end
 
   // report an empty read path

@@ -372,8 +372,10 @@ module mxs_tag_tracker
   assign busy = |tag_busy;
 
   // check the select
-  always_comb begin
-    assert (!rst_n || (chosen & (chosen - 1'b1)) == '0);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((chosen & (chosen - 1'b1)) == '0);
+    end
   end
 
 endmodule
