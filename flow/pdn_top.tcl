@@ -1,0 +1,69 @@
+# Top power grid
+
+# Connect the supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Lay rails, straps and the mesh
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach layer {M5 M8 M9} {
+  add_pdn_stripe -grid core -layer $layer -width $strap_width($layer) \
+    -pitch $strap_pitch($layer) -offset $strap_offset($layer) \
+    -spacing [expr {$strap_pitch($layer) / 2.0 - $strap_width($layer)}]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $cut_pitch(M7) $cut_pitch(M7)]
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch(M8) $cut_pitch(M8)]
+
+# Join the partitions' M6 pins to M8 through M7 straps over each partition.
+# The cut pitches keep the stacked vias apart by the deck's spacing, which
+# the default arrays break above M6.
+define_pdn_grid -name partitions -macro -cells [join $hard_blocks |]
+add_pdn_stripe -grid partitions -layer M7 -width $strap_width(M7) \
+  -pitch $strap_pitch(M7) -offset $strap_offset(M7) \
+  -spacing [expr {$strap_pitch(M7) / 2.0 - $strap_width(M7)}]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch [list $cut_pitch(M6) $cut_pitch(M6)]
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch [list $cut_pitch(M7) $cut_pitch(M7)]
+
+# Build and check the grid
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# List the bump sites
+set block [ord::get_db_block]
+set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set sites [open [file dirname $::env(STAGE_OUTPUT)]/bump_sites.txt w]
+puts $sites "# net layer x_um y_um"
+foreach net {VDD VSS} shift {0.0 1.0} {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+        lappend straps [lmap value [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] {
+          ord::dbu_to_microns $value
+        }]
+      }
+    }
+  }
+  set last -1e9
+  foreach strap [lsort -real -index 0 $straps] {
+    lassign $strap x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0}]
+    if {$x - $last < $bump_pitch - 1e-3 && $x != $last} {
+      continue
+    }
+    set last $x
+    for {set y [expr {(0.5 + $shift) * $bump_pitch / 2.0}]} {$y < $die_top} {set y [expr {$y + $bump_pitch}]} {
+      if {$y >= $y0 && $y <= $y1} {
+        puts $sites "$net M9 [format %.3f $x] [format %.3f $y]"
+      }
+    }
+  }
+}
+close $sites

@@ -1,0 +1,10 @@
+# Checkpoint
+
+# Report the area
+report_design_area
+
+# Write the checkpoint
+set output $::env(STAGE_OUTPUT)
+write_db $output.odb
+write_def $output.def
+puts "== wrote $output.odb"

@@ -1,0 +1,82 @@
+# Top layout settings
+
+# Libraries
+set vt_flavors {RVT LVT SLVT}
+set macro_masters {}
+set hard_blocks {mxs_port}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ICG*}
+
+# Floorplan
+set die_width 740.0
+set die_height 296.0
+set partition_count 8
+set partition_bottom 2.16
+set channel_width 6.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set min_row_width 14.0
+
+# Rows stop short of the north edge so that the M5 straps end clear of the pins there.
+set row_margin 1.08
+
+# Halos as wide as half a channel leave no rows in the channels.
+set partition_halo_x 3.0
+set partition_halo_y 2.16
+
+# PLL keep-out at the south edge between the third and fourth partition
+set keepout_after 2
+set keepout_width_share 12
+set keepout_height_share 4
+
+# The band along the north edge carries the buses of four ports across the cut
+# east of the merge. A trial global route of a 93 um band filled M4 to 93% of its
+# tracks there, with no gcell over 101%, so the band must not shrink below this.
+set band_height_min 90.0
+
+# Pins
+set pin_layer M5
+set side_pin_layer M4
+set pin_pitch 0.096
+set side_pin_pitch 0.192
+set pin_size {0.024 0.24}
+set side_pin_size {0.24 0.024}
+set north_pins {up_req_valid up_req_flit up_req_credit up_ready clk up_rsp_credit up_rsp_valid up_rsp_flit}
+set south_pins {dn_req_valid dn_req_flit dn_req_credit dn_ready dn_rsp_valid dn_rsp_flit dn_rsp_credit}
+set west_pins {rst_n scan_en scan_in}
+set east_pins {scan_out}
+set direct_pin_reach 5.0
+
+# Power grid
+set rail_width 0.018
+set strap_width(M5) 0.12
+set strap_pitch(M5) 10.8
+set strap_offset(M5) 2.0
+set strap_width(M7) 0.544
+set strap_pitch(M7) 8.0
+set strap_offset(M7) 2.0
+set strap_width(M8) 1.6
+set strap_pitch(M8) 20.0
+set strap_offset(M8) 4.0
+set strap_width(M9) 1.6
+set strap_pitch(M9) 20.0
+set strap_offset(M9) 4.0
+set bump_pitch 40.0
+set cut_pitch(M6) 0.078
+set cut_pitch(M7) 0.078
+set cut_pitch(M8) 0.114
+
+# The platform's wire values stop at M7, and drop analysis needs the power layers.
+set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Scan
+set scan_chains 8
+set scan_first_chain 32
+
+# Placement
+set place_density 0.60
+set setup_margin 0.0
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25

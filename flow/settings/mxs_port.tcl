@@ -1,0 +1,75 @@
+# Partition layout settings
+
+# Libraries
+set vt_flavors {RVT LVT SLVT}
+set macro_masters {fakeregfile_64x64 fakeregfile_128x64}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ICG*}
+set hard_blocks {}
+
+# Floorplan, sized by a trial placement of the first netlist
+set die_width 76.0
+set die_height 200.5
+
+# Area that the clock tree and the hold buffers add after placement, about five
+# buffers for each timed macro input
+set hold_buffer_area 280.0
+set clock_tree_area 60.0
+
+# Rows stop short of the north and south edges so that the M5 straps end
+# clear of the pins there.
+set row_margin 1.08
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set min_row_width 14.0
+
+# Macro columns, west to east: egress (flipped), egress, reorder (flipped), reorder
+set egress_master fakeregfile_64x64
+set reorder_master fakeregfile_128x64
+set macro_halo 1.0
+
+# Taller halos close the gaps within a column, so no sliver rows are left there.
+set macro_halo_y 1.62
+set macro_stack_gap 2.0
+set macro_base 10.8
+set middle_gap 2.0
+
+# Strips along the macro pin edges keep room for hold buffers.
+set hold_strip_width 2.16
+set hold_strip_density 50
+
+# Pins, west to east on each edge
+set pin_layer M5
+set pin_pitch 0.096
+set pin_size {0.024 0.24}
+set south_request_pins {dn_req_valid dn_req_flit dn_req_credit dn_ready}
+set south_response_pins {dn_rsp_valid dn_rsp_flit dn_rsp_credit}
+set north_request_pins {up_req_valid up_req_flit up_req_credit}
+set north_control_pins {up_ready cfg_* status_* clk rst_n scan_en scan_in scan_out}
+set north_response_pins {up_rsp_credit up_rsp_valid up_rsp_flit}
+
+# Power grid
+set rail_width 0.018
+set strap_width(M5) 0.12
+set strap_pitch(M5) 4.32
+set strap_offset(M5) 1.0
+set strap_width(M6) 0.288
+set strap_pitch(M6) 8.64
+set strap_offset(M6) 2.0
+set macro_strap_width 0.12
+set macro_strap_pitch 2.16
+set macro_strap_offset 0.6
+set grid_pin_layer M6
+set power_layer_resistance {}
+
+# Scan
+set scan_chains 4
+set scan_first_chain 0
+
+# Placement
+set place_density 0.70
+set setup_margin 0.0
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set layer_adjustment 0.25

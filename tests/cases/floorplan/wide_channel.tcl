@@ -1,0 +1,3 @@
+# Channel wider than allowed
+
+set channel_width 14.0
