@@ -13,6 +13,7 @@ export BUILD THREADS PLATFORM_DIR
 help:
 	@echo "make test       the checks that CI runs"
 	@echo "make place      synthesis and placement of both levels"
+	@echo "make bench      every testbench run in Verilator"
 	@echo "make model      the protocol models (outside CI)"
 
 # Content stamps
@@ -38,3 +39,31 @@ MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
 
 -include $(sort $(wildcard tools/*.mk))
 -include tb/bench.mk
+
+# Sign-off checks on the sources
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 3
+LEVELS := erinome_mxs mxs_port
+
+.PHONY: test test-function test-flow early model $(addprefix test-function-,$(LEVELS))
+
+$(addprefix test-function-,$(LEVELS)): test-function-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$*.function
+
+test-function: $(addprefix test-function-,$(LEVELS))
+
+# Sign-off's early checks on each level's placed layout
+early: $(BUILD)/mxs_port/6_place.odb $(BUILD)/erinome_mxs/6_place.odb
+	signoff run signoff/mxs_port.toml --early $(BUILD)/mxs_port/6_place.def --out $(SIGNOFF_OUT)/mxs_port.early
+	signoff run signoff/erinome_mxs.toml --early $(BUILD)/erinome_mxs/6_place.def --out $(SIGNOFF_OUT)/erinome_mxs.early
+
+test-flow: place check-floorplan check-floorplan-negative early
+
+# Run the sign-off checks beside the flow, each target's output kept together
+test: check-tools
+	$(MAKE) -j 3 --output-sync=target test-function-erinome_mxs test-function-mxs_port test-flow
+
+# Protocol models
+model:
+	$(MAKE) -C model

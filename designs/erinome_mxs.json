@@ -61,7 +61,8 @@
       "+test=refused",
       "+test=ordering",
       "+test=config"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/mxs_reference_model.sv",

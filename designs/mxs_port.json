@@ -62,7 +62,8 @@
       "+test=ordering",
       "+test=config"
     ],
-    "instance": "dut.u_port0"
+    "instance": "dut.u_port0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/mxs_reference_model.sv",

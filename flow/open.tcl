@@ -11,7 +11,7 @@ puts "== $design: [file tail $::env(STAGE_SCRIPT)]"
 set corners $::env(CORNERS)
 define_corners {*}$corners
 foreach corner $corners {
-  set pvt [dict get {slow SS fast FF} $corner]
+  set pvt [dict get {slow SS typical TT fast FF} $corner]
   foreach vt $vt_flavors {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       set matches [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_2*.lib*]]

@@ -1,5 +1,10 @@
 # Checkpoint
 
+# Tie the supply pins of cells added by this stage
+if {[[ord::get_db_block] findNet VDD] ne "NULL"} {
+  global_connect
+}
+
 # Report the area
 report_design_area
 

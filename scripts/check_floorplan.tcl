@@ -505,6 +505,58 @@ if {$design eq "erinome_mxs"} {
     "[dict size $chained] of [llength $scan_flops] scan flops on the top's $top_chains chains"
 }
 
+# Check that the macros are legal
+set die [$block getDieArea]
+set grid [$tech getManufacturingGrid]
+set hard {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend hard $inst
+  }
+}
+set illegal {}
+foreach inst $hard {
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin]
+    && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+  if {!$inside || !$on_grid || !$fixed} {
+    lappend illegal "[$inst getName] (inside $inside, on grid $on_grid, fixed $fixed)"
+  }
+}
+for {set i 0} {$i < [llength $hard]} {incr i} {
+  set first [[lindex $hard $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $hard]} {incr j} {
+    set second [[lindex $hard $j] getBBox]
+    if {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax]
+        && [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]} {
+      lappend illegal "[[lindex $hard $i] getName] overlaps [[lindex $hard $j] getName]"
+    }
+  }
+}
+result [expr {[llength $hard] > 0 && [llength $illegal] == 0}] "macros legal" \
+  "[llength $hard] macros, [llength $illegal] illegal[expr {[llength $illegal] ? ", first [lindex $illegal 0]" : ""}]"
+
+# Check that every supply pin is connected
+set unconnected {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    incr supply_pins
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result [expr {$supply_pins > 0 && [llength $unconnected] == 0}] "supplies" \
+  "$supply_pins supply pins, [llength $unconnected] not on a supply net of their kind[expr {[llength $unconnected] ? ", first [lindex $unconnected 0]" : ""}]"
+
 # Sum up and fail on any miss
 puts "floorplan check: $passed passed, $failed failed"
 if {$failed > 0} {
