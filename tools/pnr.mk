@@ -69,7 +69,7 @@ $(PORT_PNR)/views/mxs_port_%.lib: $(PORT_PNR)/6_place.odb \
 	$(call pnr_run,mxs_port,flow/timing_view.tcl,$(PORT_VIEW_SDC),$*,$@)
 
 PORT_VIEWS := $(PORT_PNR)/views/mxs_port.lef $(PORT_PNR)/views/mxs_port_slow.lib \
-  $(PORT_PNR)/views/mxs_port_fast.lib
+  $(PORT_PNR)/views/mxs_port_typical.lib $(PORT_PNR)/views/mxs_port_fast.lib
 
 # Top stages
 $(TOP_PNR)/1_floorplan.odb: $(TOP_PNR)/synth.v $(PORT_VIEWS) \
@@ -144,3 +144,5 @@ check-floorplan: $(PORT_PNR)/6_place.odb $(TOP_PNR)/6_place.odb
 check-floorplan-negative: $(PORT_PNR)/6_place.odb $(TOP_PNR)/6_place.odb
 	$(call floorplan_negative,mxs_port,$(PORT_PNR)/6_place.def,,tests/cases/floorplan/moved_pin.tcl,south pins)
 	$(call floorplan_negative,erinome_mxs,$(TOP_PNR)/6_place.def,$(PORT_PNR)/views/mxs_port.lef,tests/cases/floorplan/wide_channel.tcl,channels)
+	$(call floorplan_negative,mxs_port,$(PORT_PNR)/6_place.def,,tests/cases/floorplan/overlapping_macro.tcl,macros legal)
+	$(call floorplan_negative,mxs_port,$(PORT_PNR)/6_place.def,,tests/cases/floorplan/floating_supply.tcl,supplies)
