@@ -480,11 +480,15 @@ first trial placement corrects them.
    * - total
      - 8,382
 
-At 64% this needs 8,382 / 0.64 = 13,100 um2. The outline is 76 x 174 um
-(13,224 um2), which gives 63.4% at these estimates. The height is chosen so
-that a column of three 128x64 macros (100.8 um) and the tag tracker fit
-above one another, and the width so that eight slices, the keep-out and the
-channels fit in a die 2.5 times as wide as tall.
+At 64% this needs 8,382 / 0.64 = 13,100 um2, or 76 x 174 um. The first
+trial placement (recorded in the run records) corrected this estimate. The
+synthesized cells grew 23% by the end of placement, not a sixth, because of
+the scan flops, the port buffers and repair, and the partition placed at
+68.1% on 76 x 174 um once the clock tree and hold buffers were counted. The
+outline is therefore 76 x 200.6 um (15,242 um2), on which the partition places
+at 61.8% and comes to 64.1% with the tree and hold buffers. The width is kept,
+so that eight slices, the keep-out and the channels fit in a die 2.5 times as
+wide as tall.
 
 Die and row
 ~~~~~~~~~~~
@@ -521,7 +525,7 @@ the row is nearly symmetric, and the west and east end slices are both about
 Top band
 ~~~~~~~~
 
-The top's band is the strip above the partitions, 296 - 2 - 174 = 120 um
+The top's band is the strip above the partitions, 296 - 2 - 200.6 = 93 um
 high. It holds the lane inputs, the router, the merge and the configuration
 registers at its center under the upstream pins, one port station above each
 partition, and the request and response buses running east and west on M4 and
@@ -555,11 +559,17 @@ west cut those of three. The east cut sets the band height:
      - 113 um
 
 The 65% share leaves the rest of the M4 and M6 tracks to the band's own logic
-and to the power vias from M8 and M9. The 120 um band holds the 113 um with
-about 6% to spare. A trial global route of the top checks the figure before
-the outline is frozen. The band's cells, near 45,000 of about 0.2 um2 in all
-(estimate), fill only about a tenth of its 89,000 um2, so the band is sized by
-wires, not by cells.
+and to the power vias from M8 and M9. With the taller partition the band is
+93 um, below the 113 um of this estimate, so the trial global route of the top
+decides. It left no overflow: the tightest gcell, just above the keep-out gap,
+reached 102% of its tracks, and M4 carried 1,340 of the 2,875 nets of the east
+cut on 1,455 usable tracks (92%), M6 849 on 1,091 (78%) and M2 1,049 on 1,940
+(54%). The band's cells, about 71,000 in all, fill under a fifth of its area,
+so the band is sized by wires, not by cells.
+
+Each port station is fenced into a strip 24 um high directly above its slice,
+so that every partition port faces a register there, as the partition's port
+budgets assume.
 
 Pins
 ~~~~

@@ -201,3 +201,32 @@ foreach term [$block getBTerms] {
     set_dont_touch [get_nets [$net getName]]
   }
 }
+
+# Fence each port station above its slice. Its registers face the partition's
+# pins there, which the partition's port budgets assume; left free, the placer
+# pulls the end slices' stations toward the merge.
+set station_depth 24.0
+set station_gap 1.0
+set index 0
+foreach name $partitions {
+  set box [[$block findInst $name] getBBox]
+  set bottom [expr {[ord::dbu_to_microns [$box yMax]] + $station_gap}]
+  set region [odb::dbRegion_create $block station_$index]
+  odb::dbBox_create $region [$box xMin] [ord::microns_to_dbu $bottom] \
+    [$box xMax] [ord::microns_to_dbu [expr {$bottom + $station_depth}]]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region station_$index]
+  set members 0
+  foreach inst [$block getInsts] {
+    set plain [string map {\\ ""} [$inst getName]]
+    if {[string match "g_station\\\[$index\\\].u_station.*" $plain]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "no cells of port station $index"
+  }
+  puts "== station $index: $members cells fenced above $name"
+  incr index
+}
