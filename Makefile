@@ -2,10 +2,11 @@
 
 BUILD ?= build
 THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
-export BUILD THREADS PLATFORM_DIR
+export BUILD THREADS FLOW_HOME PLATFORM_DIR
 
 .DEFAULT_GOAL := help
 .PHONY: help FORCE
@@ -67,3 +68,9 @@ test: check-tools
 # Protocol models
 model:
 	$(MAKE) -C model
+
+# Small pictures for the documents, made from the placed levels
+.PHONY: doc-pictures
+doc-pictures: $(BUILD)/erinome_mxs/erinome_mxs.png $(BUILD)/mxs_port/mxs_port.png
+	magick $(BUILD)/erinome_mxs/erinome_mxs.png -resize 900x -colors 64 -strip doc/images/erinome_mxs_placed.png
+	magick $(BUILD)/mxs_port/mxs_port.png -resize x600 -colors 64 -strip doc/images/mxs_port_placed.png

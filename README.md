@@ -13,7 +13,7 @@ twelve SRAM macros, 96 in all.
 
 ![Placed top level](doc/images/erinome_mxs_placed.png)
 
-The picture shows the placed top level (`make place`, commit 144872c): the
+The picture shows the placed top level (`make place`, commit d8573bb): the
 eight partitions in one row along the south edge, the PLL keep-out between
 `u_port2` and `u_port3`, and the band of top logic along the north edge.
 
