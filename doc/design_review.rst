@@ -8,9 +8,9 @@ from a second reading of the plan, and each of them also held for the plan as
 first written. Every fix below is part of the Erinome-MXS specification and
 interface documents. No requirement was eased.
 
-Tests are testbench runs named by their plusargs. None of the testbench
-runs, protocol model runs or layout runs in the last column has been run on
-the design yet, so no row is covered so far.
+Tests are testbench runs named by their plusargs. A run named in the last
+column passes on the RTL of commit 49d2c87 and later. A row that names a
+layout or sign-off run says whether that run has been made.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ the design yet, so no row is covered so far.
      - serious
      - The bypass is removed. Each request goes through the queue in 8
        cycles, within the bound of 10.
-     - ``+test=stall``, ``+test=ordering``, not yet tested
+     - ``+test=ordering``, ``+test=stall``
    * - R2
      - A timed-out tag is allocated again and, after four uses, is back at
        its old generation, so its late response completes the new request.
@@ -36,7 +36,7 @@ the design yet, so no row is covered so far.
      - A timed-out tag is quarantined until its missing flits arrive or the
        link restarts. The generation stays as a second guard, and
        quarantines are counted.
-     - ``make model``, ``+test=timeout``, not yet tested
+     - ``make model``, ``+test=timeout``
    * - R3
      - After a reset of the switch alone the fabric adds new credits to old
        ones and overruns the lane buffer, and a response to a request from
@@ -44,7 +44,7 @@ the design yet, so no row is covered so far.
      - serious
      - The readies are low in reset. Peers drop their credits and
        outstanding transfers while a ready is low (extended by C1).
-     - ``+test=reset``, not yet tested
+     - ``+test=reset``
    * - R4
      - A port whose link stops returning credits blocks both lanes, and with
        them the configuration write that would disable it. A credit limit of
@@ -52,14 +52,15 @@ the design yet, so no row is covered so far.
      - serious
      - The router refuses a head request for a disabled port, or after the
        admission timeout. A credit limit of 0 is refused.
-     - ``+test=stall``, ``+test=config``, not yet tested
+     - ``+test=stall``, ``+test=config``
    * - R5
      - With the merge credit taken at the oldest-ready select the credit
        loop is 9 cycles, and 6 staging slots give 0.67 flit per cycle.
      - serious
      - The credit is spent as a flit leaves the skid buffer, which makes a
        6-cycle loop, and the staging buffer holds 8 flits.
-     - ``+test=fullrate``, not yet tested
+     - ``+test=fullrate`` (one port at 1.000 flit per cycle),
+       ``+test=workload`` (2.000 on the uplink)
    * - R6
      - A 72 x 160 um outline is at 64.2% after synthesis, and scan, clock
        tree, repair and hold buffers raise it to 67 to 76% when placed.
@@ -67,28 +68,31 @@ the design yet, so no row is covered so far.
      - The outline is sized from the expected area after layout, 76 x 174 um
        in a 740 x 296 um die (estimates), and corrected from the trial
        placement.
-     - floorplan check in CI, not yet run
+     - floorplan check in CI: 64.1% with tree and hold room on
+       76 x 200.6 um (``runs/placement-trial.rst``)
    * - R7
      - A partition draws over 3 W/mm2, and the top's 1.8% share of the IR
        drop is exceeded at a 50 um bump pitch.
      - moderate
      - The 3% is shared as 0.7% in the partition and 2.3% at the top, with
        bumps at most 40 um apart per rail.
-     - sign-off runs at both levels, not yet run
+     - sign-off ir at both levels, not yet run
    * - R8
      - Unregistered ``cfg_`` and ``status_`` wires take about 245 ps to
        ``u_port0`` and ``u_port7`` and 15 ps to ``u_port3``, so one abstract
        cannot hold in all placements.
      - moderate
      - These signals are registered in each port station.
-     - budget table from flat timing in the sign-off run, not yet run
+     - budget table from flat timing, not yet run (stations are fenced
+       above their slices, ``runs/station-fence.rst``)
    * - R9
      - The band height was set from the west cut of three ports, while the
        east cut carries four (about 2,600 wires).
      - moderate
      - The band height is set from the east cut and checked by a trial
        global route.
-     - top-level flow in CI (global route overflow), not yet run
+     - trial global route of the top in CI: no overflow in a 93 um band
+       (``runs/placement-trial.rst``)
    * - R10
      - A double-bit error in a header word sends a request with a corrupt
        path and tag, whose response can complete another request.
@@ -96,35 +100,35 @@ the design yet, so no row is covered so far.
      - A header-word error drops the request in the egress queue and
        rebuilds the header with poison in the reorder buffer. A data-word
        error sets poison (amended by C5).
-     - ``+test=errors``, not yet tested
+     - ``+test=errors``
    * - R11
      - A write holds a tag for a one-flit answer, so a write stream holds
        full rate only while the round trip stays under 64 cycles.
      - moderate
      - Full rate is stated for reads, and the write figure is printed
        (amended by C6).
-     - ``+test=fullrate``, not yet tested
+     - ``+test=fullrate`` (0.501 flit per cycle for writes)
    * - R12
      - The top's 35,000 cells cannot hold about 20,000 staging flops and
        7,000 more in the lane, route, station and output registers.
      - moderate
      - The top is planned near 45,000 cells and corrected from its first
        synthesis.
-     - first synthesis of the top, not yet run
+     - first synthesis: 70,971 top cells (``runs/synthesis-trial.rst``)
    * - R13
      - With strict priority, a stream of requests to a disabled port on both
        lanes fills both uplink lanes with refusals and starves the ports.
      - minor
      - The switch's own responses take a weight in the arbiter
        (``top_weight``).
-     - ``+test=refused``, not yet tested
+     - ``+test=refused``
    * - R14
      - A partition on a longer reset branch receives the first admitted flit
        while it is still in reset.
      - minor
      - Each partition raises ``up_ready`` after its reset, and the router
        admits nothing for it before.
-     - ``+test=reset``, not yet tested
+     - ``+test=reset``
    * - C1
      - After a reset of the switch alone no peer grants credits again,
        because initial credits were granted only after the peer's own reset.
@@ -132,7 +136,7 @@ the design yet, so no row is covered so far.
      - Each receiver grants its initial credits at every rise of the ready
        that faces the sender and withholds them while it is low, from the
        merge to the partitions as well.
-     - ``+test=reset``, not yet tested
+     - ``+test=reset``, ``make model``
    * - C2
      - A four-flit skid buffer loses the second flit of a read selected with
        room for one flit, or limits a port to two thirds of full rate when
@@ -140,21 +144,21 @@ the design yet, so no row is covered so far.
      - serious
      - The skid buffer holds six flits, and all flits of a response are
        reserved at selection.
-     - ``+test=fullrate``, ``+test=stall``, not yet tested
+     - ``+test=fullrate``, ``+test=stall``, ``make model``
    * - C3
      - Disabling and enabling a port frees its quarantined tags while the
        link can still return their old responses, which then match.
      - serious
      - A link restart holds ``dn_ready`` low for 16 cycles, so the link
        drops the old requests, before the quarantined tags are freed.
-     - ``make model``, ``+test=timeout``, not yet tested
+     - ``make model``, ``+test=timeout``
    * - C4
      - A link answers a read with a one-flit error response, and the tag,
        waiting for two flits, never completes.
      - serious
      - An error response is one flit with last set and completes any tag,
        a quarantined one included.
-     - ``make model``, ``+test=errors``, not yet tested
+     - ``make model``, ``+test=timeout``
    * - C5
      - Dropping a request with an uncorrectable header word leaks the link
        credit and tag taken for it, and after enough such errors the port
@@ -162,12 +166,12 @@ the design yet, so no row is covered so far.
      - serious
      - The link credit is restored and the tag freed at once, with no
        response from the switch.
-     - ``+test=errors``, not yet tested
+     - ``make model``, ``+test=errors``
    * - C6
      - 64 tags hold full rate only up to a link round trip of about 119
        cycles, not 128, because the port spends part of each tag's round
        trip itself.
      - moderate
      - The 128 cycles are the tag's round trip from allocation to release,
-       and the link gets the remainder, 120 cycles as planned.
-     - ``+test=fullrate`` at that round trip, not yet tested
+       and the link gets the remainder, 121 cycles as measured.
+     - ``+test=fullrate`` at a 121-cycle round trip (1.000 flit per cycle)
