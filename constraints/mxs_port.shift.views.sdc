@@ -37,7 +37,10 @@ set station_outputs [get_ports {up_ready up_req_credit up_rsp_valid up_rsp_flit 
 set_input_delay {*}$outside -max 250 $station_inputs
 set_input_delay {*}$outside -min 0 $station_inputs
 set_output_delay {*}$outside -max 160 $station_outputs
-set_output_delay {*}$outside -min 0 $station_outputs
+# Hold the station outputs 25 ps past the edge. The station register's hold time
+# at the fast corner and its clock against this level's mean arrival take about
+# that much, which a minimum of 0 left to the top.
+set_output_delay {*}$outside -min -25 $station_outputs
 
 # Budget the link-layer ports
 set link_inputs [get_ports {dn_req_credit dn_rsp_valid dn_rsp_flit}]
