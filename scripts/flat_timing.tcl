@@ -1,0 +1,135 @@
+# Flat timing across both levels
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set platform $::env(PLATFORM_DIR)
+set out $::env(FLAT_OUT)
+set started [clock seconds]
+file mkdir $out
+if {[info commands set_thread_count] ne ""} {
+  set_thread_count $::env(THREADS)
+}
+puts "flat timing: $mode mode at the $corner corner"
+
+# Read the corner's libraries
+source flow/settings/mxs_port.tcl
+set pvt [dict get {slow SS fast FF} $corner]
+foreach vt $vt_flavors {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_2*.lib*]] 0]
+  }
+}
+foreach master $macro_masters {
+  read_liberty $platform/lib/NLDM/$master.lib
+}
+
+# Link the top with the partition's netlist in each copy
+read_verilog $::env(PORT_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design erinome_mxs
+set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == mxs_port" *] {get_full_name $cell}]]
+if {[llength $partitions] != 8} {
+  puts "flat timing: FAIL, [llength $partitions] partition copies linked, 8 expected"
+  exit 1
+}
+puts "flat timing: linked [llength $partitions] partition copies after [expr {[clock seconds] - $started}] s"
+
+# Annotate the wires, the partition's once for each copy
+read_spef $::env(TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path $partition $::env(PORT_SPEF)
+}
+
+# Apply the mode's constraints. The top's wires are read again afterwards, because the
+# port loads in the constraints are timed wrongly until the parasitics are read anew.
+set propagated $::env(CLOCK_TREE_BUILT)
+if {$propagated} {
+  set ::clock_tree_built 1
+}
+read_sdc constraints/erinome_mxs.$mode.sdc
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
+read_spef $::env(TOP_SPEF)
+
+# Check that every driver with a load has its wires. The unannotated drivers that may remain
+# are outputs that synthesis left without a load (such as a full adder's spare carry).
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+set unloaded 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name] || [llength $unannotated] >= 20} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins [string map {\[ \\\[ \] \\\]} $name]]]
+  set loads 0
+  if {$net ne ""} {
+    with_output_to_variable report { report_net $net }
+    regexp {Number of loads: (\d+)} $report -> loads
+  }
+  if {$loads > 0} {
+    lappend unannotated $name
+  } else {
+    incr unloaded
+  }
+}
+if {![regexp {Found (\d+) partially unannotated} $annotation -> partial]} {
+  puts "flat timing: FAIL, the annotation report could not be read"
+  exit 1
+}
+puts "flat timing: [llength $unannotated] loaded drivers without parasitics, $partial partly annotated,\
+  $unloaded without a load"
+if {[llength $unannotated] > 0 || $partial > 0} {
+  puts "flat timing: FAIL, wires missing, first [lrange $unannotated 0 4]"
+  exit 1
+}
+if {$propagated} {
+  puts "flat timing: clocks propagated through the built trees"
+} else {
+  puts "flat timing: clocks ideal, since a level has no tree yet"
+}
+
+# Report setup and hold
+set figures {}
+foreach {check delay} {setup max hold min} {
+  set worst [worst_slack -$delay]
+  set total [total_negative_slack -$delay]
+  dict set figures $check [list $worst $total]
+  puts [format "flat timing: %s %s %s WNS %.1f ps, TNS %.1f ps" $mode $corner $check $worst $total]
+  report_checks -path_delay $delay -group_path_count 20 -format full_clock_expanded -digits 1 \
+    > $out/${check}_paths.rpt
+}
+
+# Record the slack at every port of every partition copy
+set csv [open $out/partition_ports.csv w]
+puts $csv "partition,port,direction,setup_slack_ps,hold_slack_ps"
+set ports 0
+foreach partition $partitions {
+  foreach pin [get_pins $partition/*] {
+    set values {}
+    foreach property {slack_max slack_min} {
+      set slack [get_property $pin $property]
+      lappend values [expr {abs($slack) > 1e20 ? "" : [format %.1f $slack]}]
+    }
+    set port [string range [get_full_name $pin] [string length $partition/] end]
+    puts $csv "$partition,\"$port\",[get_property $pin direction],[join $values ,]"
+    incr ports
+  }
+}
+close $csv
+puts "flat timing: slack at $ports partition pins in $out/partition_ports.csv"
+
+# Give the verdict
+set failed 0
+dict for {check pair} $figures {
+  if {[lindex $pair 0] < 0} {
+    set failed 1
+  }
+}
+set elapsed [expr {[clock seconds] - $started}]
+if {$failed} {
+  puts "flat timing: $mode $corner FAIL after $elapsed s"
+  exit 1
+}
+puts "flat timing: $mode $corner PASS after $elapsed s"
