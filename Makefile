@@ -64,6 +64,7 @@ test-flow: place check-floorplan check-floorplan-negative early
 # Run the sign-off checks beside the flow, each target's output kept together
 test: check-tools
 	$(MAKE) -j 3 --output-sync=target test-function-erinome_mxs test-function-mxs_port test-flow
+	$(MAKE) xcheck xcheck-negative
 
 # Protocol models
 model:
