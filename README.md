@@ -21,9 +21,11 @@ eight partitions in one row along the south edge, the PLL keep-out between
 
 The design is **not signed off**. The RTL of both levels is complete and
 passes its testbench, and both levels are placed on their designed
-floorplans at 0.6667 ns. The clock trees, routing, GDS and the sign-off
-runs of both levels are the next work. The open items stand in
-`signoff/pending`.
+floorplans at 0.6667 ns. The testbench catches 63% of sign-off's drawn
+mutants at the top and 83% in the partition, against the 85% required, so
+the mutant checks stand open in `signoff/pending` with their figures. The
+clock trees, routing, GDS and the whole sign-off runs of both levels are the
+next work.
 
 ## Targets and results
 
@@ -42,7 +44,10 @@ runs of both levels are the next work. The open items stand in
 | Trial global route of the top | no overflow | 0% (tightest gcell 102%) | `make place`, commit 144872c |
 | Setup and hold with parasitics, both corners, flat | no negative slack | not yet run | |
 | Static IR drop, partition / top | 0.7% / 2.3% | not yet run | |
-| Sign-off at both levels | SIGNOFF PASS | lock, design, bench and early checks only | `make test` |
+| Testbench against sign-off's mutants, top / partition | 85% of 30 and 70% of 20 in control logic | 63% and 60% / 83% and 65% | `make test`, commit 3a5d0d5 |
+| Four-state check, no unknown control output after reset | none unknown | 0 of 1,196 cycles | `make xcheck`, commit 3a5d0d5 |
+| Scan shift through every chain, partition / top | every chain shifts | 4 chains of 2,059 to 2,060 flops / 8 chains, 35,463 flops | `make scan-shift` on the placed levels |
+| Sign-off at both levels | SIGNOFF PASS | lock, design, bench and early checks pass | `make test`, commit 3a5d0d5 |
 
 ## Using the repository
 
