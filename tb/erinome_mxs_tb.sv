@@ -57,7 +57,7 @@ module erinome_mxs_tb;
   string test_name = "";
   int seed = 1;
   int cycle = 0;
-  int cycle_limit = 20000;
+  int cycle_limit = 40000;
   bit running = 1'b0;
 
   mxs_random random;
@@ -166,6 +166,13 @@ module erinome_mxs_tb;
     return queue_request(lane, data_flit(OP_WRITE, port, traffic_class));
   endfunction
 
+  // Random request of any class
+  function automatic mxs_request mixed(int lane, int port);
+    int pick = random.range(0, 99);
+    logic [2:0] opcode = pick < 55 ? OP_READ : pick < 90 ? OP_WRITE : pick < 95 ? OP_CONFIG_READ : OP_CONFIG_WRITE;
+    return queue_request(lane, data_flit(opcode, port, random.range(0, CLASSES - 1)));
+  endfunction
+
   function automatic mxs_request config_access(int lane, logic [2:0] opcode, int address, logic [31:0] value,
                                                logic [11:0] high_attributes = '0);
     flit_t flit = random.flit();
@@ -221,6 +228,11 @@ module erinome_mxs_tb;
     end
   endtask
 
+  task automatic wait_all_done(mxs_request requests[$], int limit, string what);
+    foreach (requests[i])
+      if (!requests[i].done) wait_done(requests[i], limit, what);
+  endtask
+
   task automatic wait_received(int port, int count, int limit, string what);
     int start = cycle;
     while (link[port].received < count && cycle - start < limit) @(posedge clk);
@@ -242,6 +254,16 @@ module erinome_mxs_tb;
 
     // The router sees the end of the restart a few cycles after dn_ready
     wait_cycles(8);
+
+    // Check the fresh response credits
+    begin
+      int start = cycle;
+      while (link[port].response_credits + link[port].response_credits_seen < RESPONSE_CREDITS && cycle - start < 64)
+        @(posedge clk);
+    end
+    if (link[port].response_credits + link[port].response_credits_seen != RESPONSE_CREDITS)
+      fail($sformatf("port %0d: link holds %0d response credits after the restart, expected %0d", port,
+                     link[port].response_credits + link[port].response_credits_seen, RESPONSE_CREDITS));
   endtask
 
   // Configuration
@@ -288,6 +310,9 @@ module erinome_mxs_tb;
     running = 1'b1;
     wait_cycles(4);
     #(period_ns * 0.3) rst_n = 1'b1;
+
+    // Start the checks here, since the reset has acted on every register
+    scoreboard.checking = 1;
     begin
       int start = cycle;
       while (!(up_ready === 1'b1 && dn_ready === '1) && cycle - start < 300) @(posedge clk);
@@ -296,7 +321,6 @@ module erinome_mxs_tb;
       fail("up_ready and dn_ready did not rise within 300 cycles of reset");
       finish_run();
     end
-    scoreboard.checking = 1;
     scoreboard.reset_expected = 0;
     note("out of reset");
     wait_cycles(40);
@@ -345,6 +369,15 @@ module erinome_mxs_tb;
         end
     end
   endtask
+
+  function automatic void shuffle(ref int items[$]);
+    for (int i = items.size() - 1; i > 0; i--) begin
+      int other = random.range(0, i);
+      int item = items[i];
+      items[i] = items[other];
+      items[other] = item;
+    end
+  endfunction
 
   function automatic real rate(int flits, int cycles);
     return cycles == 0 ? 0.0 : real'(flits) / real'(cycles);
@@ -479,6 +512,21 @@ module erinome_mxs_tb;
       fail($sformatf("fullrate: port %0d moved %0d flits down and %0d up in %0d cycles, below one per cycle", port,
                      scoreboard.port_down_flits[port], scoreboard.port_up_flits[port], scoreboard.measure_cycles));
     wait_idle(2000, "fullrate short writes");
+
+    // Reads on the other ports in turn
+    for (int p = 0; p < PORTS - 1; p++) begin
+      link[p].set_round_trip(LINK_ROUND_TRIP_BUDGET, LINK_ROUND_TRIP_BUDGET);
+      stream_port(300, p, OP_READ);
+      scoreboard.start_window();
+      stream_port(600, p, OP_READ);
+      scoreboard.stop_window();
+      note($sformatf("fullrate: reads on port %0d at %0.3f flits per cycle", p,
+                     rate(scoreboard.port_up_flits[p], scoreboard.measure_cycles)));
+      if (scoreboard.port_up_flits[p] < scoreboard.measure_cycles)
+        fail($sformatf("fullrate: port %0d returned %0d read flits in %0d cycles, below one per cycle", p,
+                       scoreboard.port_up_flits[p], scoreboard.measure_cycles));
+      wait_idle(2000, "fullrate reads");
+    end
   endtask
 
   // Reset alone in mid-traffic
@@ -553,51 +601,104 @@ module erinome_mxs_tb;
   endtask
 
   // Injected memory errors
+  task automatic arm_injection(bit reorder, int port, int word, bit double_bit);
+    configure(0, reorder ? REG_INJECT_REORDER : REG_INJECT_EGRESS, port | (word << 3) | (double_bit << 6));
+  endtask
+
+  task automatic send_probe(int lane, logic [2:0] opcode, int port, int traffic_class, string what);
+    mxs_request request = queue_request(lane, data_flit(opcode, port, traffic_class));
+    wait_done(request, 400, what);
+  endtask
+
+  // Injections on every port and queue
   task automatic run_errors();
-    int queues[8] = '{0, 0, 0, 0, 1, 1, 1, 1};
-    int ports[8] = '{1, 2, 4, 3, 5, 6, 7, 0};
-    int words[8] = '{0, 4, 3, 1, 1, 2, 0, 5};
-    bit doubles[8] = '{0, 0, 1, 1, 0, 0, 1, 1};
-
-    for (int i = 0; i < 8; i++) begin
-      int port = ports[i];
-      int address = queues[i] == 0 ? REG_INJECT_EGRESS : REG_INJECT_REORDER;
-      string queue_name = "reorder";
-      string kind = "single";
-      string what;
-      if (queues[i] == 0) queue_name = "egress";
-      if (doubles[i]) kind = "double";
-      what = $sformatf("errors: %s %s-bit error in word %0d of port %0d", queue_name, kind, words[i], port);
-      note(what);
-      configure(0, address, port | (words[i] << 3) | (doubles[i] << 6));
-
-      if (queues[i] == 0 && doubles[i] && words[i] < 2) begin
-        drop_and_recover(port, what);
-      end else begin
-        mxs_request request = read(1, port, 2);
-        wait_done(request, 400, what);
-      end
-      check_counters(port, what);
-      check_register(0, address);
+    configure(0, REG_ADMISSION_TIMEOUT, 64);
+    for (int p = 0; p < PORTS; p++) begin
+      link[p].reverse_percent = 50;
+      link[p].set_round_trip(4, 24);
     end
+
+    for (int p = 0; p < PORTS; p++) begin
+      string what = $sformatf("errors: port %0d", p);
+      int next = (p + 1) % PORTS;
+      note($sformatf("%s: single and double errors in the egress queue", what));
+      arm_injection(0, p, p % 6, 0);
+      send_probe(1, OP_READ, p, p % CLASSES, what);
+      arm_injection(0, p, 2 + p % 4, 1);
+      send_probe(1, OP_WRITE, p, (p + 1) % CLASSES, what);
+
+      note($sformatf("%s: single and double errors in the reorder buffer", what));
+      arm_injection(1, p, (p + 2) % 6, 0);
+      send_probe(1, OP_READ, p, (p + 2) % CLASSES, what);
+      arm_injection(1, p, 2 + (p + 1) % 4, 1);
+      send_probe(1, p % 2 ? OP_WRITE : OP_READ, p, (p + 3) % CLASSES, what);
+      arm_injection(1, p, p % 2, 1);
+      send_probe(1, OP_READ, p, p % CLASSES, what);
+      arm_injection(1, p, 1 - p % 2, 1);
+      send_probe(1, OP_WRITE, p, (p + 1) % CLASSES, what);
+
+      // Discarded flits are never read or counted
+      note($sformatf("%s: errors in read flits that are discarded", what));
+      arm_injection(1, p, (p + 4) % 6, 0);
+      link[p].error_requests = 1;
+      link[p].error_after_first = 1;
+      send_probe(1, OP_READ, p, (p + 2) % CLASSES, what);
+      link[p].error_after_first = 0;
+      configure(0, REG_TAG_TIMEOUT, 4);
+      arm_injection(1, p, 2 + p % 4, 1);
+      link[p].first_only_requests = 1;
+      begin
+        mxs_request request = read(1, p, (p + 1) % CLASSES);
+        int index;
+        wait_done(request, 400, what);
+        if (!request.timed_out) fail($sformatf("%s: the read with one flit did not time out", what));
+        index = int'(request.switch_tag[5:0]);
+        if (model.tag_state[p][index] == TAG_QUARANTINED)
+          link[p].inject(header(OP_READ_RESPONSE, request.traffic_class, 1, 1'b1, 1'b0, request.switch_tag, 0, 24'h0,
+                                20'h0));
+      end
+      configure(0, REG_TAG_TIMEOUT, 64);
+
+      // Replace an armed injection, keep the others
+      note($sformatf("%s: injection replaced, others kept", what));
+      arm_injection(0, p, 1, 0);
+      arm_injection(1, p, 3, 1);
+      arm_injection(0, next, 5, 1);
+      arm_injection(0, p, 4, 1);
+      send_probe(1, OP_READ, p, (p + 2) % CLASSES, what);
+      send_probe(1, OP_READ, next, (p + 3) % CLASSES, what);
+
+      note($sformatf("%s: uncorrectable header words in the egress queue", what));
+      arm_injection(0, p, 0, 1);
+      drop_and_recover(p, p % CLASSES, what);
+      arm_injection(0, p, 1, 1);
+      drop_and_recover(p, CLASSES - 1 - p % CLASSES, what);
+
+      check_counters(p, what);
+      check_counters(next, what);
+      check_register(0, REG_INJECT_EGRESS);
+      check_register(1, REG_INJECT_REORDER);
+    end
+    configure(0, REG_ADMISSION_TIMEOUT, 256);
   endtask
 
   // A dropped request must give back its queue credit, link credit and tag.
   // With the link holding its credits, the class fills the queue to the
   // credit limit only if the queue credit came back. A leaked credit leaves
   // the last head request waiting into an admission timeout.
-  task automatic drop_and_recover(int port, string what);
+  task automatic drop_and_recover(int port, int drop_class, string what);
     mxs_request dropped;
     int base;
     link[port].hold_credits = 1;
-    dropped = read(0, port, 0);
+    dropped = queue_request(0, data_flit(port % 2 ? OP_WRITE : OP_READ, port, drop_class));
     wait_cycles(40);
     if (!dropped.no_response) fail($sformatf("%s: bench did not mark the request as dropped", what));
     base = link[port].received;
     link[port].hold_requests = TAGS;
-    for (int i = 0; i < 2 * 16; i++) void'(read(i % LANES, port, 0));
-    for (int c = 1; c < CLASSES; c++)
-      for (int i = 0; i < 16; i++) void'(read(i % LANES, port, c));
+    for (int i = 0; i < 2 * 16; i++) void'(read(i % LANES, port, drop_class));
+    for (int c = 0; c < CLASSES; c++)
+      if (c != drop_class)
+        for (int i = 0; i < 16; i++) void'(read(i % LANES, port, c));
     wait_received(port, base + TAGS, 600, what);
     wait_cycles(model.admission_timeout + 40);
     if (link[port].received != base + TAGS)
@@ -607,6 +708,258 @@ module erinome_mxs_tb;
     link[port].hold_credits = 0;
     link[port].release_held();
     wait_idle(2000, what);
+  endtask
+
+  // Mass timeouts, late answers and quarantine release
+  task automatic mass_timeouts(int first_port, int count, int timeout);
+    mxs_request held[$];
+    int restarts_before[PORTS];
+    int timed_out = 0;
+    int enables = 'hFF;
+    string what = $sformatf("timeout: ports %0d to %0d", first_port, first_port + count - 1);
+
+    note($sformatf("%s: every tag held, tag timeout %0d", what, timeout));
+    configure(0, REG_TAG_TIMEOUT, timeout);
+    for (int p = first_port; p < first_port + count; p++) begin
+      link[p].hold_requests = TAGS;
+      link[p].set_round_trip(4, 16);
+    end
+    scoreboard.quiet_timeouts = 1;
+
+    // Space the requests out. Each tag is then for a few cycles the lowest
+    // free one with no request waiting.
+    for (int i = 0; i < TAGS; i++) begin
+      for (int p = first_port; p < first_port + count; p++) held.push_back(mixed((i + p) % LANES, p));
+      wait_cycles(4);
+    end
+    wait_all_done(held, 16 * timeout + 800, what);
+    scoreboard.quiet_timeouts = 0;
+    foreach (held[i])
+      if (held[i].timed_out) timed_out++;
+    note($sformatf("%s: %0d of %0d requests timed out", what, timed_out, held.size()));
+    if (timed_out != held.size()) fail($sformatf("%s: %0d requests were not answered by a timeout", what,
+                                                 held.size() - timed_out));
+    configure(0, REG_TAG_TIMEOUT, 64);
+
+    note($sformatf("%s: late answers, some reads in part", what));
+    for (int p = first_port; p < first_port + count; p++) link[p].release_late(60);
+    wait_idle(1000, what);
+
+    // Free or keep quarantined tags with error responses
+    for (int p = first_port; p < first_port + count; p++) begin
+      int freed = 0;
+      int kept = 0;
+      for (int index = 0; index < TAGS; index++)
+        if (model.tag_state[p][index] == TAG_QUARANTINED) begin
+          mxs_request owner = model.tag_owner[p][index];
+          logic [7:0] tag = owner.switch_tag;
+          if (random.chance(75)) begin
+            freed++;
+          end else begin
+            tag[7:6] = tag[7:6] + 2'd1 + 2'(random.range(0, 2));
+            kept++;
+          end
+          link[p].inject(header(OP_ERROR, owner.traffic_class, 0, 1'b1, 1'b0, tag, 0, 24'h0, 20'h0));
+        end
+      note($sformatf("%s: port %0d, %0d quarantined tags get an error response, %0d a stale one", what, p, freed,
+                     kept));
+    end
+    wait_idle(1000, what);
+
+    // Check that only quarantined tags stay out of use
+    for (int p = first_port; p < first_port + count; p++) begin
+      int quarantined = 0;
+      int start = link[p].received;
+      for (int index = 0; index < TAGS; index++)
+        if (model.tag_state[p][index] == TAG_QUARANTINED) quarantined++;
+      link[p].hold_requests = TAGS;
+      for (int i = 0; i < TAGS; i++) void'(mixed(i % LANES, p));
+      wait_received(p, start + TAGS - quarantined, 600, what);
+      wait_cycles(60);
+      if (link[p].received != start + TAGS - quarantined)
+        fail($sformatf("%s: port %0d took %0d tags with %0d in quarantine", what, p, link[p].received - start,
+                       quarantined));
+      link[p].hold_requests = 0;
+      link[p].release_held();
+      wait_idle(1000, what);
+    end
+
+    note($sformatf("%s: a link restart frees the rest", what));
+    for (int p = first_port; p < first_port + count; p++) begin
+      restarts_before[p] = scoreboard.restarts[p];
+      enables[p] = 1'b0;
+    end
+    configure(0, REG_PORT_ENABLE, enables);
+    configure(0, REG_PORT_ENABLE, 'hFF);
+    for (int p = first_port; p < first_port + count; p++) wait_restart(p, restarts_before[p]);
+    for (int p = first_port; p < first_port + count; p++) begin
+      fill_tags(p, what);
+      check_counters(p, what);
+    end
+  endtask
+
+  // Error responses on every tag, in quarantine and while waiting
+  task automatic error_sweep(int first_port, int count);
+    mxs_request held[$];
+    int base[PORTS];
+    string what = $sformatf("timeout: ports %0d to %0d", first_port, first_port + count - 1);
+
+    note($sformatf("%s: every tag times out and is freed by an error response", what));
+    configure(0, REG_TAG_TIMEOUT, 2);
+    for (int p = first_port; p < first_port + count; p++) begin
+      link[p].hold_requests = TAGS;
+      link[p].set_round_trip(4, 16);
+    end
+    scoreboard.quiet_timeouts = 1;
+    for (int i = 0; i < TAGS; i++)
+      for (int p = first_port; p < first_port + count; p++) held.push_back(mixed((i + p) % LANES, p));
+    wait_all_done(held, 16 * 2 + 800, what);
+    scoreboard.quiet_timeouts = 0;
+    configure(0, REG_TAG_TIMEOUT, 64);
+    for (int p = first_port; p < first_port + count; p++) begin
+      link[p].held.delete();
+      for (int index = 0; index < TAGS; index++)
+        if (model.tag_state[p][index] == TAG_QUARANTINED) begin
+          mxs_request owner = model.tag_owner[p][index];
+          link[p].inject(header(OP_ERROR, owner.traffic_class, 0, 1'b1, 1'b0, owner.switch_tag, 0, 24'h0, 20'h0));
+        end
+    end
+    wait_idle(1000, what);
+    for (int p = first_port; p < first_port + count; p++) fill_tags(p, what);
+
+    note($sformatf("%s: every tag answered with an error response", what));
+    for (int p = first_port; p < first_port + count; p++) begin
+      base[p] = link[p].received;
+      link[p].hold_requests = TAGS;
+    end
+    for (int i = 0; i < TAGS; i++)
+      for (int p = first_port; p < first_port + count; p++) void'(mixed((i + p) % LANES, p));
+    for (int p = first_port; p < first_port + count; p++) wait_received(p, base[p] + TAGS, 600, what);
+    for (int p = first_port; p < first_port + count; p++) link[p].release_held(1);
+    wait_idle(1000, what);
+    for (int p = first_port; p < first_port + count; p++) fill_tags(p, what);
+  endtask
+
+  // Stale flits for every free tag
+  task automatic stale_storm(string what);
+    wait_idle(2000, what);
+    note($sformatf("%s: two stale flits for every free tag", what));
+    for (int p = 0; p < PORTS; p++)
+      for (int index = 0; index < TAGS; index++)
+        if (model.generation_known[p][index] &&
+            (model.tag_state[p][index] == TAG_FREE || model.tag_state[p][index] == TAG_COMPLETE)) begin
+          logic [7:0] tag = index;
+          tag[7:6] = model.tag_generation[p][index] + (model.tag_state[p][index] == TAG_COMPLETE ? 1 : 0);
+          link[p].inject(header(OP_ERROR, random.range(0, CLASSES - 1), 0, 1'b1, 1'b0, tag, 0, 24'h0, 20'h0));
+          link[p].inject(header(random.chance(50) ? OP_READ_RESPONSE : OP_WRITE_RESPONSE, random.range(0, CLASSES - 1),
+                                random.range(0, 1), 1'b1, 1'b0, tag, 0, 24'h0, 20'h0));
+        end
+    wait_idle(1000, what);
+    for (int p = 0; p < PORTS; p++) check_counters(p, what);
+  endtask
+
+  // Late answers while the timeout answers wait
+  task automatic late_while_held(int first, int second);
+    int ports[2] = '{first, second};
+    mxs_request held[$];
+    int base[2];
+    int restarts_before[2];
+    int enables = 'hFF;
+    int waiting = 0;
+    string what = $sformatf("timeout: ports %0d and %0d, late answers before the timeout answers leave", first,
+                            second);
+
+    note(what);
+    configure(0, REG_TAG_TIMEOUT, 12);
+    foreach (ports[k]) begin
+      base[k] = link[ports[k]].received;
+      link[ports[k]].set_round_trip(8, 8);
+      link[ports[k]].hold_requests = TAGS;
+    end
+    for (int i = 0; i < TAGS; i++)
+      foreach (ports[k]) held.push_back(mixed(k, ports[k]));
+    foreach (ports[k]) wait_received(ports[k], base[k] + TAGS, 400, what);
+
+    // Answer tags 0 to 15 now. New requests get these lower indexes later.
+    foreach (ports[k])
+      for (int index = 0; index < 16; index++)
+        if (!link[ports[k]].release_index(index))
+          fail($sformatf("%s: port %0d has no request held with tag index %0d", what, ports[k], index));
+    wait_idle_port(first, 200, what);
+    wait_idle_port(second, 200, what);
+
+    // Hold the uplink and fill each skid buffer
+    scoreboard.uplink_held = 1;
+    fabric.hold_returns = 1;
+    for (int p = 0; p < PORTS; p++)
+      if (p != first && p != second)
+        for (int i = 0; i < 8; i++) void'(read(i % LANES, p, random.range(0, CLASSES - 1)));
+    wait_cycles(40);
+    foreach (ports[k]) begin
+      link[ports[k]].error_requests = 16;
+      for (int i = 0; i < 16; i++) void'(read(k, ports[k], random.range(0, CLASSES - 1)));
+    end
+    wait_cycles(16 * 12 + 32 + 40);
+    foreach (held[i])
+      if (!held[i].done) waiting++;
+    note($sformatf("%s: %0d of %0d timeout answers still inside the switch", what, waiting, 2 * (TAGS - 16)));
+
+    foreach (ports[k]) begin
+      link[ports[k]].error_percent = 40;
+      link[ports[k]].release_late(50);
+      link[ports[k]].error_percent = 0;
+    end
+    foreach (ports[k]) wait_link_sent(ports[k], 200, what);
+    wait_cycles(20);
+
+    // Reuse the freed tags for younger requests
+    for (int i = 0; i < 24; i++)
+      foreach (ports[k]) void'(mixed(k, ports[k]));
+    wait_cycles(120);
+    foreach (ports[k]) begin
+      int p = ports[k];
+      mxs_request strict[$];
+      for (int index = 0; index < TAGS; index++)
+        if (model.tag_state[p][index] == TAG_ACTIVE ||
+            (model.tag_state[p][index] == TAG_COMPLETE && model.tag_owner[p][index].up_seen == 0)) begin
+          mxs_request owner = model.tag_owner[p][index];
+          int position = strict.size();
+          while (position > 0 && strict[position - 1].allocation > owner.allocation) position--;
+          strict.insert(position, owner);
+        end
+      scoreboard.strict_order[p] = strict;
+      scoreboard.strict_checked[p] = 0;
+      note($sformatf("%s: port %0d has %0d timeout answers and responses waiting", what, p, strict.size()));
+    end
+
+    // Restart while the answers wait
+    foreach (ports[k]) begin
+      restarts_before[k] = scoreboard.restarts[ports[k]];
+      enables[ports[k]] = 1'b0;
+    end
+    void'(config_access(0, OP_CONFIG_WRITE, REG_PORT_ENABLE, enables));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_PORT_ENABLE, 'hFF));
+    wait_cycles(100);
+    foreach (ports[k])
+      if (scoreboard.restart_fall_cycle[ports[k]] >= 0 || scoreboard.restarts[ports[k]] != restarts_before[k])
+        fail($sformatf("%s: dn_ready of port %0d fell while its timeout answers waited", what, ports[k]));
+    fabric.hold_returns = 0;
+    wait_all_done(held, 1000, what);
+    foreach (ports[k]) wait_restart(ports[k], restarts_before[k]);
+    wait_idle(1000, what);
+    scoreboard.uplink_held = 0;
+    configure(0, REG_TAG_TIMEOUT, 64);
+
+    foreach (ports[k]) begin
+      int p = ports[k];
+      note($sformatf("%s: port %0d sent %0d answers upward in allocation order", what, p,
+                     scoreboard.strict_checked[p]));
+      if (scoreboard.strict_order[p].size() != 0)
+        fail($sformatf("%s: %0d answers of port %0d still unchecked", what, scoreboard.strict_order[p].size(), p));
+      scoreboard.strict_order[p].delete();
+      fill_tags(p, what);
+      check_counters(p, what);
+    end
   endtask
 
   // Tag timeouts, error responses and a link restart
@@ -620,6 +973,16 @@ module erinome_mxs_tb;
     int busiest = 0;
     int restarts_before;
     int uses[TAGS];
+
+    // Use 63 to set every timeout counter bit below 64
+    mass_timeouts(0, 3, 63);
+    mass_timeouts(3, 3, 63);
+    mass_timeouts(6, 2, 63);
+    for (int p = 0; p < PORTS; p += 2) late_while_held(p, p + 1);
+    error_sweep(0, 3);
+    error_sweep(3, 3);
+    error_sweep(6, 2);
+    stale_storm("timeout");
 
     note("timeout: port 2, a read whose answer comes after 300 more reads");
     configure(0, REG_TAG_TIMEOUT, 4);
@@ -812,7 +1175,174 @@ module erinome_mxs_tb;
       mxs_request request = read(0, 6, 0);
       wait_done(request, 400, "stall: port 6 enabled again");
     end
+
+    note("stall: a credit limit of 2 on every port and class");
+    for (int c = 0; c < CLASSES; c++) configure(0, REG_CREDIT_LIMIT + c, 2);
+    configure(0, REG_ADMISSION_TIMEOUT, 24);
+    for (int p = 0; p < PORTS; p++) limit_by_class(p);
+    for (int c = 0; c < CLASSES; c++) configure(0, REG_CREDIT_LIMIT + c, 16);
+
+    note("stall: the egress queue full on every port, classes interleaved");
+    for (int p = 0; p < PORTS; p++) full_queue(p);
+
+    note("stall: the longest admission timeout");
+    configure(0, REG_ADMISSION_TIMEOUT, 1023);
+    configure(0, REG_CREDIT_LIMIT + 1, 1);
+    link[2].hold_credits = 1;
+    begin
+      mxs_request last;
+      int waited;
+      for (int i = 0; i < 17; i++) void'(read(0, 2, 1));
+      wait_received(2, link[2].received + 16, 400, "stall: the longest admission timeout");
+      wait_cycles(20);
+      last = read(0, 2, 1);
+      last.allowed_refusals = 1 << CODE_ADMISSION;
+      wait_done(last, 1200, "stall: the longest admission timeout");
+      waited = last.up_cycle[0] - last.sent_cycle;
+      note($sformatf("stall: refused %0d cycles after it was sent, admission timeout 1023", waited));
+      if (!last.refused_late || waited > 1023 + 4 + 20)
+        fail($sformatf("stall: the request was not refused in time with an admission timeout of 1023"));
+    end
+    link[2].hold_credits = 0;
+    wait_idle(1000, "stall: the longest admission timeout");
+    configure(0, REG_CREDIT_LIMIT + 1, 16);
     configure(0, REG_ADMISSION_TIMEOUT, 256);
+  endtask
+
+  // Admission at a credit limit of 2, per class
+  task automatic limit_by_class(int port);
+    mxs_request requests[$];
+    mxs_request extras[CLASSES];
+    int lane = port % LANES;
+    int refused = 0;
+    string what = $sformatf("stall: port %0d at a credit limit of 2", port);
+
+    link[port].set_round_trip(4, 8);
+    link[port].hold_credits = 1;
+    for (int c = 0; c < CLASSES; c++) begin
+      for (int i = 0; i < 18; i++) requests.push_back(read(lane, port, c));
+      extras[c] = read(lane, port, c);
+      extras[c].allowed_refusals = 1 << CODE_ADMISSION;
+    end
+    begin
+      int start = cycle;
+      while (!extras[CLASSES - 1].refused_late && !extras[CLASSES - 1].seen_downstream && cycle - start < 600)
+        @(posedge clk);
+    end
+    wait_cycles(20);
+    foreach (extras[c])
+      if (extras[c].refused_late) refused++;
+      else fail($sformatf("%s: request %0d of class %0d was not refused", what, 19, c));
+    link[port].hold_credits = 0;
+    wait_idle(1000, what);
+    foreach (requests[i])
+      if (!requests[i].seen_downstream)
+        fail($sformatf("%s: %s did not reach the link", what, requests[i].name()));
+    note($sformatf("%s: 18 requests of each class admitted, %0d of 4 refused", what, refused));
+  endtask
+
+  // Full egress queue, credits returned a few at a time
+  task automatic full_queue(int port);
+    int classes[$];
+    int base = link[port].received;
+    int extra_class;
+    mxs_request extra;
+    string what = $sformatf("stall: port %0d with a full egress queue", port);
+
+    configure(1, REG_ADMISSION_TIMEOUT, 24);
+    link[port].set_round_trip(4, 8);
+    link[port].hold_credits = 1;
+    for (int c = 0; c < CLASSES; c++)
+      for (int i = 0; i < 32; i++) classes.push_back(c);
+    shuffle(classes);
+    foreach (classes[i]) void'(read(i % LANES, port, classes[i]));
+    wait_received(port, base + TAGS, 600, what);
+    wait_cycles(60);
+
+    // Raise the class limit so that only the full queue refuses
+    extra_class = random.range(0, CLASSES - 1);
+    configure(1, REG_CREDIT_LIMIT + extra_class, 20);
+    extra = read(0, port, extra_class);
+    extra.allowed_refusals = 1 << CODE_ADMISSION;
+    begin
+      int start = cycle;
+      while (!extra.refused_late && !extra.seen_downstream && cycle - start < 200) @(posedge clk);
+    end
+    if (!extra.refused_late) fail($sformatf("%s: a 65th request was not refused", what));
+    configure(1, REG_CREDIT_LIMIT + extra_class, 16);
+    configure(1, REG_ADMISSION_TIMEOUT, 256);
+
+    note($sformatf("%s: credits come back a few at a time", what));
+    link[port].trickle_percent = 15;
+    for (int i = 0; i < 48; i++) begin
+      void'(mixed(i % LANES, port));
+      wait_cycles(2);
+    end
+    wait_cycles(100);
+    link[port].trickle_percent = 0;
+    link[port].hold_credits = 0;
+    wait_idle(1000, what);
+  endtask
+
+  // Link restart with queued requests and a late link
+  task automatic restart_port(int port);
+    mxs_request queued[$];
+    mxs_request request;
+    int base = link[port].received;
+    int restarts_before = scoreboard.restarts[port];
+    int enables = 'hFF;
+    int discarded = 0;
+    string what = $sformatf("refused: restart of port %0d", port);
+
+    note($sformatf("%s: 16 requests on the link, 4 queued behind held credits, 2 more held by the link", what));
+    link[port].set_round_trip(4, 12);
+    link[port].hold_credits = 1;
+    for (int i = 0; i < 20; i++) queued.push_back(read(i % LANES, port, port % CLASSES));
+    wait_received(port, base + 16, 400, what);
+    link[port].hold_requests = 2;
+    for (int i = 0; i < 2; i++) queued.push_back(read(i, port, (port + 3) % CLASSES));
+    wait_received(port, base + 18, 400, what);
+    wait_cycles(30);
+
+    enables[port] = 1'b0;
+    configure(0, REG_PORT_ENABLE, enables);
+    request = read(1, port, (port + 1) % CLASSES);
+    wait_done(request, 200, what);
+
+    link[port].late_fall_cycles = 3 + port % 5;
+    link[port].strays = 1 + port % 3;
+    link[port].strays_sent = 0;
+    configure(0, REG_PORT_ENABLE, 'hFF);
+    wait_cycles(60);
+    if (scoreboard.restart_fall_cycle[port] >= 0 || scoreboard.restarts[port] != restarts_before)
+      fail($sformatf("%s: dn_ready fell while two reads were still on the link", what));
+    link[port].release_held();
+    begin
+      int start = cycle;
+      while (scoreboard.restart_fall_cycle[port] < 0 && scoreboard.restarts[port] == restarts_before &&
+             cycle - start < 400) @(posedge clk);
+    end
+    request = read(0, port, (port + 2) % CLASSES);
+    wait_restart(port, restarts_before);
+    wait_done(request, 200, what);
+    if (request.outcome != OUTCOME_REFUSED)
+      fail($sformatf("%s: the bench sent its probe after the restart ended", what));
+
+    foreach (queued[i])
+      if (queued[i].discarded) discarded++;
+    note($sformatf("%s: %0d queued requests discarded, %0d stray flits sent while dn_ready was low", what, discarded,
+                   link[port].strays_sent));
+    if (discarded != 4) fail($sformatf("%s: %0d queued requests discarded, expected 4", what, discarded));
+    if (link[port].strays_sent != 1 + port % 3)
+      fail($sformatf("%s: the link sent %0d stray flits, expected %0d", what, link[port].strays_sent,
+                     1 + port % 3));
+    link[port].late_fall_cycles = 0;
+    link[port].hold_credits = 0;
+
+    note($sformatf("%s: traffic on every class after the restart", what));
+    for (int i = 0; i < 24; i++) queued.push_back(mixed(i % LANES, port));
+    wait_idle(1000, what);
+    check_counters(port, what);
   endtask
 
   // Refused requests beside port responses
@@ -869,6 +1399,166 @@ module erinome_mxs_tb;
                        light));
     end
     configure(0, REG_PORT_WEIGHT, 1);
+
+    for (int p = 0; p < PORTS; p++) restart_port(p);
+  endtask
+
+  // Allocation orders of the age tests
+  int age_permutation[PORTS][$];
+
+  // Age order with every tag of two ports complete
+  task automatic age_order(int first, int second, bit reverse);
+    int ports[2] = '{first, second};
+    int base[2];
+    int restarts_before[2];
+    int enables = 'hFF;
+    mxs_request strict[2][$];
+    string what = $sformatf("ordering: age order on ports %0d and %0d", first, second);
+
+    note($sformatf("%s: every tag held", what));
+    foreach (ports[k]) begin
+      int p = ports[k];
+      base[k] = link[p].received;
+      link[p].set_round_trip(4, 4);
+      link[p].reverse_percent = 0;
+      link[p].hold_requests = 1 << 20;
+    end
+    for (int i = 0; i < TAGS; i++)
+      foreach (ports[k]) void'(mixed(k, ports[k]));
+    foreach (ports[k]) wait_received(ports[k], base[k] + TAGS, 600, what);
+
+    // Stale error responses for every waiting tag
+    foreach (ports[k])
+      for (int index = 0; index < TAGS; index++)
+        if (model.tag_state[ports[k]][index] == TAG_ACTIVE) begin
+          logic [7:0] tag = model.tag_owner[ports[k]][index].switch_tag;
+          tag[7:6] = tag[7:6] + 2'd1 + 2'(random.range(0, 2));
+          link[ports[k]].inject(header(OP_ERROR, random.range(0, CLASSES - 1), 0, 1'b1, 1'b0, tag, 0, 24'h0, 20'h0));
+        end
+    foreach (ports[k]) wait_link_sent(ports[k], 200, what);
+
+    // Answer the tags one at a time in the chosen order. Each freed tag
+    // goes straight to a new request.
+    if (reverse) note($sformatf("%s: tags answered and taken again in the reverse order", what));
+    else note($sformatf("%s: tags answered and taken again in a random order", what));
+    foreach (ports[k])
+      if (!reverse || age_permutation[ports[k]].size() != TAGS) begin
+        int order[$];
+        for (int index = 0; index < TAGS; index++) order.push_back(index);
+        shuffle(order);
+        age_permutation[ports[k]] = order;
+      end
+    for (int i = 0; i < TAGS; i++) begin
+      foreach (ports[k]) begin
+        int index = age_permutation[ports[k]][reverse ? TAGS - 1 - i : i];
+        void'(mixed(k, ports[k]));
+        if (!link[ports[k]].release_index(index))
+          fail($sformatf("%s: port %0d has no request held with tag index %0d", what, ports[k], index));
+      end
+      wait_cycles(3);
+    end
+    foreach (ports[k]) wait_received(ports[k], base[k] + 2 * TAGS, 600, what);
+
+    // Hold the uplink and fill each skid buffer with one-flit error
+    // responses. A read would leave one entry free for a younger write.
+    note($sformatf("%s: uplink held", what));
+    fabric.hold_returns = 1;
+    for (int p = 0; p < PORTS; p++)
+      if (p != first && p != second)
+        for (int i = 0; i < 8; i++) void'(read(i % LANES, p, random.range(0, CLASSES - 1)));
+    wait_cycles(100);
+    foreach (ports[k]) begin
+      link[ports[k]].error_percent = 10;
+      link[ports[k]].duplicate_percent = 10;
+      link[ports[k]].mismatch_percent = 10;
+      link[ports[k]].flit_gap = 6;
+      link[ports[k]].reverse_percent = 50;
+      for (int i = 0; i < 20; i++) link[ports[k]].release_one(1);
+    end
+    foreach (ports[k]) wait_link_sent(ports[k], 400, what);
+    wait_cycles(40);
+
+    // Answer the rest, then reuse the freed tags
+    foreach (ports[k]) begin
+      link[ports[k]].set_round_trip(2, 80);
+      while (link[ports[k]].held.size() > 0) link[ports[k]].release_one();
+    end
+    foreach (ports[k]) wait_link_sent(ports[k], 400, what);
+    wait_cycles(20);
+    for (int i = 0; i < 24; i++)
+      foreach (ports[k]) void'(mixed(k, ports[k]));
+    wait_cycles(80);
+
+    // Stale flits for the complete tags
+    foreach (ports[k]) begin
+      int p = ports[k];
+      for (int index = 0; index < TAGS; index++)
+        if (model.tag_state[p][index] == TAG_ACTIVE ||
+            (model.tag_state[p][index] == TAG_COMPLETE && model.tag_owner[p][index].up_seen == 0)) begin
+          mxs_request owner = model.tag_owner[p][index];
+          int position = strict[k].size();
+          while (position > 0 && strict[k][position - 1].allocation > owner.allocation) position--;
+          strict[k].insert(position, owner);
+          if (model.tag_state[p][index] == TAG_COMPLETE)
+            link[p].inject(header(random.chance(50) ? OP_ERROR : owner.response_opcode, owner.traffic_class, 0, 1'b1,
+                                  1'b0, owner.switch_tag, 0, 24'h0, 20'h0));
+        end
+      scoreboard.strict_order[p] = strict[k];
+      scoreboard.strict_checked[p] = 0;
+      note($sformatf("%s: port %0d has %0d tags complete while it cannot select", what, p, strict[k].size()));
+      link[p].release_held();
+      link[p].hold_requests = 0;
+    end
+    foreach (ports[k]) wait_link_sent(ports[k], 400, what);
+    wait_cycles(20);
+
+    // Restart both ports while every response waits
+    note($sformatf("%s: link restart while every response waits for the uplink", what));
+    foreach (ports[k]) begin
+      restarts_before[k] = scoreboard.restarts[ports[k]];
+      enables[ports[k]] = 1'b0;
+    end
+    void'(config_access(0, OP_CONFIG_WRITE, REG_PORT_ENABLE, enables));
+    void'(config_access(0, OP_CONFIG_WRITE, REG_PORT_ENABLE, 'hFF));
+    wait_cycles(100);
+    foreach (ports[k])
+      if (scoreboard.restart_fall_cycle[ports[k]] >= 0 || scoreboard.restarts[ports[k]] != restarts_before[k])
+        fail($sformatf("%s: dn_ready of port %0d fell while its responses waited for the uplink", what, ports[k]));
+    fabric.hold_returns = 0;
+    foreach (ports[k]) wait_restart(ports[k], restarts_before[k]);
+    wait_idle(2000, what);
+
+    foreach (ports[k]) begin
+      int p = ports[k];
+      note($sformatf("%s: port %0d sent %0d responses upward in allocation order", what, p,
+                     scoreboard.strict_checked[p]));
+      if (scoreboard.strict_checked[p] != strict[k].size() || scoreboard.strict_order[p].size() != 0)
+        fail($sformatf("%s: %0d of %0d responses of port %0d checked in order", what, scoreboard.strict_checked[p],
+                       strict[k].size(), p));
+      scoreboard.strict_order[p].delete();
+      link[p].error_percent = 0;
+      link[p].duplicate_percent = 0;
+      link[p].mismatch_percent = 0;
+      link[p].flit_gap = 0;
+      link[p].reverse_percent = 0;
+      link[p].set_round_trip(8, 8);
+    end
+  endtask
+
+  // Wait for the answers of one port
+  task automatic wait_idle_port(int port, int limit, string what);
+    int start = cycle;
+    while ((link[port].schedule_flit.size() != 0 || model.waiting_upward[port].size() != 0) && cycle - start < limit)
+      @(posedge clk);
+    if (link[port].schedule_flit.size() != 0 || model.waiting_upward[port].size() != 0)
+      fail($sformatf("%s: port %0d still has answers open", what, port));
+  endtask
+
+  task automatic wait_link_sent(int port, int limit, string what);
+    int start = cycle;
+    while (link[port].schedule_flit.size() != 0 && cycle - start < limit) @(posedge clk);
+    if (link[port].schedule_flit.size() != 0) fail($sformatf("%s: link %0d still has %0d flits to send", what, port,
+                                                             link[port].schedule_flit.size()));
   endtask
 
   // Ordering after stalls, on both lanes and among configuration accesses
@@ -926,6 +1616,14 @@ module erinome_mxs_tb;
     wait_idle(3000, "ordering");
     check_register(0, REG_REFUSED);
     check_idle_credits("ordering");
+
+    for (int p = 0; p < PORTS; p++) begin
+      link[p].set_round_trip(8, 8);
+      link[p].reverse_percent = 0;
+    end
+    for (int round = 0; round < 2; round++)
+      for (int p = 0; p < PORTS; p += 2) age_order(p, (p + 1 + 2 * round) % PORTS, round == 1);
+    stale_storm("ordering");
   endtask
 
   // Configuration registers

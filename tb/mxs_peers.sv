@@ -145,10 +145,21 @@ package mxs_peers_pkg;
 
     // Requests answered out of the ordinary
     int hold_requests;
+    int first_only_requests;
     int error_requests;
     bit error_after_first;
     bit keep_held;
     flit_t held[$];
+
+    // Misbehaviour that the link rules allow
+    int flit_gap;
+    int mismatch_percent;
+    int error_percent;
+    int duplicate_percent;
+    int trickle_percent;
+    int late_fall_cycles;
+    int strays;
+    int strays_sent;
 
     // Response flits in order of their due cycle
     flit_t schedule_flit[$];
@@ -186,17 +197,19 @@ package mxs_peers_pkg;
     endfunction
 
     // Answer a request as the memory buffer does
-    function void answer(flit_t request, int round_trip, bit error);
+    function void answer(flit_t request, int round_trip, bit error, int first_too = -1);
       logic [2:0] opcode = opcode_of(request);
       int flits = opcode == OP_READ ? 2 : 1;
       logic [2:0] response_opcode = (opcode == OP_READ || opcode == OP_CONFIG_READ) ? OP_READ_RESPONSE
                                                                                    : OP_WRITE_RESPONSE;
       int last_due = now + (round_trip < flits ? flits : round_trip);
       bit reverse = flits == 2 && random.chance(reverse_percent);
+      bit first = first_too < 0 ? error_after_first : first_too != 0;
+      int gap;
       flit_t flit;
 
       if (error) begin
-        if (error_after_first && flits == 2) begin
+        if (first && flits == 2) begin
           flit = header(response_opcode, class_of(request), 0, 1'b0, 1'b0, tag_of(request), hops_of(request),
                         request[43:20], request[63:44]);
           flit[319:64] = response_data(request[319:64], 0);
@@ -209,12 +222,23 @@ package mxs_peers_pkg;
         return;
       end
 
+      // Wrong opcode or index ahead of the answer
+      if (random.chance(mismatch_percent)) begin
+        bit wrong_index = flits == 1 && random.chance(50);
+        logic [2:0] wrong_opcode = response_opcode == OP_READ_RESPONSE ? OP_WRITE_RESPONSE : OP_READ_RESPONSE;
+        flit = header(wrong_index ? response_opcode : wrong_opcode, class_of(request), wrong_index ? 1 : 0, 1'b1, 1'b0,
+                      tag_of(request), hops_of(request), request[43:20], request[63:44]);
+        flit[319:64] = response_data(request[319:64], 3);
+        schedule(flit, last_due - flits - flit_gap - 1);
+      end
+
+      gap = 1 + random.range(0, flit_gap);
       for (int slot = 0; slot < flits; slot++) begin
         int position = reverse ? slot : flits - 1 - slot;
         flit = header(response_opcode, class_of(request), slot, slot == flits - 1, 1'b0, tag_of(request),
                       hops_of(request), request[43:20], request[63:44]);
         flit[319:64] = response_data(request[319:64], slot);
-        schedule(flit, last_due - position);
+        schedule(flit, last_due - gap * position);
       end
     endfunction
 
@@ -232,17 +256,76 @@ package mxs_peers_pkg;
       if (hold_requests > 0) begin
         hold_requests--;
         held.push_back(request);
+      end else if (first_only_requests > 0 && opcode_of(request) == OP_READ) begin
+        flit_t flit = header(OP_READ_RESPONSE, class_of(request), 0, 1'b0, 1'b0, tag_of(request), hops_of(request),
+                             request[43:20], request[63:44]);
+        first_only_requests--;
+        flit[319:64] = response_data(request[319:64], 0);
+        schedule(flit, now + random.range(round_trip_low, round_trip_high));
       end else if (error_requests > 0) begin
         error_requests--;
         answer(request, random.range(round_trip_low, round_trip_high), 1);
+      end else if (random.chance(error_percent)) begin
+        answer(request, random.range(round_trip_low, round_trip_high), 1, random.chance(50));
       end else begin
         answer(request, random.range(round_trip_low, round_trip_high), 0);
       end
     endfunction
 
     // Answer the held requests from now on
-    function void release_held();
-      while (held.size() > 0) answer(held.pop_front(), random.range(round_trip_low, round_trip_high), 0);
+    function void release_held(bit error = 0);
+      while (held.size() > 0)
+        answer(held.pop_front(), random.range(round_trip_low, round_trip_high), error, random.chance(50));
+    endfunction
+
+    // Answer one held request, picked at random
+    function void release_one(bit error = 0);
+      int position;
+      flit_t request;
+      if (held.size() == 0) return;
+      position = random.range(0, held.size() - 1);
+      request = held[position];
+      held.delete(position);
+      answer(request, random.range(round_trip_low, round_trip_high), error || random.chance(error_percent),
+             random.chance(50));
+    endfunction
+
+    // Answer the held request of one tag index
+    function bit release_index(int index, bit error = 0);
+      foreach (held[position])
+        if (int'(held[position][13:8]) == index) begin
+          flit_t request = held[position];
+          held.delete(position);
+          answer(request, random.range(round_trip_low, round_trip_high), error, random.chance(50));
+          return 1;
+        end
+      return 0;
+    endfunction
+
+    // Late answers in random order, reads in part
+    function void release_late(int flit_percent);
+      while (held.size() > 0) begin
+        int position = random.range(0, held.size() - 1);
+        flit_t request = held[position];
+        int flits = opcode_of(request) == OP_READ ? 2 : 1;
+        logic [2:0] response_opcode = (opcode_of(request) == OP_READ || opcode_of(request) == OP_CONFIG_READ) ?
+                                      OP_READ_RESPONSE : OP_WRITE_RESPONSE;
+        held.delete(position);
+        if (random.chance(error_percent)) begin
+          flit_t flit = header(OP_ERROR, class_of(request), 0, 1'b1, 1'b0, tag_of(request), hops_of(request),
+                               request[43:20], request[63:44]);
+          flit[319:64] = response_data(request[319:64], 2);
+          schedule(flit, now + random.range(1, 60));
+          continue;
+        end
+        for (int slot = 0; slot < flits; slot++)
+          if (flits == 1 || random.chance(flit_percent)) begin
+            flit_t flit = header(response_opcode, class_of(request), slot, slot == flits - 1, 1'b0, tag_of(request),
+                                 hops_of(request), request[43:20], request[63:44]);
+            flit[319:64] = response_data(request[319:64], slot);
+            schedule(flit, now + random.range(1, 60));
+          end
+      end
     endfunction
 
     // Send a flit that no request asked for
@@ -260,6 +343,22 @@ package mxs_peers_pkg;
       // Drop credits and unanswered requests while the port is not ready
       if (!ready) begin
         if (ready_last) ready_fall_cycle = now;
+        ready_last = 0;
+
+        // Send stray flits before acting on the fall
+        if (now - ready_fall_cycle < late_fall_cycles) begin
+          if (strays > 0 && response_credits > 0) begin
+            response_valid = 1'b1;
+            response_flit = random.flit();
+            response_flit[2:0] = OP_READ_RESPONSE;
+            response_credits--;
+            strays--;
+            strays_sent++;
+            model.unjudged_flit(port);
+          end
+          return;
+        end
+
         for (int c = 0; c < CLASSES; c++) begin
           credits_out[c] = 0;
           grants[c] = 0;
@@ -270,7 +369,6 @@ package mxs_peers_pkg;
         schedule_flit.delete();
         schedule_due.delete();
         if (!keep_held) held.delete();
-        ready_last = 0;
         return;
       end
       if (!ready_last)
@@ -291,7 +389,8 @@ package mxs_peers_pkg;
           request_credit[c] = 1'b1;
           grants[c]--;
           credits_out[c]++;
-        end else if (!hold_credits && returns[c].size() > 0 && returns[c][0] <= now) begin
+        end else if ((!hold_credits || random.chance(trickle_percent)) && returns[c].size() > 0 &&
+                     returns[c][0] <= now) begin
           void'(returns[c].pop_front());
           request_credit[c] = 1'b1;
           credits_out[c]++;
@@ -306,6 +405,7 @@ package mxs_peers_pkg;
         response_credits--;
         sent_flits++;
         model.link_flit(port, response_flit);
+        if (random.chance(duplicate_percent)) schedule(response_flit, now + random.range(1, 4));
       end
     endfunction
   endclass

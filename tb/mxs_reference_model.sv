@@ -281,6 +281,8 @@ package mxs_reference_pkg;
     int complete_cycle = -1;
     bit timed_out;
     logic [1:0] missing;
+    bit [1:0] arrived_late;
+    int read_event[2];
 
     // Upstream side
     flit_t up_flit[2];
@@ -292,7 +294,13 @@ package mxs_reference_pkg;
     bit done;
     bit lost;
     bit no_response;
+    bit discarded;
     bit timeout_reported;
+
+    // Counter read whose value may include unspecified events
+    int counter_port = -1;
+    int counter_kind;
+    int counter_slack;
 
     function new(int serial, int lane, flit_t flit);
       this.serial = serial;
@@ -302,6 +310,8 @@ package mxs_reference_pkg;
       link_cycle[1] = -1;
       up_cycle[0] = -1;
       up_cycle[1] = -1;
+      read_event[0] = -1;
+      read_event[1] = -1;
     endfunction
 
     function string name();
@@ -323,6 +333,7 @@ package mxs_reference_pkg;
     int inject_egress;
     int inject_reorder;
     int counter[PORTS][COUNTERS];
+    int counter_slack[PORTS][COUNTERS];
     int refused;
     bit restarting[PORTS];
 
@@ -366,7 +377,10 @@ package mxs_reference_pkg;
         restarting[p] = 0;
         egress_armed[p] = 0;
         reorder_armed[p] = 0;
-        for (int k = 0; k < COUNTERS; k++) counter[p][k] = 0;
+        for (int k = 0; k < COUNTERS; k++) begin
+          counter[p][k] = 0;
+          counter_slack[p][k] = 0;
+        end
         for (int index = 0; index < TAGS; index++) begin
           tag_state[p][index] = TAG_FREE;
           tag_owner[p][index] = null;
@@ -410,6 +424,17 @@ package mxs_reference_pkg;
 
     function void count(int port, int kind);
       if (counter[port][kind] < COUNTER_LIMIT) counter[port][kind]++;
+    endfunction
+
+    // A flit sent while dn_ready is low may or may not count as stale
+    function void unjudged_flit(int port);
+      counter_slack[port][COUNT_STALE]++;
+    endfunction
+
+    // Take the value that a counter read returned within its slack
+    function void settle_counter(int port, int kind, int seen);
+      counter[port][kind] = seen;
+      counter_slack[port][kind] = 0;
     endfunction
 
     function void count_refusal();
@@ -545,6 +570,7 @@ package mxs_reference_pkg;
       end
       if (address >= REG_COUNTER && address < REG_COUNTER + 8 * PORTS) begin
         counter[(address - REG_COUNTER) / 8][(address - REG_COUNTER) % 8] = 0;
+        counter_slack[(address - REG_COUNTER) / 8][(address - REG_COUNTER) % 8] = 0;
         return 1;
       end
       case (address)
@@ -622,6 +648,11 @@ package mxs_reference_pkg;
       end else begin
         answer = switch_response(OP_READ_RESPONSE, request.traffic_class, request.requester_tag, attributes);
         answer[95:64] = register_value(address);
+        if (address >= REG_COUNTER && address < REG_COUNTER + 8 * PORTS) begin
+          request.counter_port = (address - REG_COUNTER) / 8;
+          request.counter_kind = (address - REG_COUNTER) % 8;
+          request.counter_slack = counter_slack[request.counter_port][request.counter_kind];
+        end
       end
       request.up_flit[0] = answer;
     endfunction
@@ -682,16 +713,22 @@ package mxs_reference_pkg;
           TAG_ACTIVE: begin
 
             // Inside the timeout window either outcome is allowed, so the
-            // tests keep every answer clear of it.
-            if (now - owner.downstream_cycle >= 16 * owner.timeout_low - 1)
-              fail($sformatf("bench: port %0d answers %s %0d cycles after its request, inside the tag timeout window",
-                             port, owner.name(), now - owner.downstream_cycle));
-            if (opcode == OP_ERROR) begin
-              accept_flit(port, owner, flit, 0, 1);
-              accepted = 1;
-            end else if (opcode == owner.response_opcode && slot < owner.response_flits && !owner.held[slot]) begin
-              accept_flit(port, owner, flit, slot, 0);
-              accepted = 1;
+            // tests keep every answer clear of it. Past the window the tag
+            // has timed out and only records what arrives.
+            if (now - owner.downstream_cycle > 16 * owner.timeout_high + 32 + 2) begin
+              if (opcode == OP_ERROR) owner.arrived_late = 2'b11;
+              else if (opcode == owner.response_opcode && slot < owner.response_flits) owner.arrived_late[slot] = 1'b1;
+            end else begin
+              if (now - owner.downstream_cycle >= 16 * owner.timeout_low - 1)
+                fail($sformatf("bench: port %0d answers %s %0d cycles after its request, inside the tag timeout window",
+                               port, owner.name(), now - owner.downstream_cycle));
+              if (opcode == OP_ERROR) begin
+                accept_flit(port, owner, flit, 0, 1);
+                accepted = 1;
+              end else if (opcode == owner.response_opcode && slot < owner.response_flits && !owner.held[slot]) begin
+                accept_flit(port, owner, flit, slot, 0);
+                accepted = 1;
+              end
             end
           end
           TAG_QUARANTINED: begin
@@ -711,14 +748,14 @@ package mxs_reference_pkg;
       upward[15:8] = owner.requester_tag;
       owner.link_cycle[slot] = now;
 
-      // Apply an armed reorder-buffer injection
+      // Apply an armed reorder-buffer injection. It counts when the flit is
+      // read, so a held flit that is discarded never counts.
+      owner.read_event[slot] = -1;
       if (reorder_armed[port]) begin
         int word = reorder_word[port];
         reorder_armed[port] = 0;
-        if (!reorder_double[port]) begin
-          count(port, COUNT_REORDER_CORRECTED);
-        end else begin
-          count(port, COUNT_REORDER_UNCORRECTABLE);
+        owner.read_event[slot] = reorder_double[port] ? COUNT_REORDER_UNCORRECTABLE : COUNT_REORDER_CORRECTED;
+        if (reorder_double[port]) begin
           if (word < 2) begin
             upward[63:0] = header(error ? OP_ERROR : owner.response_opcode, owner.traffic_class, slot,
                                   error || slot == owner.response_flits - 1, 1'b1, owner.requester_tag, 0, 24'h0,
@@ -732,6 +769,7 @@ package mxs_reference_pkg;
       end
 
       if (error) begin
+        if (owner.read_event[slot] >= 0) count(port, owner.read_event[slot]);
         owner.held[0] = 0;
         owner.held[1] = 0;
         owner.up_flit[0] = upward;
@@ -748,6 +786,8 @@ package mxs_reference_pkg;
             owner.up_ignore[k] = owner.held_ignore[k];
           end
           owner.up_count = owner.response_flits;
+          for (int k = 0; k < owner.response_flits; k++)
+            if (owner.read_event[k] >= 0) count(port, owner.read_event[k]);
           complete(port, owner);
         end
       end
@@ -766,18 +806,38 @@ package mxs_reference_pkg;
       owner.timed_out = 1;
       owner.missing = 0;
       for (int slot = 0; slot < owner.response_flits; slot++)
-        if (!owner.held[slot]) owner.missing[slot] = 1'b1;
+        if (!owner.held[slot] && !owner.arrived_late[slot]) owner.missing[slot] = 1'b1;
       owner.held[0] = 0;
       owner.held[1] = 0;
       tag_state[owner.port][index] = TAG_QUARANTINED;
       count(owner.port, COUNT_TIMEOUT);
       count(owner.port, COUNT_QUARANTINED);
+      if (owner.missing == 0) free_tag(owner.port, index);
     endfunction
 
     // Free every quarantined tag of a port at its link restart
     function void link_restart(int port);
       for (int index = 0; index < TAGS; index++)
         if (tag_state[port][index] == TAG_QUARANTINED) free_tag(port, index);
+    endfunction
+
+    // Discard the requests still queued at a link restart. Their requester
+    // tags are reused at once, as the fabric would after its own timeout.
+    function void discard_queued(int port, ref mxs_request discarded[$]);
+      foreach (outstanding[tag]) begin
+        mxs_request request = outstanding[tag];
+        if (request.port == port && request.outcome == OUTCOME_STEERED && !request.seen_downstream &&
+            !request.refused_late && !request.no_response)
+          discarded.push_back(request);
+      end
+      foreach (discarded[i]) begin
+        discarded[i].no_response = 1;
+        discarded[i].discarded = 1;
+        discarded[i].done = 1;
+        open_requests--;
+        outstanding.delete(discarded[i].requester_tag);
+        free_tags.push_back(discarded[i].requester_tag);
+      end
     endfunction
 
     function void finish_request(mxs_request request);

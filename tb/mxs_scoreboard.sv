@@ -20,6 +20,10 @@ package mxs_scoreboard_pkg;
     // Requests of one lane, port and class in lane order
     mxs_request lane_order[LANES * PORTS * CLASSES][$];
 
+    // Responses all complete while the port cannot select
+    mxs_request strict_order[PORTS][$];
+    int strict_checked[PORTS];
+
     // Per-lane order of the answers and refusals made by the switch
     int last_config_answer[LANES];
     int last_refusal[LANES];
@@ -40,6 +44,8 @@ package mxs_scoreboard_pkg;
     int last_own_flit;
     bit starvation_check;
     int starvation_failures;
+    bit quiet_timeouts;
+    bit uplink_held;
 
     // Lane alternation for one port and class
     bit alternation_check;
@@ -133,9 +139,20 @@ package mxs_scoreboard_pkg;
           if (reset_expected) begin
             restart_fall_cycle[p] = -1;
           end else if (model.restarting[p]) begin
+            mxs_request discarded[$];
+            for (int index = 0; index < TAGS; index++)
+              if (model.tag_state[p][index] == TAG_ACTIVE)
+                fail($sformatf("port %0d: dn_ready fell for a link restart while %s waits for its response", p,
+                               model.tag_owner[p][index].name()));
+            foreach (model.waiting_upward[p][i])
+              fail($sformatf("port %0d: dn_ready fell for a link restart before %s left the switch", p,
+                             model.waiting_upward[p][i].name()));
             restart_fall_cycle[p] = now;
             model.link_restart(p);
-            note($sformatf("port %0d: link restart, dn_ready low", p));
+            model.discard_queued(p, discarded);
+            foreach (discarded[i]) forget_order(discarded[i]);
+            note($sformatf("port %0d: link restart, dn_ready low, %0d queued requests discarded", p,
+                           discarded.size()));
           end else begin
             fail($sformatf("port %0d: dn_ready fell outside a reset or link restart", p));
           end
@@ -189,6 +206,10 @@ package mxs_scoreboard_pkg;
       if (request.outcome != OUTCOME_STEERED) begin
         fail($sformatf("port %0d: %s should have been %s but reached the link", port, request.name(),
                        request.outcome == OUTCOME_CONFIG ? "answered by the switch" : "refused"));
+        return;
+      end
+      if (request.discarded) begin
+        fail($sformatf("port %0d: %s was queued at the link restart and must be discarded", port, request.name()));
         return;
       end
       if (request.egress_dropped) begin
@@ -257,8 +278,8 @@ package mxs_scoreboard_pkg;
       request = model.outstanding[int'(tag)];
 
       if (request.no_response) begin
-        fail($sformatf("uplink lane %0d: %s was dropped in the egress queue but got a response", lane,
-                       request.name()));
+        fail($sformatf("uplink lane %0d: %s was %s but got a response", lane, request.name(),
+                       request.discarded ? "discarded at a link restart" : "dropped in the egress queue"));
         return;
       end
 
@@ -271,10 +292,14 @@ package mxs_scoreboard_pkg;
           fail($sformatf("uplink lane %0d: timeout answer of %s is wrong, %s", lane, request.name(),
                          differences(flit, expected, '0)));
         if (waited <= 16 * request.timeout_low ||
-            waited > 16 * request.timeout_high + 32 + TIMEOUT_UPLINK_SLACK)
+            (waited > 16 * request.timeout_high + 32 + TIMEOUT_UPLINK_SLACK && !port_streaming(request.port) &&
+             !uplink_held))
           fail($sformatf("uplink lane %0d: %s timed out %0d cycles after its request, outside %0d to %0d", lane,
                          request.name(), waited, 16 * request.timeout_low, 16 * request.timeout_high + 32));
-        note($sformatf("port %0d: %s timed out after %0d cycles", request.port, request.name(), waited));
+        if (!quiet_timeouts)
+          note($sformatf("port %0d: %s timed out after %0d cycles", request.port, request.name(), waited));
+        check_strict_order(request);
+        last_port_flit[request.port] = now;
         model.quarantine(request);
         own_flit(request, flit);
         return;
@@ -325,7 +350,11 @@ package mxs_scoreboard_pkg;
       end
 
       // Compare with the next flit owed
-      if (request.outcome == OUTCOME_CONFIG && request.flit[2:0] == OP_CONFIG_READ &&
+      if (request.outcome == OUTCOME_CONFIG && request.counter_port >= 0 && flit[63:0] == request.up_flit[0][63:0] &&
+          flit[319:96] == request.up_flit[0][319:96] && flit[95:64] >= request.up_flit[0][95:64] &&
+          flit[95:64] <= request.up_flit[0][95:64] + request.counter_slack)
+        model.settle_counter(request.counter_port, request.counter_kind, int'(flit[95:64]));
+      else if (request.outcome == OUTCOME_CONFIG && request.flit[2:0] == OP_CONFIG_READ &&
           flit[63:0] == request.up_flit[0][63:0] && flit[95:64] != request.up_flit[0][95:64])
         fail($sformatf("uplink lane %0d: register 0x%02h read 0x%0h, expected 0x%0h (%s)", lane, request.flit[51:44],
                        flit[95:64], request.up_flit[0][95:64], request.name()));
@@ -335,7 +364,10 @@ package mxs_scoreboard_pkg;
 
       request.seen_flit[request.up_seen] = flit;
       if (request.outcome == OUTCOME_STEERED) begin
-        if (request.up_seen == 0) check_port_order(request);
+        if (request.up_seen == 0) begin
+          check_port_order(request);
+          check_strict_order(request);
+        end
         else if (request.up_cycle[0] == now)
           fail($sformatf("uplink: both flits of %s left in one cycle", request.name()));
         request.up_cycle[request.up_seen] = now;
@@ -401,6 +433,26 @@ package mxs_scoreboard_pkg;
       end
     endfunction
 
+    function void check_strict_order(mxs_request request);
+      int port = request.port;
+      int position = -1;
+      foreach (strict_order[port][i])
+        if (strict_order[port][i] == request) position = i;
+      if (position < 0) return;
+      if (position > 0)
+        fail($sformatf("port %0d: %s (allocated %0d) left ahead of the older %s (allocated %0d), both complete while the port could not select",
+                       port, request.name(), request.allocation, strict_order[port][0].name(),
+                       strict_order[port][0].allocation));
+      strict_order[port].delete(position);
+      strict_checked[port]++;
+    endfunction
+
+    // A port with a recent flit may still be sending a burst of timeout
+    // answers, which delays the later ones past their window
+    function bit port_streaming(int port);
+      return now - last_port_flit[port] <= 8;
+    endfunction
+
     // Every waiting tag must time out within its window
     function void check_timeouts();
       for (int p = 0; p < PORTS; p++)
@@ -408,7 +460,7 @@ package mxs_scoreboard_pkg;
           if (model.tag_state[p][index] == TAG_ACTIVE) begin
             mxs_request owner = model.tag_owner[p][index];
             if (now - owner.downstream_cycle > 16 * owner.timeout_high + 32 + TIMEOUT_UPLINK_SLACK &&
-                !owner.timed_out && !owner.timeout_reported) begin
+                !owner.timed_out && !owner.timeout_reported && !port_streaming(p) && !uplink_held) begin
               fail($sformatf("port %0d: %s waited %0d cycles without a tag timeout", p, owner.name(),
                              now - owner.downstream_cycle));
               owner.timeout_reported = 1;
