@@ -1,4 +1,16 @@
 # Partition timing view
 
+# Time the routed partition with its tree
+# The view then carries the tree's insertion delay, which the top's tree is
+# balanced against.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+set parasitics [file rootname $::env(VIEW_FILE)].spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $parasitics
+read_spef $parasitics
+file delete $parasitics
+
 # Write this corner's view
 write_timing_model -scene $corners -library_name ${design}_$corners -cell_name $design $::env(VIEW_FILE)

@@ -76,7 +76,32 @@ set scan_first_chain 32
 set place_density 0.60
 set setup_margin 0.0
 
+# Clock tree
+set clock_wire_layer M5
+
+# Clock nets keep double spacing down to the leaves, and the trunks go on M6
+# and M7. A trial global route then spread the registers over 109 ps at the
+# slow corner, against 135 ps with the default spacing and trunks on M4 to M7.
+set clock_ndr full
+set hold_margin 5
+set tree_setup_margin 0
+
+# The top takes over 40,000 hold buffers, past the repair's default cap.
+set hold_buffer_percent 50
+set link_hold_margin 0
+
+# Each partition gets delay buffers at its clock pin until the hold window at
+# its link ports is centered. One buffer moves it about 10 ps at the fast corner.
+set clock_delay_cell BUFx2_ASAP7_75t_R
+set clock_delay_step 10
+
+# Repair after routing
+# Misses beyond this reach are left to the next run, since a routed repair
+# cannot close them and costs a full reroute.
+set eco_reach 25
+
 # Routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 set layer_adjustment 0.25
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -69,7 +69,30 @@ set scan_first_chain 0
 set place_density 0.70
 set setup_margin 0.0
 
+# Clock tree
+set clock_wire_layer M5
+set clock_ndr half
+set hold_buffer_percent 20
+
+# Flat timing reads hold inside the partition 4 to 6 ps worse than the
+# partition alone, so the repair keeps 10 ps.
+set hold_margin 10
+
+# Routing took 10 ps of setup from the global routes, so the repairs after
+# the tree keep 15 ps in hand.
+set tree_setup_margin 15
+
+# The link outputs keep 30 ps more hold, which the top needs because its
+# registers share little of the clock path with this partition's.
+set link_hold_margin 30
+
+# Repair after routing
+# Misses beyond this reach are left to the next run, since a routed repair
+# cannot close them and costs a full reroute.
+set eco_reach 25
+
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
 set layer_adjustment 0.25
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,59 @@
+# Routed repair
+
+set output_dir [file dirname $::env(STAGE_OUTPUT)]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+
+# Time against the built tree
+source flow/repair_constraints.tcl
+
+# Count what is left on the extracted wires
+proc report_left {} {
+  global platform hold_margin output_dir
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $output_dir/10_eco.spef
+  read_spef $output_dir/10_eco.spef
+  set left [dict create setup [sta::worst_slack -max] hold [sta::worst_slack -min]]
+  unset_case_analysis [get_ports scan_en]
+  dict set left slew [sta::max_slew_violation_count]
+  dict set left capacitance [sta::max_capacitance_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  puts [format "== setup %.1f ps, hold %.1f ps against a margin of %.1f, %d slew and %d capacitance violations" \
+    [dict get $left setup] [dict get $left hold] $hold_margin [dict get $left slew] [dict get $left capacitance]]
+  return $left
+}
+set left [report_left]
+
+# Repair the misses and route the changes
+set missed [expr {[dict get $left setup] < 0 || [dict get $left hold] < $hold_margin
+  || [dict get $left slew] > 0 || [dict get $left capacitance] > 0}]
+set reachable [expr {[dict get $left setup] >= -$eco_reach && [dict get $left hold] >= -$eco_reach}]
+if {$missed && !$reachable} {
+  puts "== the misses are beyond the reach of a routed repair ($eco_reach ps), and are left as they are"
+} elseif {$missed} {
+  remove_fillers
+  global_route -start_incremental
+  repair_limits
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $output_dir/10_eco_drc.rpt -verbose 1
+  filler_placement $filler_masters
+  check_placement
+  set left [report_left]
+} else {
+  puts "== nothing to repair"
+}
+
+# Count the router's violations
+# Markers against the M5 blockages over the macro pins are counted apart,
+# because the final stage drops those blockages.
+drt::check_drc -output_file $output_dir/10_eco_check.rpt
+set report [open $output_dir/10_eco_check.rpt]
+set entries [lrange [split [string map {"violation type:" \x01} [read $report]] \x01] 1 end]
+close $report
+set blockage [llength [lsearch -all $entries "*obstruction:*"]]
+set violations [expr {[llength $entries] - $blockage}]
+puts "== $violations router violations, and $blockage more against the pin blockages"

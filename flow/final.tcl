@@ -1,0 +1,87 @@
+# Final outputs
+
+set block [ord::get_db_block]
+set final [file rootname $::env(VIEW_FILE)]
+
+# Drop the M5 blockages over the macro pins
+# They only steered the router, and the checker counts the macro straps
+# beside them as spacing faults.
+set dropped 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M5"} {
+    continue
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macro_masters && [[[$inst getBBox] getBox] intersects [$box getBox]]} {
+      odb::dbObstruction_destroy $obstruction
+      incr dropped
+      break
+    }
+  }
+}
+puts "== $dropped routing blockages dropped"
+
+# Count the router's violations
+drt::check_drc -output_file [file dirname $final]/final_check.rpt
+set report [open [file dirname $final]/final_check.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "== $violations router violations"
+
+# Write the layout and the netlist
+# The netlist leaves out fillers and taps, which have no signal pins.
+global_connect
+write_db $final.odb
+write_def $final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    foreach pattern [concat $filler_masters $tap_master] {
+      if {[string match $pattern $name]} {
+        lappend physical $name
+      }
+    }
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical] $final.v
+puts "== wrote $final.odb, .def and .v"
+
+# Extract the routed wires
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final.spef
+read_spef $final.spef
+
+# Report timing on the extracted wires
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_latency -include_internal_latency -digits 1
+report_clock_skew -include_internal_latency -digits 1
+
+# Report the scan_en tree without its case analysis
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators
+
+# Report the cells
+report_design_area
+report_cell_usage
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_* $master] && $master ni $physical} {
+    incr cells
+    if {[string match *_SL $master]} {
+      incr slvt
+    }
+  }
+}
+puts [format "== %d of %d cells are SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
