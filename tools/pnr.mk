@@ -1,4 +1,4 @@
-# Floorplan, power grid and placement with laypnr
+# Layout of both levels with laypnr
 
 PORT_SDC ?= constraints/mxs_port.func.sdc
 PORT_VIEW_SDC ?= constraints/mxs_port.func.views.sdc
@@ -6,12 +6,16 @@ TOP_SDC ?= constraints/erinome_mxs.func.sdc
 SCAN_SWAP ?= flow/scan_swap.tcl
 SCAN_STITCH ?= flow/scan_stitch.tcl
 ROUTER ?= laypnr
+
+# The router's tree builder spends skew on timing unless a limit bounds it.
+TREE_OPTIONS ?= -max_skew 25
 VIEWER ?= openroad
 
 PORT_PNR := $(BUILD)/mxs_port
 TOP_PNR := $(BUILD)/erinome_mxs
 PNR_COMMON := flow/stage.tcl flow/open.tcl flow/save.tcl
 PORT_INPUTS := $(PNR_COMMON) flow/settings/mxs_port.tcl $(PORT_SDC) $(PORT_VIEW_SDC)
+TREE_SCRIPTS := flow/repair_constraints.tcl flow/align_partitions.tcl
 TOP_INPUTS := $(PNR_COMMON) flow/settings/erinome_mxs.tcl $(TOP_SDC)
 
 # Run one stage of a level from its predecessor ($<) into a checkpoint ($@).
@@ -24,6 +28,7 @@ define pnr_run
 	@DESIGN=$(1) STAGE_SCRIPT=$(2) LEVEL_SDC=$(3) CORNERS="$(4)" \
 	  STAGE_INPUT=$< STAGE_OUTPUT=$(if $(5),,$(basename $@)) VIEW_FILE=$(5) \
 	  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(PORT_PNR)/views \
+	  TREE_OPTIONS="$(TREE_OPTIONS)" \
 	  /usr/bin/time -f "$(1) $(notdir $(basename $@)): %e s, %M kB" -o $(@D)/logs/$(notdir $(basename $@)).time \
 	  $(ROUTER) -exit flow/stage.tcl > $(@D)/logs/$(notdir $(basename $@)).log 2>&1 \
 	  || { tail -25 $(@D)/logs/$(notdir $(basename $@)).log; exit 1; }
@@ -57,14 +62,39 @@ $(PORT_PNR)/6_place.odb: $(PORT_PNR)/5_scan_stitch.odb \
     $(call content,port-place,flow/place.tcl $(PORT_INPUTS))
 	$(call pnr_stage,mxs_port,flow/place.tcl,$(PORT_SDC))
 
-# Partition abstract and one timing view per corner, each in a session of its own.
-# The views take the constraints without port drivers, because a driver on the
-# clock port would be counted into every arc.
-$(PORT_PNR)/views/mxs_port.lef: $(PORT_PNR)/6_place.odb \
+# Partition clock tree, routing and repair
+$(PORT_PNR)/7_cts.odb: $(PORT_PNR)/6_place.odb \
+    $(call content,port-cts,flow/cts.tcl $(TREE_SCRIPTS) $(PORT_INPUTS))
+	$(call pnr_stage,mxs_port,flow/cts.tcl,$(PORT_SDC))
+
+$(PORT_PNR)/8_groute.odb: $(PORT_PNR)/7_cts.odb \
+    $(call content,port-groute,flow/global_route.tcl $(TREE_SCRIPTS) $(PORT_INPUTS))
+	$(call pnr_stage,mxs_port,flow/global_route.tcl,$(PORT_SDC))
+
+$(PORT_PNR)/9_route.odb: $(PORT_PNR)/8_groute.odb \
+    $(call content,port-route,flow/detail_route.tcl $(PORT_INPUTS))
+	$(call pnr_stage,mxs_port,flow/detail_route.tcl,$(PORT_SDC))
+
+$(PORT_PNR)/10_eco.odb: $(PORT_PNR)/9_route.odb \
+    $(call content,port-eco,flow/eco.tcl $(TREE_SCRIPTS) $(PORT_INPUTS))
+	$(call pnr_stage,mxs_port,flow/eco.tcl,$(PORT_SDC))
+
+# The final stage writes the layout and the netlist itself, ahead of the
+# extraction, and then the parasitics and the reports.
+$(PORT_PNR)/final.odb: $(PORT_PNR)/10_eco.odb \
+    $(call content,port-final,flow/final.tcl $(PORT_INPUTS))
+	$(call pnr_run,mxs_port,flow/final.tcl,$(PORT_SDC),slow fast,$@)
+
+$(PORT_PNR)/final.def $(PORT_PNR)/final.v $(PORT_PNR)/final.spef: $(PORT_PNR)/final.odb ;
+
+# Partition abstract and one timing view per corner, each in a session of its own,
+# from the routed partition. The views take the constraints without port drivers,
+# because a driver on the clock port would be counted into every arc.
+$(PORT_PNR)/views/mxs_port.lef: $(PORT_PNR)/final.odb \
     $(call content,port-abstract,flow/abstract.tcl $(PORT_INPUTS))
 	$(call pnr_run,mxs_port,flow/abstract.tcl,$(PORT_SDC),slow fast,$@)
 
-$(PORT_PNR)/views/mxs_port_%.lib: $(PORT_PNR)/6_place.odb \
+$(PORT_PNR)/views/mxs_port_%.lib: $(PORT_PNR)/final.odb \
     $(call content,port-view,flow/timing_view.tcl $(PORT_VIEW_SDC) $(PORT_INPUTS)) | $(PORT_VIEW_SDC)
 	$(call pnr_run,mxs_port,flow/timing_view.tcl,$(PORT_VIEW_SDC),$*,$@)
 
@@ -100,6 +130,55 @@ $(TOP_PNR)/7_route_trial.odb: $(TOP_PNR)/6_place.odb \
     $(call content,top-route-trial,flow/route_trial.tcl $(TOP_INPUTS))
 	$(call pnr_stage,erinome_mxs,flow/route_trial.tcl,$(TOP_SDC))
 
+# Top clock tree, routing and repair
+$(TOP_PNR)/7_cts.odb: $(TOP_PNR)/6_place.odb \
+    $(call content,top-cts,flow/cts.tcl $(TREE_SCRIPTS) $(TOP_INPUTS))
+	$(call pnr_stage,erinome_mxs,flow/cts.tcl,$(TOP_SDC))
+
+$(TOP_PNR)/8_groute.odb: $(TOP_PNR)/7_cts.odb \
+    $(call content,top-groute,flow/global_route.tcl $(TREE_SCRIPTS) $(TOP_INPUTS))
+	$(call pnr_stage,erinome_mxs,flow/global_route.tcl,$(TOP_SDC))
+
+$(TOP_PNR)/9_route.odb: $(TOP_PNR)/8_groute.odb \
+    $(call content,top-route,flow/detail_route.tcl $(TOP_INPUTS))
+	$(call pnr_stage,erinome_mxs,flow/detail_route.tcl,$(TOP_SDC))
+
+$(TOP_PNR)/10_eco.odb: $(TOP_PNR)/9_route.odb \
+    $(call content,top-eco,flow/eco.tcl $(TREE_SCRIPTS) $(TOP_INPUTS))
+	$(call pnr_stage,erinome_mxs,flow/eco.tcl,$(TOP_SDC))
+
+$(TOP_PNR)/final.odb: $(TOP_PNR)/10_eco.odb \
+    $(call content,top-final,flow/final.tcl $(TOP_INPUTS))
+	$(call pnr_run,erinome_mxs,flow/final.tcl,$(TOP_SDC),slow fast,$@)
+
+$(TOP_PNR)/final.def $(TOP_PNR)/final.v $(TOP_PNR)/final.spef: $(TOP_PNR)/final.odb ;
+
+# GDS of each routed level, merged from the cell layouts. The register files
+# have no layout and stay empty. The top takes the partition's own GDS.
+MERGER ?= klayout
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Arguments: level, LEF files besides the cells', GDS files of hardened blocks.
+define gds_merge
+	@echo "== $(1): $(notdir $@) from $(notdir $(basename $<)).def"
+	@$(MERGER) -zz -rd design=$(1) -rd def_file=$(basename $<).def \
+	  -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(CELL_LEFS) $(2)" \
+	  -rd cell_gds="$(CELL_GDS)" -rd block_gds="$(3)" -rd allow_empty="fakeregfile_.*" \
+	  -rd gds_file=$@ -r flow/merge_gds.py > $(@D)/logs/final_gds.log 2>&1 \
+	  || { tail -20 $(@D)/logs/final_gds.log; exit 1; }
+	@grep "^merge: .* cells" $(@D)/logs/final_gds.log
+endef
+
+$(PORT_PNR)/final.gds: $(PORT_PNR)/final.odb $(call content,port-gds,flow/merge_gds.py)
+	$(call gds_merge,mxs_port,,)
+
+$(TOP_PNR)/final.gds: $(TOP_PNR)/final.odb $(PORT_PNR)/final.gds $(PORT_PNR)/views/mxs_port.lef \
+    $(call content,top-gds,flow/merge_gds.py)
+	$(call gds_merge,erinome_mxs,$(PORT_PNR)/views/mxs_port.lef,$(PORT_PNR)/final.gds)
+
 # Pictures of the placed levels
 define pnr_picture
 	@echo "== $(notdir $@)"
@@ -113,6 +192,12 @@ $(PORT_PNR)/mxs_port.png: $(PORT_PNR)/6_place.odb $(call content,port-picture,fl
 	$(call pnr_picture,,0.1)
 
 $(TOP_PNR)/erinome_mxs.png: $(TOP_PNR)/6_place.odb $(call content,top-picture,flow/image.tcl)
+	$(call pnr_picture,$(PORT_PNR)/views/mxs_port.lef,0.25)
+
+$(PORT_PNR)/mxs_port_routed.png: $(PORT_PNR)/final.odb $(call content,port-routed-picture,flow/image.tcl)
+	$(call pnr_picture,,0.2)
+
+$(TOP_PNR)/erinome_mxs_routed.png: $(TOP_PNR)/final.odb $(call content,top-routed-picture,flow/image.tcl)
 	$(call pnr_picture,$(PORT_PNR)/views/mxs_port.lef,0.25)
 
 # Floorplan and scan check on the placed levels
@@ -131,7 +216,7 @@ endef
 
 .PHONY: place place-port place-top check-floorplan check-floorplan-negative
 
-place-port: $(PORT_PNR)/6_place.odb $(PORT_VIEWS) $(PORT_PNR)/mxs_port.png
+place-port: $(PORT_PNR)/6_place.odb $(PORT_PNR)/mxs_port.png
 
 place-top: $(TOP_PNR)/7_route_trial.odb $(TOP_PNR)/erinome_mxs.png
 
@@ -146,3 +231,17 @@ check-floorplan-negative: $(PORT_PNR)/6_place.odb $(TOP_PNR)/6_place.odb
 	$(call floorplan_negative,erinome_mxs,$(TOP_PNR)/6_place.def,$(PORT_PNR)/views/mxs_port.lef,tests/cases/floorplan/wide_channel.tcl,channels)
 	$(call floorplan_negative,mxs_port,$(PORT_PNR)/6_place.def,,tests/cases/floorplan/overlapping_macro.tcl,macros legal)
 	$(call floorplan_negative,mxs_port,$(PORT_PNR)/6_place.def,,tests/cases/floorplan/floating_supply.tcl,supplies)
+
+# Routed levels, with the router's final check
+router_clean = @grep -h "router violations" $(1)/logs/final.log; \
+  grep -q "^== 0 router violations" $(1)/logs/final.log
+
+.PHONY: route route-port route-top
+
+route-port: $(PORT_PNR)/final.gds $(PORT_VIEWS) $(PORT_PNR)/mxs_port_routed.png
+	$(call router_clean,$(PORT_PNR))
+
+route-top: $(TOP_PNR)/final.gds $(TOP_PNR)/erinome_mxs_routed.png
+	$(call router_clean,$(TOP_PNR))
+
+route: route-port route-top
