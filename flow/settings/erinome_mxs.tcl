@@ -8,7 +8,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ICG*}
 
 # Floorplan
 set die_width 740.0
-set die_height 296.0
+set die_height 310.0
 set partition_count 8
 set partition_bottom 2.16
 set channel_width 6.0

@@ -6,14 +6,14 @@ set macro_masters {fakeregfile_64x64 fakeregfile_128x64}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ICG*}
 set hard_blocks {}
 
-# Floorplan, sized by a trial placement of the first netlist
+# Floorplan, sized by the first routed run, which ended at 68% on 76 x 200.5 um
 set die_width 76.0
-set die_height 200.5
+set die_height 214.0
 
-# Area that the clock tree and the hold buffers add after placement, about five
-# buffers for each timed macro input
-set hold_buffer_area 280.0
-set clock_tree_area 60.0
+# Area that the clock tree and the hold buffers add after placement, as measured
+# on the first routed run (717 um2 of repair buffers, 131 um2 of clock buffers)
+set hold_buffer_area 720.0
+set clock_tree_area 130.0
 
 # Rows stop short of the north and south edges so that the M5 straps end
 # clear of the pins there.
