@@ -59,7 +59,49 @@ early: $(BUILD)/mxs_port/6_place.odb $(BUILD)/erinome_mxs/6_place.odb
 	signoff run signoff/mxs_port.toml --early $(BUILD)/mxs_port/6_place.def --out $(SIGNOFF_OUT)/mxs_port.early
 	signoff run signoff/erinome_mxs.toml --early $(BUILD)/erinome_mxs/6_place.def --out $(SIGNOFF_OUT)/erinome_mxs.early
 
-test-flow: place check-floorplan check-floorplan-negative early
+# Routed levels: no router violation, and negative slack only where signoff/pending lists it
+.PHONY: check-route check-route-negative check-floorplan-routed
+check-route: route
+	$(PYTHON) scripts/check_route.py --build $(BUILD) --pending signoff/pending $(LEVELS)
+
+check-route-negative:
+	@mkdir -p $(BUILD)/checks/route
+	@if $(PYTHON) scripts/check_route.py --build tests/cases/route --pending tests/cases/route/pending erinome_mxs \
+	  > $(BUILD)/checks/route/negative.log 2>&1; then cat $(BUILD)/checks/route/negative.log; \
+	  echo "$@: FAIL, the check passed a hold miss that nothing lists"; exit 1; fi
+	@cat $(BUILD)/checks/route/negative.log
+	$(call negative_verdict,$(BUILD)/checks/route/negative.log,FAIL. negative hold slack that the open items do not list,tests/cases/route)
+
+# The routed partition against the utilization target
+check-floorplan-routed: route-port
+	$(call floorplan_check,mxs_port,$(BUILD)/mxs_port/final.def,,)
+
+test-flow: place check-floorplan check-floorplan-negative early route check-route check-route-negative \
+  check-floorplan-routed eqcheck-final
+
+# Hand-off views for chip integration: the assembled GDS, both netlists with their
+# parasitics, the partition abstract and timing views, the budgets, the constraints
+# and the top's pin order
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := erinome_mxs/final.gds erinome_mxs/final.v erinome_mxs/final.spef \
+  mxs_port/final.v mxs_port/final.spef mxs_port/views/mxs_port.lef \
+  mxs_port/views/mxs_port_slow.lib mxs_port/views/mxs_port_typical.lib mxs_port/views/mxs_port_fast.lib
+
+.PHONY: handoff
+handoff: route budget-table
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
+	@cp $(BUILD)/erinome_mxs/final.gds $(HANDOFF)/erinome_mxs.gds
+	@cp $(BUILD)/erinome_mxs/final.v $(HANDOFF)/erinome_mxs.v
+	@cp $(BUILD)/erinome_mxs/final.spef $(HANDOFF)/erinome_mxs.spef
+	@cp $(BUILD)/mxs_port/final.v $(HANDOFF)/mxs_port.v
+	@cp $(BUILD)/mxs_port/final.spef $(HANDOFF)/mxs_port.spef
+	@cp $(BUILD)/mxs_port/views/mxs_port.lef $(BUILD)/mxs_port/views/mxs_port_*.lib $(HANDOFF)/
+	@cp constraints/*.sdc $(HANDOFF)/constraints/
+	@cp $(BUILD)/checks/flat/budget_table.csv $(BUILD)/checks/flat/budget_table.rst $(HANDOFF)/
+	@$(PYTHON) scripts/pin_order.py --def $(BUILD)/erinome_mxs/final.def --out $(HANDOFF)/erinome_mxs_pins.csv
+	@$(PYTHON) scripts/pin_order.py --def $(BUILD)/mxs_port/final.def --out $(HANDOFF)/mxs_port_pins.csv
+	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/SHA256SUMS))) files in $(HANDOFF)"
 
 # Run the sign-off checks beside the flow, each target's output kept together
 test: check-tools

@@ -485,10 +485,12 @@ trial placement (recorded in the run records) corrected this estimate. The
 synthesized cells grew 23% by the end of placement, not a sixth, because of
 the scan flops, the port buffers and repair, and the partition placed at
 68.1% on 76 x 174 um once the clock tree and hold buffers were counted. The
-outline is therefore 76 x 200.6 um (15,242 um2), on which the partition places
-at 61.8% and comes to 64.1% with the tree and hold buffers. The width is kept,
-so that eight slices, the keep-out and the channels fit in a die 2.5 times as
-wide as tall.
+outline then grew to 76 x 200.6 um, on which the first routed partition ended
+at 68%, because hold repair at the macro inputs and the link ports took
+717 um2 of buffers and the clock tree 131 um2, against the 336 um2 allowed.
+The outline is therefore 76 x 214 um (16,264 um2), on which the partition
+places at 57% and ends at 62.4% once routed. The width is kept, so that eight
+slices, the keep-out and the channels still fit in a die 740 um wide.
 
 Die and row
 ~~~~~~~~~~~
@@ -513,9 +515,9 @@ west. Each partition's south edge is 2 um above the die edge.
    * - die width
      - 739.7
 
-The die is about 740 x 296 um, a ratio of 2.5. The PLL keep-out is a twelfth
-of the width and a quarter of the height, 740 / 12 = 61.7 um by 296 / 4 =
-74 um, placed at the south edge in the gap between ``u_port2`` and
+The die is 740 x 310 um, a ratio of 2.4. The PLL keep-out is a twelfth
+of the width and a quarter of the height, 740 / 12 = 61.7 um by 310 / 4 =
+77.5 um, placed at the south edge in the gap between ``u_port2`` and
 ``u_port3``. The gap is the keep-out plus a 6 um channel on each side, so the
 plain channels stay at 6 um against the specification's 12 um. The space in
 the gap above the keep-out belongs to the top. With about 11 um at each end
@@ -525,7 +527,7 @@ the row is nearly symmetric, and the west and east end slices are both about
 Top band
 ~~~~~~~~
 
-The top's band is the strip above the partitions, 296 - 2 - 200.6 = 93 um
+The top's band is the strip above the partitions, 310 - 2 - 214 = 94 um
 high. It holds the lane inputs, the router, the merge and the configuration
 registers at its center under the upstream pins, one port station above each
 partition, and the request and response buses running east and west on M4 and

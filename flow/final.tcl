@@ -66,6 +66,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_latency -include_internal_latency -digits 1
 report_clock_skew -include_internal_latency -digits 1
 
+# Write the figures that the route check reads
+set results [open [file dirname $final]/final_results.txt w]
+puts $results "router_violations $violations"
+puts $results "setup_wns_ps [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $results "setup_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 3]"
+puts $results "hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 3]"
+puts $results "hold_tns_ps [sta::format_time [sta::total_negative_slack_cmd min] 3]"
+close $results
+
 # Report the scan_en tree without its case analysis
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators

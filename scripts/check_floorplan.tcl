@@ -289,21 +289,29 @@ result [expr {$short_rows == 0 && $untapped == 0}] "rows" \
 
 if {$design eq "mxs_port"} {
 
-  # Check the utilization. The clock tree and the hold buffers still to come
-  # are counted in, since the target holds for the routed partition.
+  # Check the utilization. On a placed partition the clock tree and the hold
+  # buffers still to come are counted in, since the target holds once routed.
   set cell_area 0
+  set fillers 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![string match FILL* [$master getName]] && ![string match DECAP* [$master getName]]} {
+    if {[string match FILL* [$master getName]]} {
+      incr fillers
+    } elseif {![string match DECAP* [$master getName]]} {
       set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set placed [expr {100.0 * $cell_area / $core_area}]
-  set expected [expr {100.0 * ($cell_area + $hold_buffer_area + $clock_tree_area) / $core_area}]
-  result [expr {abs($expected - $target_utilization) <= $utilization_tolerance}] "utilization" \
-    [format "%.1f%% placed, %.1f%% with tree and hold buffers, target %.0f%% within %.0f" \
-      $placed $expected $target_utilization $utilization_tolerance]
+  if {$fillers > 0} {
+    result [expr {abs($placed - $target_utilization) <= $utilization_tolerance}] "utilization" \
+      [format "%.1f%% routed, target %.0f%% within %.0f" $placed $target_utilization $utilization_tolerance]
+  } else {
+    set expected [expr {100.0 * ($cell_area + $hold_buffer_area + $clock_tree_area) / $core_area}]
+    result [expr {abs($expected - $target_utilization) <= $utilization_tolerance}] "utilization" \
+      [format "%.1f%% placed, %.1f%% with tree and hold buffers, target %.0f%% within %.0f" \
+        $placed $expected $target_utilization $utilization_tolerance]
+  }
 
   # Check pin sides and order
   check_pin_row "south pins" [ordered_terms [concat $south_request_pins $south_response_pins]] south
