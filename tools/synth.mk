@@ -60,10 +60,29 @@ $(BUILD)/$(1)/eqcheck.pass: $(BUILD)/$(1)/synth.v tools/eqcheck/$(1).yaml
 	  grep -h "Verdict" $(1)/eqcheck.log; \
 	  if [ $$$$status -ne 0 ]; then echo "equivalence: $(1) failed with exit $$$$status"; exit 1; fi
 	@touch $$@
+
+# The routed netlist has its scan chains stitched, so its scan outputs leave the
+# comparison, on both sides, and scan_en is held low.
+$(BUILD)/$(1)/eqcheck_final.pass: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/synth.v tools/eqcheck/$(1).final.yaml \
+    scripts/strip_ports.py
+	@echo "equivalence: $(1) routed, log in $$(@D)/eqcheck_final.log"
+	@rm -f $$@
+	@gatesyn ref --top $(1) $$(addprefix --lib ,$$(SYNTH_LIBS)) $(2) --remove-port scan_out --threads $$(THREADS) \
+	  --findings $$(@D)/reference_final.findings -o $$(@D)/reference_final.v \
+	  $$(addprefix $$(@D)/rtl/,$$(notdir $$(RTL_FILES))) > $$(@D)/reference_final.log 2>&1 \
+	  || { tail -n 20 $$(@D)/reference_final.log; exit 1; }
+	@$$(PYTHON) scripts/strip_ports.py --top $(1) --port scan_out $$(@D)/final.v $$(@D)/final_compared.v
+	@{ cat tools/eqcheck/$(1).final.yaml; echo "liberty_files: $$(EQCHECK_LIBS)"; } > $$(@D)/eqcheck_final.yaml
+	@cd $$(realpath $$(BUILD)) && eqcheck --config $(1)/eqcheck_final.yaml > /dev/null 2>&1; status=$$$$?; \
+	  grep -h "Verdict" $(1)/eqcheck_final.log; \
+	  if [ $$$$status -ne 0 ]; then echo "equivalence: $(1) routed failed with exit $$$$status"; exit 1; fi
+	@touch $$@
 endef
 
 $(eval $(call eqcheck_level,mxs_port,))
 $(eval $(call eqcheck_level,erinome_mxs,--blackbox mxs_port))
 
-.PHONY: eqcheck
+.PHONY: eqcheck eqcheck-final
 eqcheck: $(BUILD)/mxs_port/eqcheck.pass $(BUILD)/erinome_mxs/eqcheck.pass
+
+eqcheck-final: $(BUILD)/mxs_port/eqcheck_final.pass $(BUILD)/erinome_mxs/eqcheck_final.pass
