@@ -16,6 +16,9 @@ help:
 	@echo "make place      synthesis and placement of both levels"
 	@echo "make bench      every testbench run in Verilator"
 	@echo "make model      the protocol models (outside CI)"
+	@echo "make route      both levels to GDS"
+	@echo "make signoff    both levels to GDS, the whole sign-off runs and the own checks"
+	@echo "make handoff    the hand-off views in build/handoff"
 
 # Content stamps
 # A target that lists $(call content,NAME,FILES) is remade only when the
@@ -117,3 +120,19 @@ model:
 doc-pictures: $(BUILD)/erinome_mxs/erinome_mxs.png $(BUILD)/mxs_port/mxs_port.png
 	magick $(BUILD)/erinome_mxs/erinome_mxs.png -resize 900x -colors 64 -strip doc/images/erinome_mxs_placed.png
 	magick $(BUILD)/mxs_port/mxs_port.png -resize x600 -colors 64 -strip doc/images/mxs_port_placed.png
+
+# Sign-off feed points from the top grid's bump sites
+.PHONY: power-sources
+power-sources: $(BUILD)/erinome_mxs/2_power.odb
+	$(PYTHON) scripts/power_sources.py --sites $(BUILD)/erinome_mxs/bump_sites.txt --out signoff/erinome_mxs.power.toml
+
+# Whole sign-off: both levels to GDS, the sign-off command on the partition and
+# then on the top, the project's own checks and the hand-off views
+SIGNOFF_WHOLE_JOBS ?= 2
+.PHONY: signoff
+signoff: route
+	@status=0; \
+	signoff run signoff/mxs_port.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_OUT)/mxs_port || status=1; \
+	signoff run signoff/erinome_mxs.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_OUT)/erinome_mxs || status=1; \
+	$(MAKE) check-route eqcheck-final checks checks-negative handoff || status=1; \
+	exit $$status

@@ -67,9 +67,9 @@ layout or sign-off run says whether that run has been made.
      - serious
      - The outline is sized from the expected area after layout, 76 x 174 um
        in a 740 x 296 um die (estimates), and corrected from the trial
-       placement.
-     - floorplan check in CI: 64.1% with tree and hold room on
-       76 x 200.6 um (``runs/placement-trial.rst``)
+       placement and the first routed run to 76 x 214 um in a 740 x 310 um
+       die.
+     - floorplan check of the routed partition in CI: 62.4% on 76 x 214 um
    * - R7
      - A partition draws over 3 W/mm2, and the top's 1.8% share of the IR
        drop is exceeded at a 50 um bump pitch.
@@ -84,7 +84,7 @@ layout or sign-off run says whether that run has been made.
      - moderate
      - These signals are registered in each port station.
      - budget table from flat timing, not yet run (stations are fenced
-       above their slices, ``runs/station-fence.rst``)
+       above their slices, run record "Port stations fenced above their slices")
    * - R9
      - The band height was set from the west cut of three ports, while the
        east cut carries four (about 2,600 wires).
@@ -92,7 +92,7 @@ layout or sign-off run says whether that run has been made.
      - The band height is set from the east cut and checked by a trial
        global route.
      - trial global route of the top in CI: no overflow in a 93 um band
-       (``runs/placement-trial.rst``)
+       (run record "Trial placement of both levels")
    * - R10
      - A double-bit error in a header word sends a request with a corrupt
        path and tag, whose response can complete another request.
@@ -114,7 +114,7 @@ layout or sign-off run says whether that run has been made.
      - moderate
      - The top is planned near 45,000 cells and corrected from its first
        synthesis.
-     - first synthesis: 70,971 top cells (``runs/synthesis-trial.rst``)
+     - first synthesis: 70,971 top cells (run record "First synthesis and the choice of TAGS")
    * - R13
      - With strict priority, a stream of requests to a disabled port on both
        lanes fills both uplink lanes with refusals and starves the ports.

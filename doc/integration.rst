@@ -11,9 +11,9 @@ floorplan and budgets in the Erinome-MXS specification.
 Outline and pins
 ----------------
 
-The block is about 740 x 296 um. Its eight partitions stand in one row along
+The block is 740 x 310 um. Its eight partitions stand in one row along
 the south edge, ``u_port0`` in the west, and the top's own logic fills a band
-of about 93 um along the north edge.
+of about 94 um along the north edge.
 
 .. list-table::
    :header-rows: 1

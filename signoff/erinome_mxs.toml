@@ -1,5 +1,5 @@
 # Top level sign-off configuration
-include = "signoff/erinome_mxs.limits.toml"
+include = ["signoff/erinome_mxs.limits.toml", "signoff/erinome_mxs.power.toml"]
 design = "designs/erinome_mxs.json"
 patience = 3
 

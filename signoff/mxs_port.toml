@@ -97,3 +97,7 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# Macro power for analysis, as the specification gives it
+[power]
+macro_mw = { fakeregfile_128x64 = 1.8, fakeregfile_64x64 = 1.3 }
