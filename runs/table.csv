@@ -5,3 +5,8 @@ placement-trial,2026-12-21,144872c,mxs_port,placement with repair,31.0,0,-3.4,,,
 placement-trial,2026-12-21,144872c,erinome_mxs,placement with repair,31.1,0,0.6,,,140447,,die area; partitions from the placed abstract
 placement-trial,2026-12-21,144872c,erinome_mxs,trial global route,,,,0.0% (tightest gcell 102%),,,,1396 congestion count; east cut 2875 nets
 station-fence,2026-12-21,a1095e7+fence,erinome_mxs,placement with repair,0.7,0,0.6,,,140447,,port stations fenced above their slices
+route-first,2026-12-21,909df44,mxs_port,routed and extracted,5.3,0,9.9,0.0%,0,10257,,76 x 200.6 um; 68% utilization; sign-off slack +11.6 / hold +8.7
+route-first,2026-12-21,909df44,erinome_mxs,routed and extracted,-204.8,-90083,-17.7,0.0%,0,146067,,clock latency 358 to 875 ps at the registers
+route-grown,2026-12-21,a69e72a,mxs_port,routed and extracted,25.1,0,10.9,0.0%,0,10047,48406,76 x 214 um; 62.4% utilization; 19.8% SLVT
+route-grown,2026-12-21,a69e72a,erinome_mxs,routed and extracted,-51.5,-3756,-17.8,0.0%,0,153277,138625,740 x 310 um; partition clock pins at up to 795 ps against 334 ps at the stations
+route-grown,2026-12-21,a69e72a,both,flat timing,-50.5,-2814,-17.8,,,,,func slow setup and hold; fast hold -14.5 ps; budget table 24968 of 42528 entries negative
