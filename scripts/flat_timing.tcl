@@ -120,6 +120,53 @@ foreach partition $partitions {
 close $csv
 puts "flat timing: slack at $ports partition pins in $out/partition_ports.csv"
 
+# Measure the clock at the registers of each level
+# Skew and insertion delay are read from the rising arrival at every register
+# clock pin, the partitions' from their clock pin on.
+if {$propagated} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {abs($arrival) > 1e20} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set level top
+    foreach partition $partitions {
+      if {[string first "$partition/" $name] == 0} {
+        set level $partition
+        break
+      }
+    }
+    dict lappend arrivals $level $arrival
+  }
+  if {![dict exists $arrivals top] || [dict size $arrivals] != 9} {
+    puts "flat timing: FAIL, clock arrivals found for [dict size $arrivals] of 9 levels"
+    exit 1
+  }
+  set top_values [dict get $arrivals top]
+  set top_mean [expr {[tcl::mathop::+ {*}$top_values] / [llength $top_values]}]
+  set csv [open $out/clock_arrivals.csv w]
+  puts $csv "level,registers,pin_ps,min_ps,mean_ps,max_ps,skew_ps,insertion_ps,offset_ps"
+  foreach level [concat top $partitions] {
+    set values [dict get $arrivals $level]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$level eq "top"} {
+      set pin 0.0
+    } else {
+      set pin [get_property [get_pins $level/clk] arrival_max_rise]
+    }
+    puts $csv [format "%s,%d,%.1f,%.1f,%.1f,%.1f,%.1f,%.1f,%.1f" $level [llength $values] $pin \
+      $low $mean $high [expr {$high - $low}] [expr {$mean - $pin}] [expr {$mean - $top_mean}]]
+    puts [format "flat timing: clock %s, %d registers from %.1f to %.1f ps, mean %.1f, skew %.1f,\
+      clock pin %.1f, insertion %.1f, %+.1f ps from the top's mean" $level [llength $values] $low $high \
+      $mean [expr {$high - $low}] $pin [expr {$mean - $pin}] [expr {$mean - $top_mean}]]
+  }
+  close $csv
+}
+
 # Give the verdict
 set failed 0
 dict for {check pair} $figures {
