@@ -104,7 +104,7 @@ define flat_session
 	  CLOCK_TREE_BUILT=$$(cat $(FLAT_BUILD)/clock_tree) \
 	  timeout $(FLAT_TIMEOUT) $(TIMER) -exit scripts/$(1).tcl > $(4)/$(1).log 2>&1; \
 	  echo $$? > $(4)/$(1).status; \
-	  grep -h "^flat timing: .*\(WNS\|PASS\|FAIL\|clocks\|parasitics\)" $(4)/$(1).log; true
+	  grep -h "^flat timing: .*\(WNS\|PASS\|FAIL\|clocks\|clock \|parasitics\)" $(4)/$(1).log; true
 endef
 
 .PHONY: flat-levels flat-sessions partition-sessions flat-timing flat-timing-negative budget-table budget-table-negative
