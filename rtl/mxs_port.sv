@@ -186,6 +186,8 @@ module mxs_port
   end
 
   // return link response credits
+  // Credits stop with the fall of dn_ready, in step with it, because the link
+  // layer drops every credit that it granted while dn_ready is low.
   logic [3:0] response_credits_q;
   logic [3:0] response_credits_owed;
   logic       response_taken;
@@ -200,7 +202,7 @@ module mxs_port
     end else if (link_rise) begin
       response_credits_q <= 4'(LINK_RESPONSE_CREDITS);
       dn_rsp_credit <= 1'b0;
-    end else if (!dn_ready) begin
+    end else if (link_state_d == LINK_DOWN) begin
       response_credits_q <= '0;
       dn_rsp_credit <= 1'b0;
     end else begin
