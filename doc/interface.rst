@@ -28,6 +28,12 @@ on a transfer in cycle n+1 at the earliest. A sender drives valid only while
 it holds a credit. The switch's behaviour after a transfer
 without a credit is not specified, so your testbench must not make one.
 
+The flit outputs (``up_rsp_flit`` for each lane and ``dn_req_flit`` for each
+port) change only in a cycle in which their valid is high. While the valid is
+low, a flit output keeps the last flit sent on it, so the 320-bit buses do not
+toggle between transfers. Before the first flit after a reset the value of a
+flit output is not specified.
+
 Top ports
 ---------
 

@@ -14,8 +14,20 @@ package mxs_scoreboard_pkg;
     bit dn_ready_last[PORTS];
     bit port_fell_since_loss[PORTS];
     int restart_fall_cycle[PORTS];
+    int ready_fall_cycle[PORTS];
     int restarts[PORTS];
     int up_ready_rises;
+
+    // Last flit driven on each flit output, held while its valid is low
+    flit_t last_up_flit[LANES];
+    bit up_flit_known[LANES];
+    flit_t last_down_flit[PORTS];
+    bit down_flit_known[PORTS];
+    int held_flit_checks;
+
+    // Upward flit cycles of one port, kept while recording
+    bit record_port_cycles;
+    int port_flit_cycles[PORTS][$];
 
     // Requests of one lane, port and class in lane order
     mxs_request lane_order[LANES * PORTS * CLASSES][$];
@@ -64,7 +76,10 @@ package mxs_scoreboard_pkg;
         admission_refusal_cycle[lane] = -1;
         admission_refusal_sequence[lane] = -1;
       end
-      for (int p = 0; p < PORTS; p++) restart_fall_cycle[p] = -1;
+      for (int p = 0; p < PORTS; p++) begin
+        restart_fall_cycle[p] = -1;
+        ready_fall_cycle[p] = -1;
+      end
     endfunction
 
     function int order_key(int lane, int port, int traffic_class);
@@ -120,6 +135,18 @@ package mxs_scoreboard_pkg;
             fail($sformatf("port %0d: dn_req_valid or dn_rsp_credit while dn_ready is low", p));
       end
 
+      // Flit outputs change only with their valid. Their value is free from
+      // the assertion of rst_n to the first flit after the reset.
+      if (reset_expected) begin
+        for (int lane = 0; lane < LANES; lane++) up_flit_known[lane] = 0;
+        for (int p = 0; p < PORTS; p++) down_flit_known[p] = 0;
+      end else if (checking) begin
+        for (int lane = 0; lane < LANES; lane++)
+          check_held_flit(1, lane, up_rsp_valid[lane] === 1'b1, up_rsp_flit[FLIT_BITS*lane +: FLIT_BITS]);
+        for (int p = 0; p < PORTS; p++)
+          check_held_flit(0, p, dn_req_valid[p] === 1'b1, dn_req_flit[FLIT_BITS*p +: FLIT_BITS]);
+      end
+
       // Follow the readies
       if (up_ready_last && !up_ready_now) begin
         if (!reset_expected) fail("up_ready fell outside a reset");
@@ -136,6 +163,7 @@ package mxs_scoreboard_pkg;
         bit ready_now = dn_ready[p] === 1'b1;
         if (dn_ready_last[p] && !ready_now) begin
           port_fell_since_loss[p] = 1;
+          ready_fall_cycle[p] = now;
           if (reset_expected) begin
             restart_fall_cycle[p] = -1;
           end else if (model.restarting[p]) begin
@@ -157,6 +185,9 @@ package mxs_scoreboard_pkg;
             fail($sformatf("port %0d: dn_ready fell outside a reset or link restart", p));
           end
         end
+        if (!dn_ready_last[p] && ready_now && ready_fall_cycle[p] >= 0 && now - ready_fall_cycle[p] < RESTART_CYCLES)
+          fail($sformatf("port %0d: dn_ready was low for %0d cycles, at least %0d expected", p,
+                         now - ready_fall_cycle[p], RESTART_CYCLES));
         if (!dn_ready_last[p] && ready_now && restart_fall_cycle[p] >= 0) begin
           if (now - restart_fall_cycle[p] != RESTART_CYCLES)
             fail($sformatf("port %0d: dn_ready was low for %0d cycles in a link restart, expected %0d", p,
@@ -179,6 +210,26 @@ package mxs_scoreboard_pkg;
       if (measuring) measure_cycles++;
       if ((now % 8) == 0) check_timeouts();
       if (starvation_check) check_starvation();
+    endfunction
+
+    // A flit output keeps the last flit driven while its valid is low
+    function void check_held_flit(bit uplink, int index, bit valid, flit_t flit);
+      flit_t last = uplink ? last_up_flit[index] : last_down_flit[index];
+      bit known = uplink ? up_flit_known[index] : down_flit_known[index];
+      if (!valid && !known) return;
+      if (!valid) begin
+        held_flit_checks++;
+        if (flit === last) return;
+        fail($sformatf("%s %0d: %s changed while its valid was low, %s", uplink ? "uplink lane" : "port", index,
+                       uplink ? "up_rsp_flit" : "dn_req_flit", differences(flit, last, '0)));
+      end
+      if (uplink) begin
+        last_up_flit[index] = flit;
+        up_flit_known[index] = 1;
+      end else begin
+        last_down_flit[index] = flit;
+        down_flit_known[index] = 1;
+      end
     endfunction
 
     // A request flit on a port
@@ -283,6 +334,24 @@ package mxs_scoreboard_pkg;
         return;
       end
 
+      // Tag timeout that won the race against an answer inside the window
+      if (request.raced && request.outcome == OUTCOME_STEERED && request.up_seen == 0 && !request.timed_out &&
+          flit == error_response(request.traffic_class, request.requester_tag, CODE_TAG_TIMEOUT)) begin
+        int waited = now - request.downstream_cycle;
+        if (waited <= 16 * request.timeout_low)
+          fail($sformatf("uplink lane %0d: %s timed out %0d cycles after its request, before %0d", lane,
+                         request.name(), waited, 16 * request.timeout_low));
+        if (!quiet_timeouts)
+          note($sformatf("port %0d: %s timed out after %0d cycles, its answer came too late", request.port,
+                         request.name(), waited));
+        request.complete = 0;
+        model.counter_slack[request.port][COUNT_STALE] += request.race_flits;
+        last_port_flit[request.port] = now;
+        model.quarantine(request);
+        own_flit(request, flit);
+        return;
+      end
+
       // Tag timeout answered by the port
       if (request.outcome == OUTCOME_STEERED && !request.complete && request.seen_downstream &&
           flit[2:0] == OP_ERROR && code == CODE_TAG_TIMEOUT) begin
@@ -373,6 +442,7 @@ package mxs_scoreboard_pkg;
         request.up_cycle[request.up_seen] = now;
         request.up_seen++;
         last_port_flit[request.port] = now;
+        if (record_port_cycles) port_flit_cycles[request.port].push_back(now);
         if (measuring) port_up_flits[request.port]++;
         if (request.up_seen == request.up_count) model.finish_request(request);
         return;
@@ -425,7 +495,8 @@ package mxs_scoreboard_pkg;
     function void check_port_order(mxs_request request);
       foreach (model.waiting_upward[request.port][i]) begin
         mxs_request other = model.waiting_upward[request.port][i];
-        if (other != request && other.up_seen == 0 && !other.timed_out && !request.timed_out &&
+        if (other != request && other.up_seen == 0 && !other.timed_out && !request.timed_out && !other.raced &&
+            !request.raced &&
             other.allocation < request.allocation && other.complete_cycle < request.complete_cycle)
           fail($sformatf("port %0d: %s (allocated %0d, complete in cycle %0d) left before the older %s (allocated %0d, complete in cycle %0d)",
                          request.port, request.name(), request.allocation, request.complete_cycle, other.name(),
