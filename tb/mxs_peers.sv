@@ -158,8 +158,13 @@ package mxs_peers_pkg;
     int duplicate_percent;
     int trickle_percent;
     int late_fall_cycles;
+    bit late_credits;
     int strays;
     int strays_sent;
+
+    // Round trips and kinds planned for the next requests, in arrival order
+    int plan_delay[$];
+    bit plan_error[$];
 
     // Response flits in order of their due cycle
     flit_t schedule_flit[$];
@@ -253,7 +258,9 @@ package mxs_peers_pkg;
       received++;
       received_class[traffic_class]++;
 
-      if (hold_requests > 0) begin
+      if (plan_delay.size() > 0) begin
+        answer(request, plan_delay.pop_front(), plan_error.pop_front(), 0);
+      end else if (hold_requests > 0) begin
         hold_requests--;
         held.push_back(request);
       end else if (first_only_requests > 0 && opcode_of(request) == OP_READ) begin
@@ -302,6 +309,16 @@ package mxs_peers_pkg;
       return 0;
     endfunction
 
+    // Answer every held request except the last one, and return its tag index
+    function int release_all_but_last();
+      flit_t kept;
+      if (held.size() == 0) return -1;
+      kept = held.pop_back();
+      release_held();
+      held.push_back(kept);
+      return int'(kept[13:8]);
+    endfunction
+
     // Late answers in random order, reads in part
     function void release_late(int flit_percent);
       while (held.size() > 0) begin
@@ -345,8 +362,15 @@ package mxs_peers_pkg;
         if (ready_last) ready_fall_cycle = now;
         ready_last = 0;
 
-        // Send stray flits before acting on the fall
+        // Send stray flits and credits before acting on the fall
         if (now - ready_fall_cycle < late_fall_cycles) begin
+          if (late_credits)
+            for (int c = 0; c < CLASSES; c++)
+              if (grants[c] > 0) begin
+                request_credit[c] = 1'b1;
+                grants[c]--;
+                credits_out[c]++;
+              end
           if (strays > 0 && response_credits > 0) begin
             response_valid = 1'b1;
             response_flit = random.flit();

@@ -282,6 +282,8 @@ package mxs_reference_pkg;
     bit timed_out;
     logic [1:0] missing;
     bit [1:0] arrived_late;
+    bit raced;
+    int race_flits;
     int read_event[2];
 
     // Upstream side
@@ -336,6 +338,9 @@ package mxs_reference_pkg;
     int counter_slack[PORTS][COUNTERS];
     int refused;
     bit restarting[PORTS];
+
+    // Answers inside the timeout window may complete the tag or come too late
+    bit allow_races;
 
     // Armed injections
     bit egress_armed[PORTS];
@@ -667,15 +672,24 @@ package mxs_reference_pkg;
         fail($sformatf("port %0d: tag index %0d is beyond the %0d tags", port, index, TAGS));
         return;
       end
+      expected_generation = tag_generation[port][index];
       case (tag_state[port][index])
-        TAG_ACTIVE: fail($sformatf("port %0d: tag index %0d reused while %s still waits for its response",
-                                   port, index, tag_owner[port][index].name()));
-        TAG_QUARANTINED: fail($sformatf("port %0d: quarantined tag index %0d allocated to %s",
-                                        port, index, request.name()));
+        TAG_ACTIVE: begin
+
+          // A tag that timed out with all its flits in is freed as soon as
+          // its timeout answer is selected, before that answer is seen upward
+          if (all_flits_in(tag_owner[port][index])) expected_generation = (expected_generation + 1) % 4;
+          else fail($sformatf("port %0d: tag index %0d reused while %s still waits for its response",
+                              port, index, tag_owner[port][index].name()));
+        end
+        TAG_QUARANTINED: begin
+          mxs_request owner = tag_owner[port][index];
+          fail($sformatf("port %0d: quarantined tag index %0d allocated to %s, still missing flits 0b%b of %s",
+                         port, index, request.name(), owner.missing, owner.name()));
+        end
+        TAG_COMPLETE: expected_generation = (expected_generation + 1) % 4;
         default: ;
       endcase
-      expected_generation = tag_generation[port][index];
-      if (tag_state[port][index] == TAG_COMPLETE) expected_generation = (expected_generation + 1) % 4;
       if (generation_known[port][index] && generation != expected_generation)
         fail($sformatf("port %0d: tag index %0d came with generation %0d, expected %0d", port, index, generation,
                        expected_generation));
@@ -712,22 +726,29 @@ package mxs_reference_pkg;
         case (tag_state[port][index])
           TAG_ACTIVE: begin
 
-            // Inside the timeout window either outcome is allowed, so the
-            // tests keep every answer clear of it. Past the window the tag
-            // has timed out and only records what arrives.
+            // Inside the timeout window either outcome is allowed. Most tests
+            // keep every answer clear of it. Past the window the tag has timed
+            // out and only records what arrives.
             if (now - owner.downstream_cycle > 16 * owner.timeout_high + 32 + 2) begin
               if (opcode == OP_ERROR) owner.arrived_late = 2'b11;
               else if (opcode == owner.response_opcode && slot < owner.response_flits) owner.arrived_late[slot] = 1'b1;
             end else begin
-              if (now - owner.downstream_cycle >= 16 * owner.timeout_low - 1)
+              bit racing = now - owner.downstream_cycle >= 16 * owner.timeout_low - 1;
+              if (racing && !allow_races)
                 fail($sformatf("bench: port %0d answers %s %0d cycles after its request, inside the tag timeout window",
                                port, owner.name(), now - owner.downstream_cycle));
               if (opcode == OP_ERROR) begin
                 accept_flit(port, owner, flit, 0, 1);
                 accepted = 1;
+                if (racing) owner.arrived_late = 2'b11;
               end else if (opcode == owner.response_opcode && slot < owner.response_flits && !owner.held[slot]) begin
                 accept_flit(port, owner, flit, slot, 0);
                 accepted = 1;
+                if (racing) owner.arrived_late[slot] = 1'b1;
+              end
+              if (racing && accepted) begin
+                owner.raced = 1;
+                owner.race_flits++;
               end
             end
           end
@@ -804,15 +825,24 @@ package mxs_reference_pkg;
     function void quarantine(mxs_request owner);
       int index = int'(owner.switch_tag[5:0]);
       owner.timed_out = 1;
+      count(owner.port, COUNT_TIMEOUT);
+      count(owner.port, COUNT_QUARANTINED);
+
+      // The tag may already serve a new request
+      if (tag_owner[owner.port][index] != owner) return;
       owner.missing = 0;
       for (int slot = 0; slot < owner.response_flits; slot++)
         if (!owner.held[slot] && !owner.arrived_late[slot]) owner.missing[slot] = 1'b1;
       owner.held[0] = 0;
       owner.held[1] = 0;
       tag_state[owner.port][index] = TAG_QUARANTINED;
-      count(owner.port, COUNT_TIMEOUT);
-      count(owner.port, COUNT_QUARANTINED);
       if (owner.missing == 0) free_tag(owner.port, index);
+    endfunction
+
+    // Every flit of a waiting tag has come, the last ones past its timeout
+    function bit all_flits_in(mxs_request owner);
+      logic [1:0] expected = owner.response_flits == 2 ? 2'b11 : 2'b01;
+      return owner.arrived_late != 0 && (({owner.held[1], owner.held[0]} | owner.arrived_late) & expected) == expected;
     endfunction
 
     // Free every quarantined tag of a port at its link restart
