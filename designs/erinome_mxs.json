@@ -60,7 +60,9 @@
       "+test=stall",
       "+test=refused",
       "+test=ordering",
-      "+test=config"
+      "+test=config",
+      "+test=restart",
+      "+test=window"
     ],
     "timescale": "1ns/1ps"
   },

@@ -513,6 +513,8 @@ module erinome_mxs_tb;
                      scoreboard.port_down_flits[port], scoreboard.port_up_flits[port], scoreboard.measure_cycles));
     wait_idle(2000, "fullrate short writes");
 
+    for (int p = 0; p < PORTS; p++) mixed_stream(p);
+
     // Reads on the other ports in turn
     for (int p = 0; p < PORTS - 1; p++) begin
       link[p].set_round_trip(LINK_ROUND_TRIP_BUDGET, LINK_ROUND_TRIP_BUDGET);
@@ -527,6 +529,34 @@ module erinome_mxs_tb;
                        scoreboard.port_up_flits[p], scoreboard.measure_cycles));
       wait_idle(2000, "fullrate reads");
     end
+  endtask
+
+  // A read, a write and a read back to back from the link, then a stream of
+  // reads. Once the first flit is up, the port must send one every cycle.
+  task automatic mixed_stream(int port);
+    mxs_request requests[$];
+    int first;
+    int last;
+    int flits;
+    string what = $sformatf("fullrate: mixed stream on port %0d", port);
+
+    link[port].set_round_trip(30, 30);
+    link[port].reverse_percent = 0;
+    scoreboard.port_flit_cycles[port].delete();
+    scoreboard.record_port_cycles = 1;
+    requests.push_back(read(0, port, 0));
+    requests.push_back(write(0, port, 0));
+    for (int i = 0; i < 20; i++) requests.push_back(read(0, port, 0));
+    wait_all_done(requests, 1000, what);
+    scoreboard.record_port_cycles = 0;
+    flits = scoreboard.port_flit_cycles[port].size();
+    first = scoreboard.port_flit_cycles[port][0];
+    last = scoreboard.port_flit_cycles[port][flits - 1];
+    note($sformatf("%s: %0d flits up in cycles %0d to %0d", what, flits, first, last));
+    if (flits != 43 || last - first + 1 != flits)
+      fail($sformatf("%s: %0d flits took %0d cycles, expected 43 in consecutive cycles", what, flits,
+                     last - first + 1));
+    wait_idle(1000, what);
   endtask
 
   // Reset alone in mid-traffic
@@ -598,6 +628,87 @@ module erinome_mxs_tb;
     for (int p = 0; p < PORTS; p++) check_counters(p, "reset");
     check_register(1, REG_REFUSED);
     check_idle_credits("reset");
+    short_reset();
+  endtask
+
+  // Pulse rst_n low for the 4 cycles that the interface allows
+  task automatic pulse_reset();
+    scoreboard.reset_expected = 1;
+    @(posedge clk);
+    #(period_ns * 0.37) rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.37) rst_n = 1'b1;
+  endtask
+
+  task automatic wait_readies_low();
+    int start = cycle;
+    while (!(up_ready === 1'b0 && dn_ready === '0) && cycle - start < 40) @(posedge clk);
+    if (!(up_ready === 1'b0 && dn_ready === '0)) begin
+      fail("reset: up_ready and dn_ready did not fall within 40 cycles of a short reset");
+      finish_run();
+    end
+  endtask
+
+  // Short resets, the second while the links still grant their first
+  // credits. Each link keeps sending flits and credit pulses for 8 cycles
+  // after it sees dn_ready fall.
+  task automatic short_reset();
+    int start;
+    int base[PORTS];
+    string what = "reset: short reset with link credits in flight";
+
+    note(what);
+    for (int p = 0; p < PORTS; p++) begin
+      link[p].late_fall_cycles = 8;
+      link[p].late_credits = 1;
+      link[p].strays = 2;
+      link[p].strays_sent = 0;
+    end
+    pulse_reset();
+    wait_readies_low();
+    start = cycle;
+    while (dn_ready !== '1 && cycle - start < 300) @(posedge clk);
+    if (dn_ready !== '1) begin
+      fail("reset: dn_ready did not rise within 300 cycles of a short reset");
+      finish_run();
+    end
+    note($sformatf("reset: every dn_ready up %0d cycles after the first short reset", cycle - start));
+    for (int p = 0; p < PORTS; p++) link[p].strays = 2;
+    pulse_reset();
+    wait_readies_low();
+    start = cycle;
+    while (!(up_ready === 1'b1 && dn_ready === '1) && cycle - start < 300) @(posedge clk);
+    if (!(up_ready === 1'b1 && dn_ready === '1)) begin
+      fail("reset: up_ready and dn_ready did not rise within 300 cycles of the second short reset");
+      finish_run();
+    end
+    scoreboard.reset_expected = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (link[p].strays_sent != 4)
+        fail($sformatf("%s: link %0d sent %0d stray flits while dn_ready was low, expected 4", what, p,
+                       link[p].strays_sent));
+      link[p].late_fall_cycles = 0;
+      link[p].late_credits = 0;
+    end
+    wait_cycles(40);
+
+    // Only the credits granted after the last rise may be spent
+    note("reset: link credits held, 20 reads of one class on every port");
+    for (int p = 0; p < PORTS; p++) begin
+      base[p] = link[p].received;
+      link[p].set_round_trip(4, 8);
+      link[p].hold_credits = 1;
+    end
+    for (int i = 0; i < 20; i++)
+      for (int p = 0; p < PORTS; p++) void'(read(p % LANES, p, p % CLASSES));
+    for (int p = 0; p < PORTS; p++) wait_received(p, base[p] + 16, 400, what);
+    wait_cycles(60);
+    for (int p = 0; p < PORTS; p++)
+      if (link[p].received != base[p] + 16)
+        fail($sformatf("%s: port %0d sent %0d reads on 16 link credits", what, p, link[p].received - base[p]));
+    for (int p = 0; p < PORTS; p++) link[p].hold_credits = 0;
+    wait_idle(2000, what);
+    check_idle_credits(what);
   endtask
 
   // Injected memory errors
@@ -1337,7 +1448,33 @@ module erinome_mxs_tb;
       fail($sformatf("%s: the link sent %0d stray flits, expected %0d", what, link[port].strays_sent,
                      1 + port % 3));
     link[port].late_fall_cycles = 0;
-    link[port].hold_credits = 0;
+
+    // With the link credits still held, one class takes its 16 fresh link
+    // credits and then exactly credit_limit places in the switch.
+    begin
+      mxs_request admitted[$];
+      mxs_request extras[2];
+      int traffic_class = (port + 1) % CLASSES;
+      int base_received = link[port].received;
+      note($sformatf("%s: 34 reads of class %0d with link credits held", what, traffic_class));
+      configure(0, REG_ADMISSION_TIMEOUT, 24);
+      for (int i = 0; i < 32; i++) admitted.push_back(read(0, port, traffic_class));
+      foreach (extras[i]) begin
+        extras[i] = read(0, port, traffic_class);
+        extras[i].allowed_refusals = 1 << CODE_ADMISSION;
+      end
+      wait_done(extras[1], 600, what);
+      wait_cycles(20);
+      if (link[port].received - base_received != 16)
+        fail($sformatf("%s: %0d reads on 16 fresh link credits", what, link[port].received - base_received));
+      foreach (extras[i])
+        if (!extras[i].refused_late) fail($sformatf("%s: %s admitted beyond the credit limit", what, extras[i].name()));
+      link[port].hold_credits = 0;
+      wait_idle(1000, what);
+      foreach (admitted[i])
+        if (!admitted[i].seen_downstream) fail($sformatf("%s: %s did not reach the link", what, admitted[i].name()));
+      configure(0, REG_ADMISSION_TIMEOUT, 256);
+    end
 
     note($sformatf("%s: traffic on every class after the restart", what));
     for (int i = 0; i < 24; i++) queued.push_back(mixed(i % LANES, port));
@@ -1778,6 +1915,256 @@ module erinome_mxs_tb;
     check_idle_credits("config");
   endtask
 
+  // Every tag of every port outstanding at once, then answered. Three ports
+  // at a time keep the requests below the 256 requester tags.
+  task automatic fill_all(string what);
+    for (int first = 0; first < PORTS; first += 3) begin
+      int last = first + 2 < PORTS ? first + 2 : PORTS - 1;
+      int base[PORTS];
+      for (int p = first; p <= last; p++) begin
+        base[p] = link[p].received;
+        link[p].hold_requests = TAGS;
+      end
+      for (int i = 0; i < TAGS; i++)
+        for (int p = first; p <= last; p++) void'(read((i + p) % LANES, p, i % CLASSES));
+      for (int p = first; p <= last; p++) wait_received(p, base[p] + TAGS, 1000, what);
+      for (int p = first; p <= last; p++) link[p].release_held();
+    end
+    wait_idle(3000, what);
+    note($sformatf("%s: every port held all %0d tags", what, TAGS));
+  endtask
+
+  // Answers from 16T - 2 to 16T + 34 cycles after the request, as two read
+  // flits back to back or as one error flit. Either the answer or the
+  // timeout answer goes up, never both.
+  task automatic run_window();
+    int timeout = 1;
+    int first = 16 * timeout - 2;
+    int last = 16 * timeout + 34;
+
+    model.allow_races = 1;
+    configure(0, REG_TAG_TIMEOUT, timeout);
+    for (int p = 0; p < PORTS; p++) link[p].reverse_percent = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      mxs_request requests[PORTS][$];
+      string what = "window: answers as two read flits";
+      if (kind) what = "window: answers as an error flit";
+
+      note($sformatf("%s, %0d to %0d cycles after the request, every port", what, first, last));
+      for (int p = 0; p < PORTS; p++)
+        for (int delay = first; delay <= last; delay++) begin
+          link[p].plan_delay.push_back(delay);
+          link[p].plan_error.push_back(kind);
+        end
+      for (int delay = first; delay <= last; delay++)
+        for (int p = 0; p < PORTS; p++) requests[p].push_back(read((delay + p) % LANES, p, (delay + p) % CLASSES));
+      for (int p = 0; p < PORTS; p++) wait_all_done(requests[p], 2000, what);
+      for (int p = 0; p < PORTS; p++) begin
+        int answered = 0;
+        int timed_out = 0;
+        foreach (requests[p][i]) begin
+          if (requests[p][i].timed_out) timed_out++;
+          else answered++;
+        end
+        note($sformatf("%s: port %0d, %0d answers up and %0d timeouts", what, p, answered, timed_out));
+        if (timed_out == 0 || answered == 0)
+          fail($sformatf("%s: port %0d did not show both outcomes", what, p));
+      end
+      wait_idle(2000, what);
+      for (int p = 0; p < PORTS; p++) check_counters(p, what);
+      configure(0, REG_TAG_TIMEOUT, 64);
+      fill_all(what);
+      configure(0, REG_TAG_TIMEOUT, timeout);
+    end
+    configure(0, REG_TAG_TIMEOUT, 64);
+    model.allow_races = 0;
+  endtask
+
+  // Every tag of a group of ports complete while the uplink is held. Three
+  // ports at a time keep the requests below the 256 requester tags.
+  task automatic blocked_tags(int first, int count, bit restart);
+    mxs_request answers[$];
+    int base[PORTS];
+    int restarts_before[PORTS];
+    int credits;
+    int enables = 'hFF;
+    string what = $sformatf("restart: ports %0d to %0d, every tag complete while the uplink is held", first,
+                            first + count - 1);
+
+    note($sformatf("%s, its credits spent on configuration reads", what));
+    fabric.hold_returns = 1;
+    scoreboard.uplink_held = 1;
+    wait_cycles(8);
+    credits = fabric.response_credits[0] + fabric.response_credits[1];
+    for (int i = 0; i < credits; i++) answers.push_back(config_access(i % LANES, OP_CONFIG_READ, REG_TAG_TIMEOUT, 0));
+    wait_all_done(answers, 600, what);
+
+    // Fill the merge staging and skid buffer of every port
+    for (int p = first; p < first + count; p++) begin
+      link[p].set_round_trip(4, 8);
+      link[p].reverse_percent = 50;
+    end
+    for (int i = 0; i < 7; i++)
+      for (int p = first; p < first + count; p++) void'(read((i + p) % LANES, p, random.range(0, CLASSES - 1)));
+    wait_cycles(100);
+
+    // Hold every tag, then answer all in a random order
+    for (int p = first; p < first + count; p++) begin
+      base[p] = link[p].received;
+      link[p].hold_requests = TAGS;
+    end
+    for (int i = 0; i < TAGS; i++)
+      for (int p = first; p < first + count; p++) void'(read((i + p) % LANES, p, random.range(0, CLASSES - 1)));
+    for (int p = first; p < first + count; p++) wait_received(p, base[p] + TAGS, 1000, what);
+    for (int p = first; p < first + count; p++)
+      while (link[p].held.size() > 0) link[p].release_one();
+    for (int p = first; p < first + count; p++) wait_link_sent(p, 400, what);
+    wait_cycles(20);
+
+    // Expect the complete responses in allocation order, and send a stale
+    // error flit and a second read flit of the current generation for each
+    for (int p = first; p < first + count; p++) begin
+      mxs_request strict[$];
+      for (int index = 0; index < TAGS; index++)
+        if (model.tag_state[p][index] == TAG_COMPLETE && model.tag_owner[p][index].up_seen == 0) begin
+          mxs_request owner = model.tag_owner[p][index];
+          int position = strict.size();
+          while (position > 0 && strict[position - 1].allocation > owner.allocation) position--;
+          strict.insert(position, owner);
+          link[p].inject(header(OP_ERROR, owner.traffic_class, 0, 1'b1, 1'b0, owner.switch_tag, 0, 24'h0, 20'h0));
+          link[p].inject(header(OP_READ_RESPONSE, owner.traffic_class, index % 2, index % 2, 1'b0, owner.switch_tag,
+                                0, 24'h0, 20'h0));
+        end
+      if (strict.size() != TAGS)
+        fail($sformatf("%s: port %0d has %0d complete tags waiting, expected %0d", what, p, strict.size(), TAGS));
+      scoreboard.strict_order[p] = strict;
+      scoreboard.strict_checked[p] = 0;
+    end
+    for (int p = first; p < first + count; p++) wait_link_sent(p, 400, what);
+    wait_cycles(20);
+
+    // Restart every port while its responses wait
+    if (restart) begin
+      note($sformatf("%s: a link restart of each while its responses wait", what));
+      for (int p = first; p < first + count; p++) restarts_before[p] = scoreboard.restarts[p];
+      for (int p = first; p < first + count; p++) enables[p] = 1'b0;
+      void'(config_access(0, OP_CONFIG_WRITE, REG_PORT_ENABLE, enables));
+      void'(config_access(0, OP_CONFIG_WRITE, REG_PORT_ENABLE, 'hFF));
+      wait_cycles(100);
+      for (int p = first; p < first + count; p++)
+        if (scoreboard.restart_fall_cycle[p] >= 0 || scoreboard.restarts[p] != restarts_before[p])
+          fail($sformatf("%s: dn_ready of port %0d fell while its responses waited", what, p));
+    end
+    fabric.hold_returns = 0;
+    if (restart)
+      for (int p = first; p < first + count; p++) wait_restart(p, restarts_before[p]);
+    wait_idle(3000, what);
+    scoreboard.uplink_held = 0;
+    for (int p = first; p < first + count; p++) begin
+      if (scoreboard.strict_order[p].size() != 0)
+        fail($sformatf("%s: %0d responses of port %0d left out of order or not at all", what,
+                       scoreboard.strict_order[p].size(), p));
+      scoreboard.strict_order[p].delete();
+      link[p].reverse_percent = 0;
+    end
+    note($sformatf("%s: each port sent its %0d responses oldest first", what, TAGS));
+    for (int p = first; p < first + count; p++) check_counters(p, what);
+  endtask
+
+  // Each tag index in turn is the last one active when a restart starts,
+  // and dn_ready must stay high until its answer is in. Even ports take the
+  // even indexes and odd ports the odd ones, which keeps the run within its
+  // time. Two ports share the lanes at a time so that the lower tags are
+  // answered as soon as they are taken.
+  task automatic busy_sweep();
+    bit covered[PORTS][TAGS];
+    int indexes = TAGS / 2;
+    string what = "restart: each tag index the last one active";
+    note($sformatf("%s, on every port", what));
+    for (int p = 0; p < PORTS; p++) link[p].set_round_trip(2, 4);
+    for (int round = 0; round < TAGS / 2; round++) begin
+      int base[PORTS];
+      int last[PORTS];
+      int restarts_before[PORTS];
+      bit released[PORTS];
+      int start;
+      int pending;
+
+      for (int p = 0; p < PORTS; p++) begin
+        last[p] = 2 * round + p % 2;
+        base[p] = link[p].received;
+        link[p].hold_requests = last[p] + 1;
+        released[p] = 0;
+      end
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i <= last[p]; i++) void'(write(p % LANES, p, i % CLASSES));
+
+      // Answer the lower tags as soon as the last one is taken
+      start = cycle;
+      pending = PORTS;
+      while (pending > 0 && cycle - start < 2000) begin
+        @(posedge clk);
+        for (int p = 0; p < PORTS; p++)
+          if (!released[p] && link[p].received == base[p] + last[p] + 1) begin
+            int kept = link[p].release_all_but_last();
+            if (kept >= 0) covered[p][kept] = 1;
+            released[p] = 1;
+            pending--;
+          end
+      end
+      if (pending > 0) begin
+        fail($sformatf("%s: %0d ports did not take %0d tags", what, pending, 2 * round + 2));
+        report_open();
+        finish_run();
+      end
+      for (int p = 0; p < PORTS; p++) wait_idle_port(p, 200, what);
+
+      // Restart every port, then answer the last tag
+      for (int p = 0; p < PORTS; p++) restarts_before[p] = scoreboard.restarts[p];
+      begin
+        mxs_request off = config_access(0, OP_CONFIG_WRITE, REG_PORT_ENABLE, 'h00);
+        mxs_request on = config_access(0, OP_CONFIG_WRITE, REG_PORT_ENABLE, 'hFF);
+        wait_done(on, 200, what);
+      end
+      wait_cycles(4);
+      for (int p = 0; p < PORTS; p++) begin
+        if (scoreboard.restart_fall_cycle[p] >= 0 || scoreboard.restarts[p] != restarts_before[p])
+          fail($sformatf("%s: dn_ready of port %0d fell while its last tag waited", what, p));
+        link[p].release_held();
+      end
+      start = cycle;
+      pending = PORTS;
+      while (pending > 0 && cycle - start < 400) begin
+        @(posedge clk);
+        pending = 0;
+        for (int p = 0; p < PORTS; p++)
+          if (scoreboard.restarts[p] == restarts_before[p]) pending++;
+      end
+      if (pending > 0) begin
+        fail($sformatf("%s: %0d ports did not finish their restart", what, pending));
+        finish_run();
+      end
+
+      // The router sees the end of the restarts a few cycles later
+      wait_cycles(8);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      int count = 0;
+      for (int index = 0; index < TAGS; index++) count += covered[p][index];
+      if (count < indexes) indexes = count;
+    end
+    note($sformatf("%s: %0d restarts on every port, at least %0d distinct last indexes on each", what, TAGS / 2,
+                   indexes));
+  endtask
+
+  // Link restarts against the tags that are still busy
+  task automatic run_restart();
+    blocked_tags(0, 3, 1);
+    blocked_tags(3, 3, 1);
+    blocked_tags(6, 2, 1);
+    busy_sweep();
+  endtask
+
   // Test sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1805,6 +2192,8 @@ module erinome_mxs_tb;
       "refused": run_refused();
       "ordering": run_ordering();
       "config": run_config();
+      "restart": run_restart();
+      "window": run_window();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(2000, "end of test");
