@@ -144,21 +144,23 @@ layout or sign-off run says whether that run has been made.
      - serious
      - The skid buffer holds six flits, and all flits of a response are
        reserved at selection.
-     - ``+test=fullrate``, ``+test=stall``, ``make model``
+     - ``+test=fullrate``, ``+test=stall``, ``+test=restart``,
+       ``make model``
    * - C3
      - Disabling and enabling a port frees its quarantined tags while the
        link can still return their old responses, which then match.
      - serious
      - A link restart holds ``dn_ready`` low for 16 cycles, so the link
        drops the old requests, before the quarantined tags are freed.
-     - ``make model``, ``+test=timeout``
+     - ``make model``, ``+test=timeout``, ``+test=restart``,
+       ``+test=refused``
    * - C4
      - A link answers a read with a one-flit error response, and the tag,
        waiting for two flits, never completes.
      - serious
      - An error response is one flit with last set and completes any tag,
        a quarantined one included.
-     - ``make model``, ``+test=timeout``
+     - ``make model``, ``+test=timeout``, ``+test=window``
    * - C5
      - Dropping a request with an uncorrectable header word leaks the link
        credit and tag taken for it, and after enough such errors the port

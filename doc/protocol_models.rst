@@ -382,9 +382,9 @@ produced as one of the following scenarios. Port p is any port, and T is
 
    a. Release reset and let ``dn_ready[p]`` rise.
    b. While the link layer's initial ``dn_req_credit`` pulses are still on
-      their way, assert ``rst_n`` for 2 cycles.
-   c. Have the link layer keep sending for 12 cycles after it sees
-      ``dn_ready[p]`` low.
+      their way, assert ``rst_n`` for the 4 cycles that the interface allows.
+   c. Have the link layer keep sending flits and credit pulses for the 8
+      cycles that the interface allows after it sees ``dn_ready[p]`` low.
    d. Check that ``dn_ready[p]`` stays low for 16 cycles after the reset, and
       that afterwards the switch never has more requests of a class
       outstanding on port p than the link granted after the last rise.
@@ -450,3 +450,69 @@ produced as one of the following scenarios. Port p is any port, and T is
    c. After ``dn_ready[p]`` has risen, send requests of one class to port p
       with link credits held back, and check that the router admits exactly
       ``credit_limit`` of them before the first credit returns.
+
+Each scenario runs on every port in the testbench runs below. A run is named
+by its plusargs, and ``make bench`` runs them all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Scenario
+     - Run
+     - What the run does
+   * - 1
+     - ``+test=timeout``
+     - Timed-out tags of every port stay out of use, requests to a disabled
+       port are refused with code 1, and a restart holds ``dn_ready`` low
+       for exactly 16 cycles before a quarantined index is used again. On
+       port 2 the late answer comes after every other index has been used
+       four times or more, and is counted as stale.
+   * - 2
+     - ``+test=reset``
+     - Two resets of 4 cycles, the second a few cycles after every
+       ``dn_ready`` rose. Each link keeps sending stray flits and its
+       remaining initial credit pulses for 8 cycles after the fall. Every
+       low phase of ``dn_ready`` must last at least 16 cycles, and with the
+       link credits then held each port sends exactly the 16 requests of
+       one class that its link granted after the last rise.
+   * - 3
+     - ``+test=restart``, ``+test=timeout``, ``+test=ordering``
+     - Every port is restarted while all its responses wait in the merge
+       staging buffer, skid buffer and tracker with the uplink held.
+       ``dn_ready`` must stay high until they have left, in allocation
+       order. All tags of each port are used again afterwards.
+   * - 4
+     - ``+test=timeout``
+     - Timeout answers of two ports at a time wait for the uplink while
+       late data and error flits arrive. Each tag gives one timeout
+       answer, the late flits count as stale, and all tags are outstanding
+       at once afterwards.
+   * - 5
+     - ``+test=errors``
+     - A double-bit error in header word 0 or 1 drops a request on every
+       port. It never reaches the link and gets no answer, and the port then
+       sends 64 requests on the link credits it holds.
+   * - 6
+     - ``+test=fullrate``
+     - On every port the link answers a read, a write and 20 more reads
+       back to back. The port's 43 flits must leave in consecutive cycles.
+   * - 7
+     - ``+test=restart``, ``+test=ordering``
+     - With the uplink held every tag of every port completes behind a full
+       staging and skid buffer, with stale flits of the current generation
+       for each complete tag. Every flit must then leave once and oldest
+       first.
+   * - 8
+     - ``+test=window``
+     - With ``tag_timeout`` at 1, every port gets answers from 14 to 50
+       cycles after the request, once as two read flits and once as an
+       error flit. Exactly one answer goes up for each read, both outcomes
+       are seen, the counters agree, and all 64 tags are outstanding at
+       once afterwards.
+   * - 9
+     - ``+test=refused``
+     - Each port is restarted with requests queued behind held link
+       credits. Right after the restart one class takes its 16 fresh link
+       credits and exactly ``credit_limit`` places in the switch, and the
+       next two requests are refused after the admission timeout.
