@@ -2157,11 +2157,56 @@ module erinome_mxs_tb;
                    indexes));
   endtask
 
+  // Wait until every port has finished one more restart
+  task automatic wait_restarts(int restarts_before[PORTS], string what);
+    int start = cycle;
+    int pending = PORTS;
+    while (pending > 0 && cycle - start < 400) begin
+      @(posedge clk);
+      pending = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (scoreboard.restarts[p] == restarts_before[p]) pending++;
+    end
+    if (pending > 0) begin
+      fail($sformatf("%s: %0d ports did not finish their restart", what, pending));
+      finish_run();
+    end
+  endtask
+
+  // Every link sends a stale flit on each response credit from the rise of
+  // dn_ready on, so the port still owes credits when a second restart
+  // starts right after the first. It must return none while dn_ready is low.
+  task automatic stale_stream_restart();
+    int restarts_before[PORTS];
+    mxs_request on;
+    string what = "restart: stale flits on every response credit across two restarts";
+
+    note(what);
+    configure(0, REG_PORT_ENABLE, 'h00);
+    for (int p = 0; p < PORTS; p++) begin
+      restarts_before[p] = scoreboard.restarts[p];
+      link[p].stream_stale = 1;
+      link[p].stale_sent = 0;
+    end
+    void'(config_access(0, OP_CONFIG_WRITE, REG_PORT_ENABLE, 'hFF));
+    wait_restarts(restarts_before, what);
+    for (int p = 0; p < PORTS; p++) restarts_before[p] = scoreboard.restarts[p];
+    void'(config_access(0, OP_CONFIG_WRITE, REG_PORT_ENABLE, 'h00));
+    on = config_access(0, OP_CONFIG_WRITE, REG_PORT_ENABLE, 'hFF);
+    wait_done(on, 200, what);
+    wait_restarts(restarts_before, what);
+    for (int p = 0; p < PORTS; p++) link[p].stream_stale = 0;
+    note($sformatf("%s: link 0 sent %0d stale flits", what, link[0].stale_sent));
+    wait_cycles(8);
+    for (int p = 0; p < PORTS; p++) check_counters(p, what);
+  endtask
+
   // Link restarts against the tags that are still busy
   task automatic run_restart();
     blocked_tags(0, 3, 1);
     blocked_tags(3, 3, 1);
     blocked_tags(6, 2, 1);
+    stale_stream_restart();
     busy_sweep();
   endtask
 

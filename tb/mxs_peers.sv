@@ -162,6 +162,10 @@ package mxs_peers_pkg;
     int strays;
     int strays_sent;
 
+    // Stale flit on every response credit that no answer needs
+    bit stream_stale;
+    int stale_sent;
+
     // Round trips and kinds planned for the next requests, in arrival order
     int plan_delay[$];
     bit plan_error[$];
@@ -430,6 +434,13 @@ package mxs_peers_pkg;
         sent_flits++;
         model.link_flit(port, response_flit);
         if (random.chance(duplicate_percent)) schedule(response_flit, now + random.range(1, 4));
+      end else if (response_credits > 0 && stream_stale) begin
+        response_valid = 1'b1;
+        response_flit = random.flit();
+        response_flit[2:0] = OP_READ_RESPONSE;
+        response_credits--;
+        stale_sent++;
+        model.unjudged_flit(port);
       end
     endfunction
   endclass

@@ -132,7 +132,8 @@ package mxs_scoreboard_pkg;
           fail($sformatf("up_req_credit 0b%b or up_rsp_valid 0b%b while up_ready is low", up_req_credit, up_rsp_valid));
         for (int p = 0; p < PORTS; p++)
           if (dn_ready[p] !== 1'b1 && (dn_req_valid[p] || dn_rsp_credit[p]))
-            fail($sformatf("port %0d: dn_req_valid or dn_rsp_credit while dn_ready is low", p));
+            fail($sformatf("port %0d: dn_req_valid %b and dn_rsp_credit %b while dn_ready is low, %0d cycles after it fell",
+                           p, dn_req_valid[p], dn_rsp_credit[p], dn_ready_last[p] ? 0 : now - ready_fall_cycle[p]));
       end
 
       // Flit outputs change only with their valid. Their value is free from
