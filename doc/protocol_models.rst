@@ -451,8 +451,8 @@ produced as one of the following scenarios. Port p is any port, and T is
       with link credits held back, and check that the router admits exactly
       ``credit_limit`` of them before the first credit returns.
 
-Each scenario runs on every port in the testbench runs below. A run is named
-by its plusargs, and ``make bench`` runs them all.
+The scenarios are part of the testbench runs below, most of them on every
+port. A run is named by its plusargs, and ``make bench`` runs them all.
 
 .. list-table::
    :header-rows: 1
