@@ -115,11 +115,11 @@ test: check-tools
 model:
 	$(MAKE) -C model
 
-# Small pictures for the documents, made from the placed levels
+# Small pictures for the documents, made from the routed levels
 .PHONY: doc-pictures
-doc-pictures: $(BUILD)/erinome_mxs/erinome_mxs.png $(BUILD)/mxs_port/mxs_port.png
-	magick $(BUILD)/erinome_mxs/erinome_mxs.png -resize 900x -colors 64 -strip doc/images/erinome_mxs_placed.png
-	magick $(BUILD)/mxs_port/mxs_port.png -resize x600 -colors 64 -strip doc/images/mxs_port_placed.png
+doc-pictures: $(BUILD)/erinome_mxs/erinome_mxs_routed.png $(BUILD)/mxs_port/mxs_port_routed.png
+	magick $(BUILD)/erinome_mxs/erinome_mxs_routed.png -resize 900x -colors 64 -strip doc/images/erinome_mxs_routed.png
+	magick $(BUILD)/mxs_port/mxs_port_routed.png -resize x600 -colors 64 -strip doc/images/mxs_port_routed.png
 
 # Sign-off feed points from the top grid's bump sites
 .PHONY: power-sources

@@ -41,3 +41,10 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the asynchronous reset input passes the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "test data that only shift mode reads; in func mode scan_en is low, so every scan mux in the partitions selects its functional input"
