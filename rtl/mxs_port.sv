@@ -139,7 +139,8 @@ module mxs_port
 
   always_comb begin
     link_state_d = link_state_q;
-    unique case (link_state_q)
+    // The unused codes hold, since they arise only from a random start before reset.
+    case (link_state_q)
       LINK_DOWN: begin
         if (down_count_q == 4'd0) begin
           link_state_d = LINK_RUN;

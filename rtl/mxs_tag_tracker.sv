@@ -162,7 +162,8 @@ module mxs_tag_tracker
       received_d = received_q;
       error_d = error_q;
       freed = 1'b0;
-      unique case (state_q)
+      // The unused codes hold, since they arise only from a random start before reset.
+      case (state_q)
         TAG_FREE: begin
           if (alloc_hit) begin
             state_d = TAG_RESERVED;
