@@ -46,7 +46,7 @@ MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
 
 # Sign-off checks on the sources
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_JOBS ?= 3
 LEVELS := erinome_mxs mxs_port
 
