@@ -100,8 +100,33 @@ macro draws 1.8 mW and each 64x64 macro 1.3 mW.
 Hand-off views
 --------------
 
-The hand-off views are the assembled GDS, the flat netlist with its
-parasitics, the partition's LEF abstract and Liberty views, the budgets and
-the constraints by mode, and the link-layer pin order. They are built from
-the routed databases of both levels, which are not yet complete, so no view
-has been handed off.
+``make handoff`` builds every level to GDS and writes the views to
+``build/handoff``, with a ``SHA256SUMS`` list of the files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``erinome_mxs.gds``
+     - the top merged with the eight partition copies and the cell layouts
+       (the register-file macros have no layout and stay empty)
+   * - ``erinome_mxs.v``, ``erinome_mxs.spef``
+     - the top's routed netlist and its extracted parasitics
+   * - ``mxs_port.v``, ``mxs_port.spef``
+     - the partition's routed netlist and parasitics, to be read once for
+       each copy (``read_spef -path u_portN``) for flat timing
+   * - ``mxs_port.lef``, ``mxs_port_slow.lib``, ``mxs_port_typical.lib``,
+       ``mxs_port_fast.lib``
+     - the partition abstract and its timing views, each corner written in a
+       session of its own from constraints without port drivers
+   * - ``constraints/``
+     - the constraints of both levels in ``func`` and ``shift`` mode, with the
+       partition's port budgets
+   * - ``budget_table.csv``, ``budget_table.rst``
+     - flat slack against budget at every partition port in all eight
+       placements, per mode and corner
+   * - ``erinome_mxs_pins.csv``, ``mxs_port_pins.csv``
+     - the pin order of each level, edge by edge, west to east and south to
+       north, with layer and position

@@ -153,7 +153,7 @@ of neighbouring ages in random and in index order on every port.
 Fault found in the RTL
 ----------------------
 
-The stale-flit step of the ``restart`` run (commit 210f97f) fails on
+The stale-flit step of the ``restart`` run (commit 8a5bdaa) failed on
 every port at both of its restarts:
 
 .. code-block:: text
@@ -167,9 +167,8 @@ logic of ``mxs_port`` tests the registered ``dn_ready``, which is still high
 at the edge where it falls. The interface requires the credit outputs of an
 interface to be low while its ready is low, and a link that drops its credits
 on the fall and counts this pulse holds 9 credits after the next rise. The
-RTL was not changed. The failing step stays in the bench, so the ``restart``
-run fails until the RTL is fixed, and the mutant runs above were made on the
-commit before it.
-
-Not run: the gate-level runs, and the mutant checks on the commit with the
-stale-flit step.
+credit logic now clears its credits when the restart's next state is down,
+in step with the fall of ``dn_ready`` (commit 9ea6fc1), and the whole bench
+passes again (sign-off's bench check, 15 of 15 items). The mutant runs above
+were made on the commit before the stale-flit step. The mutant and coverage
+checks on the fixed RTL are recorded in the run record of the RTL freeze.
