@@ -83,8 +83,11 @@ layout or sign-off run says whether that run has been made.
        cannot hold in all placements.
      - moderate
      - These signals are registered in each port station.
-     - budget table from flat timing, not yet run (stations are fenced
-       above their slices, run record "Port stations fenced above their slices")
+     - budget table from flat timing on the routed levels: the ``cfg_`` and
+       ``status_`` setup margins still differ by up to 232 ps between
+       placements, and 26,988 of 42,528 entries are negative, mostly from
+       the top's clock latency and the station clock gates (open, run record
+       "First routed runs of both levels")
    * - R9
      - The band height was set from the west cut of three ports, while the
        east cut carries four (about 2,600 wires).
@@ -92,7 +95,8 @@ layout or sign-off run says whether that run has been made.
      - The band height is set from the east cut and checked by a trial
        global route.
      - trial global route of the top in CI: no overflow in a 93 um band
-       (run record "Trial placement of both levels")
+       (run record "Trial placement of both levels"); the routed top in CI
+       has no router violation in its 94 um band
    * - R10
      - A double-bit error in a header word sends a request with a corrupt
        path and tag, whose response can complete another request.

@@ -85,3 +85,36 @@ margin -261 ps on ``up_rsp_flit``) and the link ports (hold margin -62 ps on
 ``dn_rsp_valid``), which is the skew between partition and top registers, not
 the wires. The scan shift (``make scan-shift``) passed on both routed
 netlists, all 4 partition chains and 40 chain segments at the top.
+
+At the RTL freeze
+-----------------
+
+The levels of commit 6089e09, with the hold strips filled and the two last
+RTL changes in, were routed with the same flow. Both were clean in the
+router's check, and sign-off's LVS passed on the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - setup WNS / TNS at SS (ps)
+     - +32.7 / 0
+     - -75.4 / -19,681
+   * - hold WNS at FF (ps)
+     - +11.4
+     - -8.2
+   * - clock latency at the registers, SS (ps)
+     - 652 to 789 in the eight copies
+     - 698 to 776
+   * - SLVT share
+     - 17.8%
+     - 11.1%
+
+Flat timing gave the same setup and hold misses as the top's own report, and
+the budget table had 26,988 negative entries of 42,528 (worst setup margin
+-228 ps on ``up_rsp_flit`` in func mode, worst hold margin -88 ps on the link
+ports). The partition copies' registers are clocked 12 to 70 ps ahead of the
+top's mean at SS. Both routed netlists were proved equal to the RTL with
+``scan_en`` held low.

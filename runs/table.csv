@@ -10,3 +10,6 @@ route-first,2026-12-21,909df44,erinome_mxs,routed and extracted,-204.8,-90083,-1
 route-grown,2026-12-21,a69e72a,mxs_port,routed and extracted,25.1,0,10.9,0.0%,0,10047,48406,76 x 214 um; 62.4% utilization; 19.8% SLVT
 route-grown,2026-12-21,a69e72a,erinome_mxs,routed and extracted,-51.5,-3756,-17.8,0.0%,0,153277,138625,740 x 310 um; partition clock pins at up to 795 ps against 334 ps at the stations
 route-grown,2026-12-21,a69e72a,both,flat timing,-50.5,-2814,-17.8,,,,,func slow setup and hold; fast hold -14.5 ps; budget table 24968 of 42528 entries negative
+route-freeze,2026-12-21,6089e09,mxs_port,routed and extracted,32.7,0,11.4,0.0%,0,10054,48325,62.4% utilization; 17.8% SLVT
+route-freeze,2026-12-21,6089e09,erinome_mxs,routed and extracted,-75.4,-19681,-8.2,0.0%,0,153862,147108,11.1% SLVT; registers at 698 to 776 ps at SS
+route-freeze,2026-12-21,6089e09,both,flat timing,-75.4,-19525,-8.2,,,,,budget table 26988 of 42528 entries negative
