@@ -106,7 +106,7 @@ router's check, and sign-off's LVS passed on the partition.
      - +11.4
      - -8.2
    * - clock latency at the registers, SS (ps)
-     - 652 to 789 in the eight copies
+     - 652 to 788 in the eight copies
      - 698 to 776
    * - SLVT share
      - 17.8%
