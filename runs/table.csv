@@ -13,3 +13,8 @@ route-grown,2026-12-21,a69e72a,both,flat timing,-50.5,-2814,-17.8,,,,,func slow 
 route-freeze,2026-12-21,6089e09,mxs_port,routed and extracted,32.7,0,11.4,0.0%,0,10054,48325,62.4% utilization; 17.8% SLVT
 route-freeze,2026-12-21,6089e09,erinome_mxs,routed and extracted,-75.4,-19681,-8.2,0.0%,0,153862,147108,11.1% SLVT; registers at 698 to 776 ps at SS
 route-freeze,2026-12-21,6089e09,both,flat timing,-75.4,-19525,-8.2,,,,,budget table 26988 of 42528 entries negative
+top-base,2026-12-21,a69e72a,erinome_mxs,routed,-51.5,-3756,-17.8,,0,153276,138625,flow unchanged on the 740 x 310 um die; 64471 repair buffers; station response gate 360 ps ahead of its registers
+top-trunk,2026-12-21,a69e72a+trunk,erinome_mxs,global route,-118.3,-81784,-43.1,,,,,own clock trunk for the partitions and long nets on M4-M7; stopped after global route
+top-trunk-gates,2026-12-21,a69e72a+trunk+gates,erinome_mxs,routed,-220.0,-129870,-70.8,,0,155956,168585,as top-trunk with gate trees rebuilt and the top's root delayed and the top-price area price from global route on; link hold windows below zero; 93977 repair buffers
+top-gates,2026-12-21,a69e72a+gates+price,erinome_mxs,routed,-84.7,-18559,-11.3,,0,153439,140490,shared tree with 42 gate trees rebuilt and repairs at the top-price area price; hold buffers between partitions and stations placed up to 380 um away
+top-price,2026-12-21,a69e72a+price,erinome_mxs,routed,-61.7,-10929,-10.0,,0,153103,136782,repairs at 15% of area per 1% of period; placement +22.7 ps with ideal clocks

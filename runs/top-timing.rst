@@ -1,0 +1,219 @@
+Top-level timing after routing
+==============================
+
+These runs took the top on the 740 x 310 um die through the clock tree,
+global and detailed routing at commit a69e72a with ``make route-top``, to
+find why setup and hold miss after routing. The partition was routed once
+and its timing views were kept for every run. Every figure is the flow's own
+final report on extracted wires unless it is marked as a global-route
+estimate. None of the runs met timing, and the flow is left as it was at
+a69e72a, because no change beat that flow's own result.
+
+Where the time goes
+-------------------
+
+The reference run (``top-base``, the flow unchanged) ends 51.5 ps short of
+setup and 17.8 ps short of hold. Its worst paths fall into a few groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 11 11 32
+
+   * - Path (SS)
+     - Slack (ps)
+     - Skew (ps)
+     - Cause
+   * - ``u_port7/up_rsp_valid`` to the station's response gate enable
+     - -51.5
+     - -39
+     - gate clocked 360 ps ahead of its registers
+   * - ``up_req_flit[236]`` to a lane input register
+     - -38.0
+     - -110
+     - OCV against the mean clock, and hold buffers
+   * - staging ``read_slot`` to an uplink register
+     - -35.2
+     - -88
+     - wire and repeaters across the merge
+   * - route register to ``g_station[7]`` request register
+     - -30.2
+     - -107
+     - 318 um of wire at 1,240 ps/mm
+   * - ``g_station[2]`` response valid to a staging slot gate enable
+     - -22.0
+     - -273
+     - gate clocked 270 ps ahead of its registers
+
+The tree builder balances the top's registers to within about 70 ps at each
+corner, but at a latency of about 690 ps at SS and 395 ps at FF. At the tree
+stage the registers sit at 663 ps, and a tree built for the top alone ends at
+570 ps, so balancing against the partitions' insertion delay in their timing
+view (296 to 390 ps at SS) costs every top register about 90 ps. Most of
+the rest comes from the clock gates. Each gate hangs about ten buffer levels
+below the root, and the tree behind it is padded until its registers match
+the others, so the gates are clocked 30 to 360 ps ahead of their registers. An enable then loses that advance and
+the gate's 71 ps of setup at SS. Port paths suffer from the latency itself,
+because the mean clock arrival and a port register share only the root, and
+5% OCV on both sides costs about 70 ps at SS.
+
+The long buses run at 1,240 to 1,730 ps/mm against about 330 ps/mm for
+well-repeated wires, by the router's own estimate of the best wiring. At the
+default area price the repairs stop adding repeaters long before that,
+although the band has almost three times the cells' area still free.
+
+What was tried
+--------------
+
+Own clock trunk for the partitions (``top-trunk``, ``top-trunk-gates``).
+The partitions' clock pins were taken off the top's tree while it was
+built, and then fed from a second root at the clock pin with a tree of
+their own. The top's registers came down to 570 ps at SS and the tree stage
+ended at -5.9 ps instead of -20.6 ps. Where every partition was then late,
+the alignment script delayed the top's root instead, which evened the link
+hold windows in one round. After global routing, however, the windows
+closed, because a partition and the top's registers now share only the
+clock pin and lose the common-path credit of the shared tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link hold at FF, global route (ps), inputs / outputs
+     - ``u_port0``
+     - ``u_port3``
+     - ``u_port7``
+   * - shared tree (``top-base``)
+     - +44.5 / -36.7
+     - +32.2 / -9.0
+     - +36.9 / -27.6
+   * - own trunk (``top-trunk-gates``)
+     - +71.9 / -81.7
+     - +34.8 / -51.8
+     - +31.1 / -48.8
+
+Windows below zero cannot be centered, so hold repair added 43,000 buffers
+at global route and the run ended at -220 ps.
+
+``top-trunk-gates`` also rebuilt the gate trees as described next, and
+priced area as in ``top-price`` from global route on.
+
+Long nets on M4 to M7 (``top-trunk``, ``top-trunk-gates``). Every functional
+net of 80 um or more (6,450 nets) was kept to M4 to M7. Placement then needed
+419 repeaters instead of 1,887, but the request bus still ran at 1,400 ps/mm
+at global route, and the nets compete with the clock trunks on M6 and M7.
+
+Shallow trees behind the clock gates (``top-gates``, with the area price of
+``top-price`` below). After the tree, each gate more than 200 ps ahead of its
+registers (42 of 189) got a new tree of its own, and buffers ahead of the
+gate took its registers back to their former latency. The station response
+gates moved later, and the worst path of ``top-base`` closed. Once routed,
+however, the delay chains ahead of the gates slowed more than the tree they
+replaced, so the stations were clocked about 15 ps later against the
+partitions at FF. Hold repair then padded the partition-to-station paths,
+and with the stations' fences full the buffers landed far outside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 11 11 32
+
+   * - Worst paths of ``top-gates`` (SS)
+     - Slack (ps)
+     - Span (um)
+     - Cause
+   * - ``u_port7`` status output to ``g_station[7]`` status register
+     - -84.7
+     - 350
+     - hold buffers far outside the station fence
+   * - ``u_port7/up_rsp_flit`` to ``g_station[7]`` response register
+     - -67.4
+     - 384
+     - hold buffers far outside the station fence
+   * - ``g_station[6]`` response valid to a staging slot gate enable
+     - -66.7
+     - 146
+     - gate still 290 ps ahead of its registers
+
+Repairs at a higher area price (``top-price``). With 1% of the period priced
+at 15% of area instead of about 3%, placement ended at +22.7 ps instead of
++6.7 ps with ideal clocks, and hold after routing improved to -10.0 ps. Setup
+after routing got worse, because the partition-to-station paths again
+picked up hold buffers far from the stations.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 11 11 11 13 32
+
+   * - Run
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Repair buffers
+     - Register clock latency, SS and FF (ps)
+   * - previous outline
+     - -204.8
+     - -90.1
+     - -17.7
+     - 78,251
+     - 358 to 875 over both corners
+   * - ``top-base``
+     - -51.5
+     - -3.76
+     - -17.8
+     - 64,471
+     - 664 to 731, 358 to 431
+   * - ``top-trunk``
+     - -118.3 (global route)
+     - -81.8
+     - -43.1
+     - not routed
+     - not measured
+   * - ``top-trunk-gates``
+     - -220.0
+     - -129.9
+     - -70.8
+     - 93,977
+     - 572 to 677, 320 to 424
+   * - ``top-gates``
+     - -84.7
+     - -18.6
+     - -11.3
+     - 65,606
+     - 672 to 768, 376 to 461
+   * - ``top-price``
+     - -61.7
+     - -10.9
+     - -10.0
+     - 62,785
+     - 665 to 742, 377 to 443
+
+Every routed run ended with no router violations. The spread of register
+latency at one corner (67 to 105 ps) is the skew that matters for closure.
+The skew in the flow's final report (461 ps for ``top-base``) mixes the FF
+minimum with the SS maximum.
+
+What is open
+------------
+
+Setup and hold are not met at the top, so the goal of this work was not
+reached. The sign-off checks of slack, clocks and electrical limits were run
+on the ``top-base`` layout. At FF they read a worst hold slack of -12.3 ps
+against the flow's -17.8 ps, setup slack of +151.6 ps, and no slew or
+capacitance miss. The SS corner and the clock check had not finished when
+this record was written, so their figures are not given here. The bench was
+not run, because no RTL was changed.
+
+The findings point at the next changes:
+
+- The station's response register is clocked through a gate whose enable is
+  the partition's ``up_rsp_valid`` pin, and the tree builder pads the tree
+  behind that gate by up to 300 ps. Clocking that register without a gate,
+  or taking the gate's enable from a station register, removes the path.
+- Hold buffers between a partition and its station must stay inside the
+  station fence. A fence with room for them, or a repair limited to the
+  stations' rows, is needed before the gate and clock changes above can pay
+  off.
+- The request and response buses need repeaters placed for the wire, not
+  for the area price. A stage of registers halfway to the end stations, which
+  the request path's spare cycles allow, halves the wire per cycle.
