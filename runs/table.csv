@@ -18,3 +18,4 @@ top-trunk,2026-12-21,a69e72a+trunk,erinome_mxs,global route,-118.3,-81784,-43.1,
 top-trunk-gates,2026-12-21,a69e72a+trunk+gates,erinome_mxs,routed,-220.0,-129870,-70.8,,0,155956,168585,as top-trunk with gate trees rebuilt and the top's root delayed and the top-price area price from global route on; link hold windows below zero; 93977 repair buffers
 top-gates,2026-12-21,a69e72a+gates+price,erinome_mxs,routed,-84.7,-18559,-11.3,,0,153439,140490,shared tree with 42 gate trees rebuilt and repairs at the top-price area price; hold buffers between partitions and stations placed up to 380 um away
 top-price,2026-12-21,a69e72a+price,erinome_mxs,routed,-61.7,-10929,-10.0,,0,153103,136782,repairs at 15% of area per 1% of period; placement +22.7 ps with ideal clocks
+top-base-signoff,2026-12-21,a69e72a,erinome_mxs,sign-off slack,-47.7,,-12.3,,0,,,sign-off timing of the top-base layout; hold -6.2 ps at SS; worst setup the station response gate

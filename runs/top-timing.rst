@@ -198,11 +198,12 @@ What is open
 
 Setup and hold are not met at the top, so the goal of this work was not
 reached. The sign-off checks of slack, clocks and electrical limits were run
-on the ``top-base`` layout. At FF they read a worst hold slack of -12.3 ps
-against the flow's -17.8 ps, setup slack of +151.6 ps, and no slew or
-capacitance miss. The SS corner and the clock check had not finished when
-this record was written, so their figures are not given here. The bench was
-not run, because no RTL was changed.
+on the ``top-base`` layout. They read setup at SS as -47.7 ps, on the same
+station response gate, followed by the lane input registers at -34.4 ps.
+Hold reads -6.2 ps at SS and -12.3 ps at FF, against the flow's -17.8 ps.
+No slew or capacitance limit is missed. The clock check's verdict on the
+port registers had not been printed when this record was written. The bench
+was not run, because no RTL was changed.
 
 The findings point at the next changes:
 
