@@ -82,7 +82,7 @@ endef
 $(eval $(call eqcheck_level,mxs_port,))
 $(eval $(call eqcheck_level,erinome_mxs,--blackbox mxs_port))
 
-.PHONY: eqcheck eqcheck-final
-eqcheck: $(BUILD)/mxs_port/eqcheck.pass $(BUILD)/erinome_mxs/eqcheck.pass
+.PHONY: equivalence equivalence-final
+equivalence: $(BUILD)/mxs_port/eqcheck.pass $(BUILD)/erinome_mxs/eqcheck.pass
 
-eqcheck-final: $(BUILD)/mxs_port/eqcheck_final.pass $(BUILD)/erinome_mxs/eqcheck_final.pass
+equivalence-final: $(BUILD)/mxs_port/eqcheck_final.pass $(BUILD)/erinome_mxs/eqcheck_final.pass
