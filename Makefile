@@ -80,7 +80,7 @@ check-floorplan-routed: route-port
 	$(call floorplan_check,mxs_port,$(BUILD)/mxs_port/final.def,,)
 
 test-flow: place check-floorplan check-floorplan-negative early route check-route check-route-negative \
-  check-floorplan-routed eqcheck-final
+  check-floorplan-routed equivalence-final
 
 # Hand-off views for chip integration: the assembled GDS, both netlists with their
 # parasitics, the partition abstract and timing views, the budgets, the constraints
@@ -134,5 +134,5 @@ signoff: route
 	@status=0; \
 	signoff run signoff/mxs_port.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_OUT)/mxs_port || status=1; \
 	signoff run signoff/erinome_mxs.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_OUT)/erinome_mxs || status=1; \
-	$(MAKE) check-route eqcheck-final checks checks-negative handoff || status=1; \
+	$(MAKE) check-route equivalence-final checks checks-negative handoff || status=1; \
 	exit $$status
