@@ -155,9 +155,5 @@ puts "== scan_en reaches $enable_pins pins through $repeaters repeaters, at most
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 1
 report_clock_skew -include_internal_latency -digits 1
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3
-report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3
+report_stage_timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -48,12 +48,4 @@ if {$missed && !$reachable} {
 }
 
 # Count the router's violations
-# Markers against the M5 blockages over the macro pins are counted apart,
-# because the final stage drops those blockages.
-drt::check_drc -output_file $output_dir/10_eco_check.rpt
-set report [open $output_dir/10_eco_check.rpt]
-set entries [lrange [split [string map {"violation type:" \x01} [read $report]] \x01] 1 end]
-close $report
-set blockage [llength [lsearch -all $entries "*obstruction:*"]]
-set violations [expr {[llength $entries] - $blockage}]
-puts "== $violations router violations, and $blockage more against the pin blockages"
+count_router_violations $output_dir/10_eco_check.rpt

@@ -57,11 +57,7 @@ write_spef $final.spef
 read_spef $final.spef
 
 # Report timing on the extracted wires
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3
-report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3
+report_stage_timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_latency -include_internal_latency -digits 1
 report_clock_skew -include_internal_latency -digits 1

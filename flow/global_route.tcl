@@ -62,9 +62,5 @@ if {$antennas > 0} {
 
 # Report timing on the routes
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3
-report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3
+report_stage_timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators

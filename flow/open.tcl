@@ -52,3 +52,26 @@ foreach {layer resistance} $power_layer_resistance {
   set_layer_rc -layer $layer -resistance $resistance
 }
 set_dont_use $dont_use_cells
+
+# Report setup and hold at the stage's corners
+proc report_stage_timing {} {
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3
+  report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3
+}
+
+# Count the router's violations in a check report
+# Markers against the M5 blockages over the macro pins are counted apart,
+# because the final stage drops those blockages.
+proc count_router_violations {file} {
+  drt::check_drc -output_file $file
+  set report [open $file]
+  set entries [lrange [split [string map {"violation type:" \x01} [read $report]] \x01] 1 end]
+  close $report
+  set blockage [llength [lsearch -all $entries "*obstruction:*"]]
+  set violations [expr {[llength $entries] - $blockage}]
+  puts "== $violations router violations, and $blockage more against the pin blockages"
+  return $violations
+}

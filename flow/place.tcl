@@ -22,11 +22,7 @@ check_placement
 
 # Report timing and cells
 estimate_parasitics -placement
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3
-report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3
+report_stage_timing
 report_cell_usage
 
 # Report the SLVT share
