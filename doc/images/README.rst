@@ -2,5 +2,5 @@ Pictures
 ========
 
 The pictures in this folder are generated: ``make doc-pictures`` draws each
-placed level with OpenROAD and scales it down. They were last made from the
-placement of commit d8573bb.
+routed level with OpenROAD and scales it down. They were last made from the
+routed levels of commit 6089e09.
