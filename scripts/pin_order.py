@@ -23,27 +23,37 @@ def read_pins(path):
     box = [int(value) / scale for value in die.groups()]
 
     pins = []
+    supplies = 0
     for entry in section.group(2).split(";"):
         entry = " ".join(entry.split())
         if not entry.startswith("- "):
             continue
         name = entry.split()[1]
+
+        # Leave out the supply pins, which are grid shapes, not edge pins
+        if re.search(r"\+ USE (POWER|GROUND)", entry):
+            supplies += 1
+            continue
         direction = re.search(r"\+ DIRECTION (\w+)", entry)
-        layer = re.search(r"\+ LAYER (\w+)", entry)
+        layer = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
         placed = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
         if not (direction and layer and placed):
             raise ValueError(f"pin {name} has no direction, layer or place")
+        x, y = int(placed.group(2)) / scale, int(placed.group(3)) / scale
+        shape = [int(value) / scale for value in layer.groups()[1:]]
         pins.append({"pin": name, "direction": direction.group(1), "layer": layer.group(1),
-                     "x_um": int(placed.group(2)) / scale, "y_um": int(placed.group(3)) / scale})
-    if len(pins) != int(section.group(1)):
-        raise ValueError(f"{len(pins)} pins read, the section holds {section.group(1)}")
+                     "x_um": x, "y_um": y,
+                     "box": (x + shape[0], y + shape[1], x + shape[2], y + shape[3])})
+    if len(pins) + supplies != int(section.group(1)):
+        raise ValueError(f"{len(pins) + supplies} pins read, the section holds {section.group(1)}")
     return box, pins
 
 
 def edge_of(pin, box):
+    # Take the edge nearest to the pin's shape, which touches the edge it sits on
     x0, y0, x1, y1 = box
-    distances = {"south": pin["y_um"] - y0, "north": y1 - pin["y_um"],
-                 "west": pin["x_um"] - x0, "east": x1 - pin["x_um"]}
+    left, bottom, right, top = pin["box"]
+    distances = {"south": bottom - y0, "north": y1 - top, "west": left - x0, "east": x1 - right}
     return min(distances, key=distances.get)
 
 
