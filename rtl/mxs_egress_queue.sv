@@ -357,9 +357,19 @@ module mxs_egress_queue
   assign corrected = decode_valid_q && |word_corrected;
   assign uncorrectable = decode_valid_q && |word_uncorrectable;
 
+  // The checks start once reset has been seen, since the state before it
+  // is arbitrary. Synthesis drops this flag with the checks.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check for overflow
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!request_valid || entry_found);
     end
   end

@@ -218,9 +218,19 @@ module mxs_lane_input
     end
   end
 
+  // The checks start once reset has been seen, since the state before it
+  // is arbitrary. Synthesis drops this flag with the checks.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the credit bound
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(write && !pop && fill == FILL_BITS'(LANE_BUFFER_DEPTH)));
     end
   end

@@ -361,9 +361,19 @@ module mxs_merge
     end
   end
 
+  // The checks start once reset has been seen, since the state before it
+  // is arbitrary. Synthesis drops this flag with the checks.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the grants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(|(select[0] & select[1])));
       assert (((select[0] & (select[0] - 1'b1)) == '0) && ((select[1] & (select[1] - 1'b1)) == '0));
       assert (!(|(granted & ~holds_one)));

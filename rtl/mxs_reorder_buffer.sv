@@ -373,9 +373,19 @@ module mxs_reorder_buffer
 
   assign up_rsp_flit = skid_entry[0];
 
+  // The checks start once reset has been seen, since the state before it
+  // is arbitrary. Synthesis drops this flag with the checks.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the reservation
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (skid_count_d <= 3'(SKID_DEPTH));
     end
   end

@@ -381,9 +381,19 @@ module mxs_router
     end
   end
 
+  // The checks start once reset has been seen, since the state before it
+  // is arbitrary. Synthesis drops this flag with the checks.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the lane arbitration
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(grant[0] && grant[1] && same_port));
       for (int port = 0; port < PORTS; port++) begin
         assert (((credit_back[port] & (credit_back[port] - 1'b1)) == '0));

@@ -73,9 +73,19 @@ module mxs_staging_buffer #(
     end
   end
 
+  // The checks start once reset has been seen, since the state before it
+  // is arbitrary. Synthesis drops this flag with the checks.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the credit loop
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(write && !pop && fill == FILL_BITS'(DEPTH)));
       assert (!(pop && fill == '0));
     end

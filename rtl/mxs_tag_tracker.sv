@@ -372,9 +372,19 @@ module mxs_tag_tracker
   assign response_accept = |accept_hit;
   assign busy = |tag_busy;
 
+  // The checks start once reset has been seen, since the state before it
+  // is arbitrary. Synthesis drops this flag with the checks.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the select
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ((chosen & (chosen - 1'b1)) == '0);
     end
   end
