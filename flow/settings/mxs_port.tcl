@@ -55,7 +55,9 @@ set strap_offset(M5) 1.0
 set strap_width(M6) 0.288
 set strap_pitch(M6) 8.64
 set strap_offset(M6) 2.0
-set macro_strap_width 0.12
+# The sign-off drop analysis feeds each macro's current into the strap
+# nearest its centre, and 0.12 um straps left 1.03% of drop there.
+set macro_strap_width 0.408
 set macro_strap_pitch 2.16
 set macro_strap_offset 0.6
 set grid_pin_layer M6
