@@ -95,11 +95,6 @@ set link_hold_margin 0
 set clock_delay_cell BUFx2_ASAP7_75t_R
 set clock_delay_step 10
 
-# Repair after routing
-# Misses beyond this reach are left to the next run, since a routed repair
-# cannot close them and costs a full reroute.
-set eco_reach 25
-
 # Routing
 set signal_layers M2-M7
 set clock_layers M6-M7

@@ -88,11 +88,6 @@ set tree_setup_margin 15
 # registers share little of the clock path with this partition's.
 set link_hold_margin 30
 
-# Repair after routing
-# Misses beyond this reach are left to the next run, since a routed repair
-# cannot close them and costs a full reroute.
-set eco_reach 25
-
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
