@@ -30,6 +30,16 @@ Last changes
        (``mxs_port.sv:142: Assertion failed ... unique case, but none
        matched for '2'h3'``, 0 of 20 items). The synthesized partition
        netlist is the same before and after.
+   * - ec4103c
+     - Each module with assertions keeps a flag that is set while its reset
+       is low, and judges its assertions only once the flag is set.
+     - Sign-off's gate-level runs of the partition start the top's RTL
+       around the partition netlist in a random state, and the station's
+       broadcast check, gated only by its reset input, fired at time 0
+       before the reset had reached it (``mxs_port_station.sv:126:
+       Assertion failed``, 0 of 24 items). Synthesis drops the flag with
+       the assertions: the synthesized netlists of both levels are the same
+       before and after.
 
 The top-level timing misses (run record "Top-level timing after routing")
 were studied for an RTL change to the top's own units, and none was made:
