@@ -84,8 +84,8 @@ set hold_margin 10
 # the tree keep 15 ps in hand.
 set tree_setup_margin 15
 
-# The link outputs keep 30 ps more hold, which the top needs because its
-# registers share little of the clock path with this partition's.
+# The link inputs and outputs keep 30 ps more hold, which the top needs
+# because its registers share little of the clock path with this partition's.
 set link_hold_margin 30
 
 # Routing
