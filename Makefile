@@ -130,12 +130,19 @@ power-sources: $(BUILD)/erinome_mxs/2_power.odb
 	$(PYTHON) scripts/power_sources.py --sites $(BUILD)/erinome_mxs/bump_sites.txt --out signoff/erinome_mxs.power.toml
 
 # Whole sign-off: both levels to GDS, the sign-off command on the partition and
-# then on the top, the project's own checks and the hand-off views
+# then on the top, the project's own checks and the hand-off views.
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_WHOLE_JOBS ?= 2
+SIGNOFF_OPTIONS ?=
 .PHONY: signoff
+# Only SIGNOFF PASS signs a level off, so an open item fails the target too.
 signoff: route
-	@status=0; \
-	signoff run signoff/mxs_port.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_OUT)/mxs_port || status=1; \
-	signoff run signoff/erinome_mxs.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_OUT)/erinome_mxs || status=1; \
-	$(MAKE) check-route equivalence-final checks checks-negative handoff || status=1; \
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	for level in mxs_port erinome_mxs; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$$level \
+	    2>&1 | tee $(SIGNOFF_OUT)/$$level.log; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	$(MAKE) -k check-route equivalence-final checks checks-negative handoff || status=1; \
+	echo "signoff: $$([ $$status = 0 ] && echo 'every level and own check passed' || echo 'not signed off, see the logs above')"; \
 	exit $$status
