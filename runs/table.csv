@@ -19,3 +19,9 @@ top-trunk-gates,2026-12-21,a69e72a+trunk+gates,erinome_mxs,routed,-220.0,-129870
 top-gates,2026-12-21,a69e72a+gates+price,erinome_mxs,routed,-84.7,-18559,-11.3,,0,153439,140490,shared tree with 42 gate trees rebuilt and repairs at the top-price area price; hold buffers between partitions and stations placed up to 380 um away
 top-price,2026-12-21,a69e72a+price,erinome_mxs,routed,-61.7,-10929,-10.0,,0,153103,136782,repairs at 15% of area per 1% of period; placement +22.7 ps with ideal clocks
 top-base-signoff,2026-12-21,a69e72a,erinome_mxs,sign-off slack,-47.7,,-12.3,,0,,,sign-off timing of the top-base layout; hold -6.2 ps at SS; worst setup the station response gate
+eco-any,2026-12-21,6089e09+eco,erinome_mxs,routed repair,-46.5,,1.5,,0,154795,,one round of the routed repair on the freeze layout; 110 s on 4 threads
+route-straps,2026-12-21,841a641,mxs_port,routed and extracted,15.2,0,10.7,,0,,,macro straps 0.408 um on M5
+route-straps,2026-12-21,841a641,erinome_mxs,routed and extracted,-105.5,-67944,-70.7,,0,,,link hold windows about 14 ps at FF; -70.7 ps at SS on dn_rsp_flit into u_port5
+route-margin,2026-12-21,456652f,mxs_port,routed and extracted,12.8,0,10.7,,0,10062,48834,30 ps extra hold at link inputs and outputs; 15.4% SLVT
+route-margin,2026-12-21,456652f,erinome_mxs,routed and extracted,-61.2,-24735,0.1,,0,154162,150864,link windows 26 to 43 ps at FF at global route; 10.3% SLVT
+top-no-small-buffers,2026-12-21,456652f+dont_use,erinome_mxs,routed and extracted,-68.7,-8698,-0.5,,0,155418,146873,BUFx2 and BUFx3 kept from the top's repairs; not adopted

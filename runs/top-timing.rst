@@ -218,3 +218,72 @@ The findings point at the next changes:
 - The request and response buses need repeaters placed for the wire, not
   for the area price. A stage of registers halfway to the end stations, which
   the request path's spare cycles allow, halves the wire per cycle.
+
+After the RTL freeze: routed repair and link hold windows
+--------------------------------------------------------
+
+Three changes after the freeze moved the top's timing, each run with
+``make route`` at 8 threads. Figures are the flow's own reports on extracted
+wires (setup at SS, hold at FF unless a corner is named).
+
+Routed repair at any size of miss (``eco-any``). The routed repair used to
+skip misses larger than 25 ps. Run on the top's routed database of commit
+6089e09 (``route-freeze``), one round of the repair took 110 s on 4 threads
+and took setup from -75.4 to -46.5 ps and hold from -8.2 to +1.5 ps, with
+no router violation. A second round resized 7 cells and gained nothing, so
+the stage runs one round whenever a miss is left (commit 841a641).
+
+Wider macro straps in the partition (commit 5c1eb8a, for its IR drop) changed
+the partition's routing, and with it its timing views. Its setup went from
++32.7 to +15.2 ps. The top rebuilt on those views (``route-straps``) ended
+at setup -105.5 ps and hold -70.7 ps after the repair. The hold misses were
+on link inputs that run straight from the top's ports into a partition:
+``dn_rsp_flit[1764]`` into ``u_port5`` missed by 70.7 ps at SS and by
+27.1 ps at FF. The top centers each partition's link hold window at FF by
+delaying the partition's clock, and here the window (input hold slack plus
+output hold slack) had shrunk to about 14 ps at FF, so the slow corner was
+left short; the repair cannot add delay on a net from a port to a
+partition pin, and left those misses as they were.
+
+Extra hold at the partition's link inputs (commit 456652f). The partition's
+repair kept 30 ps of extra hold at its link outputs only; it now keeps it at
+its link inputs too. The windows at global route then measured 26 to 43 ps
+at FF, and the top (``route-margin``) ended at setup -61.2 ps (TNS
+-24.7 ns) and hold +0.1 ps, the partition at setup +12.8 ps and hold
++10.7 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Run
+     - Before repair, setup / hold (ps)
+     - After repair, setup / hold (ps)
+     - Worst setup path after repair
+   * - ``eco-any``
+     - -75.4 / -8.2
+     - -46.5 / +1.5
+     - not read
+   * - ``route-straps``
+     - -144.4 / -70.9
+     - -105.5 / -70.7
+     - staging ``read_slot`` to an uplink register
+   * - ``route-margin``
+     - -95.5 / -2.4
+     - -61.2 / +0.1
+     - ``u_port6`` response output to ``g_station[6]`` response register,
+       through the station's response gate
+   * - ``top-no-small-buffers``
+     - -90.8 / -2.7
+     - -68.7 / -0.5
+     - ``u_port7`` to ``g_station[7]`` request credit register
+
+The worst paths of ``route-margin`` still run from a partition to its
+station and from the router to the stations, through chains of repeaters:
+``u_router.g_route[1].flit[43]`` reaches ``g_station[6]`` through six BUFx2
+and BUFx3 repeaters of 48 to 85 ps each. ``top-no-small-buffers`` kept the
+top's repairs off BUFx2 and BUFx3. Its total negative slack fell from
+-24.7 to -8.7 ns, but its worst slack was 7.5 ps worse, and hold was left
+0.5 ps short, so the flow keeps the smaller buffers. The station response
+gate, clocked from the partition's ``up_rsp_valid``, is still on the worst
+path, as the first part of this record found.
