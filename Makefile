@@ -132,14 +132,17 @@ power-sources: $(BUILD)/erinome_mxs/2_power.odb
 # Whole sign-off: both levels to GDS, the sign-off command on the partition and
 # then on the top, the project's own checks and the hand-off views.
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the runs.
-SIGNOFF_WHOLE_JOBS ?= 2
+# The top's run takes the most memory, so it runs fewer checks at once.
+SIGNOFF_JOBS_mxs_port ?= 4
+SIGNOFF_JOBS_erinome_mxs ?= 2
 SIGNOFF_OPTIONS ?=
 .PHONY: signoff
 # Only SIGNOFF PASS signs a level off, so an open item fails the target too.
 signoff: route
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	for level in mxs_port erinome_mxs; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$$level \
+	  jobs=$(SIGNOFF_JOBS_mxs_port); [ $$level = erinome_mxs ] && jobs=$(SIGNOFF_JOBS_erinome_mxs); \
+	  signoff run signoff/$$level.toml -j $$jobs $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$$level \
 	    2>&1 | tee $(SIGNOFF_OUT)/$$level.log; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
