@@ -381,15 +381,9 @@ module mxs_router
     end
   end
 
-  // The checks start once reset has been seen, since the state before it
-  // is arbitrary. Synthesis drops this flag with the checks.
+  // Checks start once reset has been seen; synthesis drops the flag.
   logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  always_ff @(posedge clk) reset_seen <= reset_seen || !rst_n;
 
   // check the lane arbitration
   always_ff @(posedge clk) begin
