@@ -30,7 +30,7 @@ Last changes
        (``mxs_port.sv:142: Assertion failed ... unique case, but none
        matched for '2'h3'``, 0 of 20 items). The synthesized partition
        netlist is the same before and after.
-   * - ec4103c
+   * - ec4103c and eaad663
      - Each module with assertions keeps a flag that is set while its reset
        is low, and judges its assertions only once the flag is set.
      - Sign-off's gate-level runs of the partition start the top's RTL
