@@ -25,3 +25,5 @@ route-straps,2026-12-21,841a641,erinome_mxs,routed and extracted,-105.5,-67944,-
 route-margin,2026-12-21,456652f,mxs_port,routed and extracted,12.8,0,10.7,,0,10062,48834,30 ps extra hold at link inputs and outputs; 15.4% SLVT
 route-margin,2026-12-21,456652f,erinome_mxs,routed and extracted,-61.2,-24735,0.1,,0,154162,150864,link windows 26 to 43 ps at FF at global route; 10.3% SLVT
 top-no-small-buffers,2026-12-21,456652f+dont_use,erinome_mxs,routed and extracted,-68.7,-8698,-0.5,,0,155418,146873,BUFx2 and BUFx3 kept from the top's repairs; not adopted
+scan-timed,2026-12-21,a1409f3+scan,erinome_mxs,routed and extracted,-289.4,-140226,-24.3,,0,,,scan inputs timed in the top's repairs; not adopted
+scan-hold,2026-12-21,a1409f3+scan-hold,erinome_mxs,routed and extracted,-58.8,-24431,-12.4,,0,,,scan inputs timed for hold only; link inputs of u_port2 -12.4 ps at FF; not adopted

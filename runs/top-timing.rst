@@ -287,3 +287,37 @@ top's repairs off BUFx2 and BUFx3. Its total negative slack fell from
 0.5 ps short, so the flow keeps the smaller buffers. The station response
 gate, clocked from the partition's ``up_rsp_valid``, is still on the worst
 path, as the first part of this record found.
+
+Flat timing of ``route-margin`` also found a shift-mode hold miss at the
+first flop of a top chain (``scan_in[32]`` to ``g_station[1]``, -4.7 ps at
+SS and -9.5 ps at FF), which the flow does not see because the functional
+constraints cut the scan data inputs. Two runs timed those inputs in the
+top's repair sessions, and neither was kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Run
+     - Before repair, setup / hold (ps)
+     - After repair, setup / hold (ps)
+     - Finding
+   * - ``scan-timed``: cut lifted
+     - -400.5 / -24.6
+     - -289.4 / -24.3
+     - the wires from the west scan pins to the farthest chains miss the
+       functional period by up to 400 ps, and the repairs spent themselves
+       on them
+   * - ``scan-hold``: hold timed, setup still cut
+     - -104.0 / -12.7
+     - -58.8 / -12.4
+     - the new layout left ``u_port2``'s link inputs 12.4 ps short of hold
+       at FF, on nets that run straight from the top's ports into the
+       partition and that the repair cannot pad
+
+Both show how far the top's result moves with any change to its repairs:
+the link hold windows are centered at global route, and the routed wires
+then shift them by up to 15 ps. The flow stays at ``route-margin``. Letting
+the alignment leave more of each window on the input side, which only the
+partition's clock delay can move while the repair can pad the outputs, is the
+next step for both misses.
