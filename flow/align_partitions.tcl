@@ -32,8 +32,10 @@ proc port_hold {direction ports} {
 }
 
 # Delay each partition's clock until its link hold window is even
-# Each partition gets delay buffers at its clock pin until the hold slacks at
-# its link inputs and outputs are about even at the fast corner.
+# Each partition gets delay buffers at its clock pin until the hold slack at
+# its link inputs leads that at its outputs by link_input_lead at the fast
+# corner. The repairs can pad the outputs, but not the inputs, which run
+# straight from the top's ports into the partition.
 for {set round 1} {$round <= 8} {incr round} {
   set moved 0
   dict for {name ports} $partitions {
@@ -41,7 +43,7 @@ for {set round 1} {$round <= 8} {incr round} {
     set output_slack [port_hold to [dict get $ports outputs]]
     puts [format "== %s round %d: link hold %.1f ps at the inputs, %.1f ps at the outputs" \
       $name $round $input_slack $output_slack]
-    if {$input_slack - $output_slack > 2 * $clock_delay_step} {
+    if {$input_slack - $output_slack > 2 * $clock_delay_step + $link_input_lead} {
       insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $name/clk] \
         -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
       incr moved

@@ -94,6 +94,9 @@ set link_hold_margin 0
 # its link ports is centered. One buffer moves it about 10 ps at the fast corner.
 set clock_delay_cell BUFx2_ASAP7_75t_R
 set clock_delay_step 10
+# Routing moved the link hold windows by up to 15 ps after they were
+# centered at global route, and the inputs then missed hold by 12.4 ps.
+set link_input_lead 20
 
 # Routing
 set signal_layers M2-M7
