@@ -27,3 +27,4 @@ route-margin,2026-12-21,456652f,erinome_mxs,routed and extracted,-61.2,-24735,0.
 top-no-small-buffers,2026-12-21,456652f+dont_use,erinome_mxs,routed and extracted,-68.7,-8698,-0.5,,0,155418,146873,BUFx2 and BUFx3 kept from the top's repairs; not adopted
 scan-timed,2026-12-21,a1409f3+scan,erinome_mxs,routed and extracted,-289.4,-140226,-24.3,,0,,,scan inputs timed in the top's repairs; not adopted
 scan-hold,2026-12-21,a1409f3+scan-hold,erinome_mxs,routed and extracted,-58.8,-24431,-12.4,,0,,,scan inputs timed for hold only; link inputs of u_port2 -12.4 ps at FF; not adopted
+route-lead,2026-12-22,16305dd,erinome_mxs,routed and extracted,-46.4,-15899,6.5,,0,154700,157116,link inputs left 20 ps ahead of the outputs by the alignment; 12.2% SLVT

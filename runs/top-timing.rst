@@ -321,3 +321,12 @@ then shift them by up to 15 ps. The flow stays at ``route-margin``. Letting
 the alignment leave more of each window on the input side, which only the
 partition's clock delay can move while the repair can pad the outputs, is the
 next step for both misses.
+
+Alignment with the inputs ahead (``route-lead``, commit 16305dd). The
+alignment now stops once a partition's link input hold slack leads its
+output hold slack by 20 ps at FF, since the repairs can pad the outputs and
+not the inputs. At global route the inputs ended at +21 to +36 ps and the
+outputs at -6 to +12 ps; the routed repair then took the top from -96.8 to
+-46.4 ps of setup (TNS -15.9 ns) and from -6.0 to +6.5 ps of hold, with no
+router violation, 12.2% SLVT and 157,116 cells. The partition is the same
+as in ``route-margin``. This is the flow's best routed result so far.
