@@ -357,13 +357,14 @@ module mxs_egress_queue
   assign corrected = decode_valid_q && |word_corrected;
   assign uncorrectable = decode_valid_q && |word_uncorrectable;
 
-  // Checks start once reset has been seen; synthesis drops the flag.
-  logic reset_seen = 1'b0;
-  always_ff @(posedge clk) reset_seen <= reset_seen || !rst_n;
+  // Checks start once reset has been low for five cycles, which the random
+  // start of the four-stage reset tree cannot fake; synthesis drops this.
+  logic [2:0] reset_cycles = '0;
+  always_ff @(posedge clk) reset_cycles <= (reset_cycles == 3'd5) ? 3'd5 : (rst_n ? 3'd0 : reset_cycles + 3'd1);
 
   // check for overflow
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_cycles == 3'd5) begin
       assert (!request_valid || entry_found);
     end
   end

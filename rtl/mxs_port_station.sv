@@ -120,13 +120,14 @@ module mxs_port_station
     end
   end
 
-  // Checks start once reset has been seen; synthesis drops the flag.
-  logic reset_seen = 1'b0;
-  always_ff @(posedge clk) reset_seen <= reset_seen || !rst_n;
+  // Checks start once reset has been low for five cycles, which the random
+  // start of the four-stage reset tree cannot fake; synthesis drops this.
+  logic [2:0] reset_cycles = '0;
+  always_ff @(posedge clk) reset_cycles <= (reset_cycles == 3'd5) ? 3'd5 : (rst_n ? 3'd0 : reset_cycles + 3'd1);
 
   // check the broadcast
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_cycles == 3'd5) begin
       assert (!(route_valid[0] && route_valid[1]));
     end
   end

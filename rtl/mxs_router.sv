@@ -381,13 +381,14 @@ module mxs_router
     end
   end
 
-  // Checks start once reset has been seen; synthesis drops the flag.
-  logic reset_seen = 1'b0;
-  always_ff @(posedge clk) reset_seen <= reset_seen || !rst_n;
+  // Checks start once reset has been low for five cycles, which the random
+  // start of the four-stage reset tree cannot fake; synthesis drops this.
+  logic [2:0] reset_cycles = '0;
+  always_ff @(posedge clk) reset_cycles <= (reset_cycles == 3'd5) ? 3'd5 : (rst_n ? 3'd0 : reset_cycles + 3'd1);
 
   // check the lane arbitration
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_cycles == 3'd5) begin
       assert (!(grant[0] && grant[1] && same_port));
       for (int port = 0; port < PORTS; port++) begin
         assert (((credit_back[port] & (credit_back[port] - 1'b1)) == '0));

@@ -73,13 +73,14 @@ module mxs_staging_buffer #(
     end
   end
 
-  // Checks start once reset has been seen; synthesis drops the flag.
-  logic reset_seen = 1'b0;
-  always_ff @(posedge clk) reset_seen <= reset_seen || !rst_n;
+  // Checks start once reset has been low for five cycles, which the random
+  // start of the four-stage reset tree cannot fake; synthesis drops this.
+  logic [2:0] reset_cycles = '0;
+  always_ff @(posedge clk) reset_cycles <= (reset_cycles == 3'd5) ? 3'd5 : (rst_n ? 3'd0 : reset_cycles + 3'd1);
 
   // check the credit loop
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_cycles == 3'd5) begin
       assert (!(write && !pop && fill == FILL_BITS'(DEPTH)));
       assert (!(pop && fill == '0));
     end

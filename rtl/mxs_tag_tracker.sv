@@ -372,13 +372,14 @@ module mxs_tag_tracker
   assign response_accept = |accept_hit;
   assign busy = |tag_busy;
 
-  // Checks start once reset has been seen; synthesis drops the flag.
-  logic reset_seen = 1'b0;
-  always_ff @(posedge clk) reset_seen <= reset_seen || !rst_n;
+  // Checks start once reset has been low for five cycles, which the random
+  // start of the four-stage reset tree cannot fake; synthesis drops this.
+  logic [2:0] reset_cycles = '0;
+  always_ff @(posedge clk) reset_cycles <= (reset_cycles == 3'd5) ? 3'd5 : (rst_n ? 3'd0 : reset_cycles + 3'd1);
 
   // check the select
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_cycles == 3'd5) begin
       assert ((chosen & (chosen - 1'b1)) == '0);
     end
   end
