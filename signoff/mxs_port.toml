@@ -1,6 +1,7 @@
 # Port partition sign-off configuration
 include = "signoff/mxs_port.limits.toml"
 design = "designs/mxs_port.json"
+patience = 6
 
 [files]
 synth = "build/mxs_port/synth.v"
