@@ -1,0 +1,18 @@
+name,figure,value
+mxs_port,bench_cycles,2731
+mxs_port,bench_downstream_flits_per_cycle,1
+mxs_port,bench_link_round_trip_cycles,121
+mxs_port,bench_read_stream_flits_per_cycle,1
+mxs_port,bench_request_latency_cycles,8
+mxs_port,bench_response_latency_cycles,10
+mxs_port,bench_uplink_flits_per_cycle,2
+mxs_port,bench_write_stream_flits_per_cycle,0.501
+mxs_port,cell_area_um2,6885
+mxs_port,core_area_um2,16103.5
+mxs_port,die_area_um2,16267.6
+mxs_port,hold_slack_ns,0.01026
+mxs_port,period_ns,0.6667
+mxs_port,power_mw,129.721
+mxs_port,setup_slack_ns,0.021381
+mxs_port,synth_cells,35163
+mxs_port,wire_length_um,396391
