@@ -606,6 +606,13 @@ Power grid and IR drop
 Partitions route on M1 to M6 and take power on M6. The top routes on M1 to M7
 and carries power on M8 and M9.
 
+Inside a partition, rails on M1 and M2 follow the rows, and each supply has
+an M5 strap of 0.12 um every 4.32 um and an M6 strap of 0.288 um every
+8.64 um; the M6 straps are the partition's supply pins. Over the macro
+columns the M5 straps are 0.408 um wide, one every 2.16 um for each supply,
+and tie the macros' M4 supply bars to M6, because the drop analysis feeds
+each macro's 1.3 or 1.8 mW into the grid near the macro's centre.
+
 The specification's static drop of 3% per rail (18.9 mV at 0.63 V) is shared
 between the levels, because the drop inside a partition adds to the drop on
 the top's grid above it.
