@@ -1,6 +1,92 @@
 Whole sign-off runs
 ===================
 
+Runs on the layouts of commit 16305dd
+-------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_OPTIONS=--record`` was started as one
+command on a clean checkout of commit a1409f3. It rebuilt both levels to GDS
+(the same layouts, byte for byte, as a separate build of that commit) and
+ran the partition's whole sign-off with four jobs. The top's flow then
+changed (commit 16305dd, the partition alignment with the link inputs ahead),
+so that command was stopped as its top run began, and the top's whole
+sign-off was run by hand with two jobs on the layout of commit 16305dd. The
+partition of 16305dd is the partition of a1409f3: its final DEF is the same
+file. The runs were made in checkouts outside the project's folder, so the
+lock check was not applicable there; it passes in the project's checkout.
+Both ran beside CI runs and each other on the same machine.
+
+Partition (``mxs_port``), 91 minutes: SIGNOFF FAIL. Passed: placement, size,
+structure, design, lvs, grid, equiv, crossings, electrical, parasitics,
+slack, corners, power, routing, rtl, coverage, macros, bench, drc, mutants
+(20). Open: ir, gatesim. Errors: clocks, sdc, constrained, exceptions. Not
+applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record (its
+17 figures were written to ``runs/signoff.csv``).
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed, 3096 s
+           fail drop/VSS: 0.75229 % (at most 0.7), 5.27 mV at macro_clock_6_buffer (51.192, 45.36)
+           note: static, with ideal supplies: VDD over its 72 pin shapes on M6; VSS over its 75 pin shapes on M6
+   ERROR sdc          0 of 1 items passed, 5454 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+   SIGNOFF FAIL mxs_port (not signed off): 20 passed; failed: clocks, sdc, constrained, exceptions;
+     open: gatesim, ir; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: ... setup_slack_ns=0.021381 hold_slack_ns=0.01026 power_mw=129.72 synth_cells=35163
+
+The wider macro straps of commit 5c1eb8a took the drop from 1.03% to 0.51%
+on VDD and from 1.10% to 0.75% on VSS. The worst VSS point has moved from the
+west egress macros to the macro clock buffers between the two reorder macro
+columns, where the core grid has 0.12 um M5 straps every 4.32 um; those
+straps need to be wider there.
+
+The four checks of the constraint audit shared one timing session, which was
+still writing its table when the time-out stopped it. The partition's
+configuration now allows six times the tools' time-outs (commit 000538f),
+and the four checks were run again alone.
+
+That run (``--only clocks,sdc,constrained,exceptions``, two jobs, started at
+01:25) had not ended when this record was written, so the four rows stay open
+in ``signoff/pending``.
+
+The gate-level runs stopped at 2 ns from every random start, on the router's
+check of the credits coming back from the stations
+(``mxs_router.sv:393``); the runs from all ones passed. The guard of commit
+eaad663 had been set by a random low of the reset tree before the bench's
+reset arrived. With the guard of commit d57dcff (the reset low for five
+cycles), ``--only gatesim`` on the same netlists passed all 24 runs, and
+reported only that the open row for it must go:
+
+.. code-block:: text
+
+   FAIL  gatesim      24 of 25 items passed, 893 s
+           fail pending/*: nothing fails under the pending row mxs_port:gatesim: remove the row
+
+Top (``erinome_mxs``), commit 16305dd:
+
+The run started at 00:22 with two jobs. When this record was written (after
+140 minutes) it had passed size, design, structure, equiv, crossings (4 of
+4), rtl, bench, coverage, placement, gatesim (24 of 24), power and lvs, and
+found nothing failed; lock, rebuilt, frozen and antenna were not applicable.
+mutants, drc, grid, macros, routing, ir, parasitics, slack, corners, clocks,
+electrical, sdc, constrained, exceptions, levels, goals, faults and record
+had no verdict yet. The drop analysis of its ir check had finished for VDD:
+
+.. code-block:: text
+
+   Worstcase IR drop: 3.43e-02 V
+   Percentage drop  : 4.89 %
+   (lowest node: FILLER_853_5820 and input21283, M1, (314.334, 308.07))
+
+against the top's share of 2.3%. The worst node is in the top row of cells
+at the north edge, among the input buffers of the ``up_*`` ports, while the
+average drop is 0.6%; why that row is fed so poorly (the straps' ends, the
+feed points or the row's connections) was not analysed. The partition's
+whole run was copied beside the top's for its levels check.
+
+Earlier runs
+------------
+
 The sign-off command was run whole on both levels of the freeze commit
 6089e09, the partition first, with two jobs each, side by side with CI runs
 on the same machine. The layouts were those of the run record "First routed

@@ -13,7 +13,8 @@ twelve SRAM macros, 96 in all.
 
 ![Routed top level](doc/images/erinome_mxs_routed.png)
 
-The picture shows the routed top level (`make doc-pictures`, commit 6089e09): the
+The picture shows the routed top level (`make doc-pictures`, commit 456652f;
+the layout of commit 16305dd differs from it only in the top's repairs): the
 eight partitions in one row along the south edge, the PLL keep-out between
 `u_port2` and `u_port3`, the fenced port stations above the partitions and
 the band of top logic along the north edge.
@@ -21,63 +22,66 @@ the band of top logic along the north edge.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS at full size
-with no router violation, and the RTL is frozen (run record "RTL freeze").
-The partition meets timing at both corners, but its static IR drop
-(1.03% on VDD, 1.10% on VSS) exceeds its 0.7% share, and its gate-level
-runs stop at time 0 on a top-level RTL assertion that is judged before reset
-has acted. The top misses setup by 75 ps at
-SS and hold by 8 ps at FF, because its clock tree reaches the registers at
-about 730 ps and clocks the gates up to 360 ps ahead of their registers, so
-flat timing and the budget table (exit criteria 1 and 2) are not met either.
-The testbench meets both latency bounds and the two-flit uplink rate
-(criterion 3), and catches sign-off's mutants at both levels. Every miss is
-listed in `signoff/pending` with its figure and cause, and the runs are in
-[runs/](runs/).
+with no router violation, and the RTL is frozen (run record "RTL freeze",
+with three later changes, each made for a failing sign-off run). The
+partition meets timing at both corners in sign-off, but its static drop on
+VSS (0.75%) exceeds its 0.7% share, and the top's drop analysis read 4.89%
+on VDD against 2.3%, at its north edge. The top misses setup by 46 ps at SS in
+the flow's report, on partition-to-station and router-to-station paths and on
+the station clock gates, and flat timing and the budget table (exit criteria
+1 and 2) are not met either. The testbench meets both latency bounds and the
+two-flit uplink rate (criterion 3), and catches sign-off's mutants at both
+levels. Every miss is listed in `signoff/pending` with its figure and cause,
+and the runs are in [runs/](runs/).
 
-Whole sign-off runs were made on the layouts of the freeze commit 6089e09,
-the partition first, in a checkout of their own (so the lock check was not
-applicable there; it passes in the project's checkout). A run takes over 90
-minutes a level on this machine, and the top's run had not ended when this
-was written, so its open items beyond slack are not yet known. The
-sign-off DRC ran on 36 of the partition's 176 windows, as the command samples
-them. `make signoff` has not been run as one command. Its parts were run
-separately, and `make handoff` was run once on a clean checkout of commit
-6474df0 (19 files).
+Whole sign-off runs were made on the layouts of commit 16305dd (run record
+"Whole sign-off runs"). `make signoff` was started as one command on commit
+a1409f3, whose layouts are those of 16305dd for the partition; it rebuilt
+both levels and ran the partition's whole run, and was stopped as its top
+run began, because the top's flow had changed since. The top's whole run was
+then made by hand on the layout of 16305dd. The runs were made in checkouts
+outside the project's folder, so the lock check was not applicable there (it
+passes in the project's checkout). The partition's gate-level runs were
+repeated with `--only gatesim` after the RTL guard of commit d57dcff, and
+passed.
 
-| Level | Checks passed | Checks failed | Not finished when this was written |
+| Level | Passed | Open or failed | Not finished when this was written |
 |---|---|---|---|
-| `mxs_port` | size, placement, structure, design, lvs, crossings, equiv, grid, electrical, parasitics, slack, corners, rtl, routing, macros, power, bench, coverage, drc, mutants | ir, gatesim | clocks, sdc, constrained, exceptions, levels, goals, faults, record |
-| `erinome_mxs` | size, design, structure, equiv, rtl, placement, coverage, lvs, grid, bench, crossings, macros | none | mutants, gatesim, routing, power, ir, drc, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record |
+| `mxs_port` | placement, size, structure, design, lvs, grid, equiv, crossings, electrical, parasitics, slack, corners, power, routing, rtl, coverage, macros, bench, drc, mutants; gatesim in its own run | ir (VSS 0.75%); clocks, sdc, constrained, exceptions (time-out of the constraint audit) | the audit's own run with six times the time-outs, started 01:25 and still running when this was written |
+| `erinome_mxs` | size, design, structure, equiv, crossings, rtl, bench, coverage, placement, gatesim, power, lvs | none yet; the drop analysis had printed 4.89% on VDD (limit 2.3%) before its verdict | mutants, drc, grid, macros, routing, ir, parasitics, slack, corners, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record |
 
-Excerpts of the reports are in the run record "Whole sign-off runs".
+Excerpts of the reports are in the run record "Whole sign-off runs". Hand-off
+views were built by `make handoff` on commit 6474df0 (19 files) and were not
+rebuilt for commit 16305dd in this round.
 
 ## Targets and results
 
-Figures of commit 6089e09 (RTL freeze) unless another commit is named.
+Figures of commit 16305dd (the last change to the layouts) unless another
+commit is named.
 
 | Target | Specification | Measured | Made by |
 |---|---|---|---|
-| Request latency, upstream to downstream | at most 10 cycles | 8 | sign-off bench check in CI, commit f420d6c |
-| First flit of a response, downstream to upstream | at most 12 cycles | 10 | sign-off bench check in CI, commit f420d6c |
-| Uplink rate, all ports busy | 2 flits per cycle | 2.000 | bench run `workload`, commit f420d6c |
-| One port at full rate, reads at the 121-cycle link budget | 1 flit per cycle | 1.000 (writes 0.501) | bench run `fullrate`, commit f420d6c |
+| Request latency, upstream to downstream | at most 10 cycles | 8 | sign-off bench check, whole partition run |
+| First flit of a response, downstream to upstream | at most 12 cycles | 10 | sign-off bench check, whole partition run |
+| Uplink rate, all ports busy | 2 flits per cycle | 2.000 | bench run `workload` |
+| One port at full rate, reads at the 121-cycle link budget | 1 flit per cycle | 1.000 (writes 0.501) | bench run `fullrate` |
 | Partition cells at synthesis (TAGS = 64) | about 33,000 | 35,175 | synthesis |
 | Top cells of its own at synthesis | 70,000 in the limits | 71,299 | synthesis |
 | Router violations, partition / top | none | 0 / 0 | `make route` |
-| Setup at SS after routing, partition / top | no negative slack | +32.7 / -75.4 ps | flow's final report on extracted wires |
-| Hold at FF after routing, partition / top | no negative slack | +11.4 / -8.2 ps | flow's final report on extracted wires |
-| Flat timing, both levels, SS setup / FF hold | no negative slack | -75.4 / -8.2 ps | `make flat-timing` |
-| Flat slack against the partition budgets, all eight placements | none negative | 26,988 of 42,528 entries negative | `make budget-table` |
-| Clock latency at the registers, SS, top / partition copies | port registers within 30 ps of the mean (sign-off clocks check) | 698 to 776 ps / 652 to 788 ps | `make flat-timing` |
-| Partition utilization, routed | 64% | 62.4% on 76 x 214 um | `make check-floorplan-routed` |
+| Setup at SS after routing, partition / top | no negative slack | +12.8 / -46.4 ps (sign-off: partition +21.4 ps) | flow's final report on extracted wires; sign-off slack check |
+| Hold at FF after routing, partition / top | no negative slack | +10.7 / +6.5 ps (sign-off: partition +10.3 ps) | flow's final report on extracted wires; sign-off slack check |
+| Flat timing, both levels, func SS setup / func FF hold / shift hold | no negative slack | -44.4 / -2.4 / -48.0 ps | `make flat-timing` |
+| Flat slack against the partition budgets, all eight placements | none negative | 24,449 of 42,528 entries negative | `make budget-table` |
+| Clock latency at the top's registers, SS / FF | port registers within 30 ps of the mean (sign-off clocks check) | 816 to 876 ps / 446 to 504 ps | `make flat-timing` |
+| Partition utilization, routed | 64% | 62.9% on 76 x 214 um | `make targets` |
 | Channels between partitions | at most 12 um | 6.0 um | `make targets` |
-| SLVT share of cells, partition / top | at most 35% | 17.8% / 11.1% | `make targets` |
-| Equivalence of the routed netlists with the RTL | proved | both levels equivalent | `make equivalence-final` |
-| Scan shift through every chain of the routed netlists | every chain shifts | 4 chains / 40 chain segments, all flops | `make scan-shift`, commit 88fc2d2 |
-| Four-state check, no unknown control output after reset | none unknown | none | `make xcheck` |
-| Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 93.3% and 95% / 96.7% and 90% | sign-off mutant check in CI, commit f420d6c |
-| Coverage, top / partition | 90% of lines and branches | 100% and 99.4% / 100% and 100% | sign-off coverage check in CI, commit f420d6c |
-| Static IR drop, partition / top | 0.7% / 2.3% per rail | partition 1.03% on VDD and 1.10% on VSS, at the west egress macros / top run not finished | sign-off ir check, whole runs on commit 6089e09 |
+| SLVT share of cells, partition / top | at most 35% | 15.4% / 12.2% | `make targets` |
+| Equivalence of the routed netlists with the RTL | proved | both levels equivalent | `make equivalence-final` in CI |
+| Scan shift through every chain of the routed netlists | every chain shifts | partition: 4 chains, 8,237 of 8,237 flops; top: 40 chains, 35,463 of 35,463 own flops | `make scan-shift`, commit 456652f |
+| Four-state check, no unknown control output after reset | none unknown | none | `make xcheck` in CI |
+| Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 93.3% and 95% / 96.7% and 90% | sign-off mutant check in CI, commit 000538f |
+| Coverage, top / partition | 90% of lines and branches | 100% and 97.3% / 100% and 98.2% | sign-off coverage check in CI, commit 000538f; the assertion guards' counts have arms that a bench with clean resets never takes |
+| Static IR drop, partition / top | 0.7% / 2.3% per rail | partition 0.51% on VDD, 0.75% on VSS / top 4.89% on VDD in the analysis log, at the north edge (314.3, 308.1) among the port input buffers; VSS and the verdict not yet printed | sign-off ir check |
 
 ## Using the repository
 
