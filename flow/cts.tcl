@@ -70,22 +70,28 @@ foreach net [$block getNets] {
 }
 puts "== [llength $leaves] free-running leaf buffers"
 
-# Give each macro a buffer beside its nearest leaf buffer
+# Give each macro a buffer beside its nearest unused leaf buffer
 # The new buffer stands next to the leaf, shares its input net and master, and
 # drives the long wire to the macro itself. The macros are then clocked about
 # 40 ps after the mean register at the slow corner. Placed at the macro, the
-# buffer hung on a long input wire and clocked them 70 ps after.
+# buffer hung on a long input wire and clocked them 70 ps after. Two macro
+# buffers beside one leaf made the partition's worst drop (0.75% on VSS), so
+# each leaf takes one.
 set macro_pins {}
 foreach iterm $detached {
   dict lappend macro_pins [[$iterm getInst] getName] $iterm
 }
 set index 0
+set used_leaves {}
 dict for {macro pins} $macro_pins {
   set pin_box [[lindex $pins 0] getBBox]
   set x [$pin_box xCenter]
   set y [$pin_box yCenter]
   set best ""
   foreach leaf $leaves {
+    if {$leaf in $used_leaves} {
+      continue
+    }
     lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -93,6 +99,7 @@ dict for {macro pins} $macro_pins {
       set best_distance $distance
     }
   }
+  lappend used_leaves $best
   set name macro_clock_[incr index]
   set buffer [odb::dbInst_create $block [$best getMaster] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
