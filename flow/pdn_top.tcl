@@ -36,10 +36,12 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # List the bump sites
+# Each rail's rows count down from the north edge, where the top's logic is
+# densest, and each site covers its strap under a pad of bump_pad.
 set block [ord::get_db_block]
 set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set sites [open [file dirname $::env(STAGE_OUTPUT)]/bump_sites.txt w]
-puts $sites "# net layer x_um y_um"
+puts $sites "# net layer x_um y_um strap_width_um pad_bottom_um pad_top_um"
 foreach net {VDD VSS} shift {0.0 1.0} {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
@@ -59,9 +61,11 @@ foreach net {VDD VSS} shift {0.0 1.0} {
       continue
     }
     set last $x
-    for {set y [expr {(0.5 + $shift) * $bump_pitch / 2.0}]} {$y < $die_top} {set y [expr {$y + $bump_pitch}]} {
+    set y [expr {$die_top - (0.5 + $shift) * $bump_pitch / 2.0}]
+    for {} {$y - $bump_pad / 2.0 >= 0.0} {set y [expr {$y - $bump_pitch}]} {
       if {$y >= $y0 && $y <= $y1} {
-        puts $sites "$net M9 [format %.3f $x] [format %.3f $y]"
+        puts $sites [format "%s M9 %.3f %.3f %.3f %.3f %.3f" $net $x $y [expr {$x1 - $x0}] \
+          [expr {max($y - $bump_pad / 2.0, $y0)}] [expr {min($y + $bump_pad / 2.0, $y1)}]]
       }
     }
   }

@@ -48,19 +48,20 @@ set direct_pin_reach 5.0
 
 # Power grid
 set rail_width 0.018
-set strap_width(M5) 0.12
+set strap_width(M5) 0.216
 set strap_pitch(M5) 10.8
 set strap_offset(M5) 2.0
 set strap_width(M7) 0.544
 set strap_pitch(M7) 8.0
 set strap_offset(M7) 2.0
 set strap_width(M8) 1.6
-set strap_pitch(M8) 20.0
+set strap_pitch(M8) 10.0
 set strap_offset(M8) 4.0
 set strap_width(M9) 1.6
 set strap_pitch(M9) 20.0
 set strap_offset(M9) 4.0
 set bump_pitch 40.0
+set bump_pad 16.0
 set cut_pitch(M6) 0.078
 set cut_pitch(M7) 0.078
 set cut_pitch(M8) 0.114
