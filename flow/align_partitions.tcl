@@ -25,17 +25,24 @@ foreach term [$block getBTerms] {
   }
 }
 
-# Return the worst fast-corner hold slack in ps from or to some ports
+# Return the worst hold slack in ps from or to some ports, over both corners
 proc port_hold {direction ports} {
-  set paths [find_timing_paths -$direction [get_ports $ports] -path_delay min -scenes fast -group_path_count 1]
-  return [expr {1e12 * [[lindex $paths 0] slack]}]
+  set worst 1e30
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -$direction [get_ports $ports] -path_delay min -scenes $corner -group_path_count 1]
+    set worst [expr {min($worst, 1e12 * [[lindex $paths 0] slack])}]
+  }
+  return $worst
 }
 
 # Delay each partition's clock until its link hold window is even
 # Each partition gets delay buffers at its clock pin until the hold slack at
-# its link inputs leads that at its outputs by link_input_lead at the fast
-# corner. The repairs can pad the outputs, but not the inputs, which run
-# straight from the top's ports into the partition.
+# its link inputs leads that at its outputs by link_input_lead, each side at
+# its worse corner. The repairs can pad the outputs, but not the inputs, which
+# run straight from the top's ports into the partition. A buffer delays the
+# clock about twice as much at the slow corner as at the fast one, so a window
+# centered at the fast corner alone left the inputs of u_port3 and u_port4
+# 34 ps short of hold at the slow one.
 for {set round 1} {$round <= 8} {incr round} {
   set moved 0
   dict for {name ports} $partitions {
