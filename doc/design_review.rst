@@ -76,10 +76,9 @@ layout or sign-off run says whether that run has been made.
      - moderate
      - The 3% is shared as 0.7% in the partition and 2.3% at the top, with
        bumps at most 40 um apart per rail.
-     - sign-off ir, whole runs: the partition drops 0.51% on VDD and 0.75%
-       on VSS after its macro straps were widened (open, at its macro clock
-       buffers; run record "Whole sign-off runs"); the top's run is in the
-       same record
+     - sign-off ir: the partition drops 0.51% on VDD and 0.57% on VSS, the
+       top 1.90% on VDD and 1.46% on VSS, after the fixes of the run record
+       "Static drop at both levels"
    * - R8
      - Unregistered ``cfg_`` and ``status_`` wires take about 245 ps to
        ``u_port0`` and ``u_port7`` and 15 ps to ``u_port3``, so one abstract

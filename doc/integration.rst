@@ -93,7 +93,9 @@ Power
 -----
 
 The top carries power on M8 and M9 and is fed at bump sites at most 40 um
-apart per rail. The static drop budget of 3% per rail is shared as 0.7%
+apart per rail. The sites are in ``bump_sites.txt`` beside the top's grid
+stage, each with the extent of its 16 um pad along its M9 strap, and each
+rail's rows are counted down from the north edge. The static drop budget of 3% per rail is shared as 0.7%
 inside each partition and 2.3% on the top's grid. For analysis each 128x64
 macro draws 1.8 mW and each 64x64 macro 1.3 mW.
 

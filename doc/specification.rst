@@ -613,6 +613,17 @@ columns the M5 straps are 0.408 um wide, one every 2.16 um for each supply,
 and tie the macros' M4 supply bars to M6, because the drop analysis feeds
 each macro's 1.3 or 1.8 mW into the grid near the macro's centre.
 
+Each macro's clock buffer stands beside a leaf buffer of the register tree
+that no other macro uses, because two such drivers side by side made the
+partition's worst drop.
+
+At the top, rails on M1 and M2 follow the rows, and each supply has an M5
+strap of 0.216 um every 10.8 um, an M8 strap of 1.6 um every 10 um and an
+M9 strap of 1.6 um every 20 um. Over each partition an M7 strap of 0.544 um
+every 8 um ties the partition's M6 pins to M8. The M8 pitch keeps the M5 runs
+between M8 straps to about 5 um, because the top's logic is densest along
+the north edge.
+
 The specification's static drop of 3% per rail (18.9 mV at 0.63 V) is shared
 between the levels, because the drop inside a partition adds to the drop on
 the top's grid above it.
@@ -639,7 +650,8 @@ Each partition draws 6 x 1.8 + 6 x 1.3 = 18.6 mW in its macros alone, taking
 the specification's analysis figures. Over 13,200 um2 that is 1.4 W/mm2, and
 with the logic over 3 W/mm2 (estimate). The top is fed at bump sites on its M9
 straps no more than 40 um apart per rail, each modeled as feed points under a
-16 um pad.
+16 um pad. Each rail's bump rows are 40 um apart and are counted down from the
+north edge, the VDD rows from 10 um and the VSS rows from 30 um below it.
 
 Budgets and timing
 ------------------

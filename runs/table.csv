@@ -28,3 +28,8 @@ top-no-small-buffers,2026-12-21,456652f+dont_use,erinome_mxs,routed and extracte
 scan-timed,2026-12-21,a1409f3+scan,erinome_mxs,routed and extracted,-289.4,-140226,-24.3,,0,,,scan inputs timed in the top's repairs; not adopted
 scan-hold,2026-12-21,a1409f3+scan-hold,erinome_mxs,routed and extracted,-58.8,-24431,-12.4,,0,,,scan inputs timed for hold only; link inputs of u_port2 -12.4 ps at FF; not adopted
 route-lead,2026-12-22,16305dd,erinome_mxs,routed and extracted,-46.4,-15899,6.5,,0,154700,157116,link inputs left 20 ps ahead of the outputs by the alignment; 12.2% SLVT
+grid-ir,2026-12-22,dbccc38+grid,mxs_port,routed and extracted,12.3,0,11.4,,0,10110,49240,one leaf buffer for each macro clock buffer; sign-off ir 0.51% VDD / 0.57% VSS; 16.4% SLVT
+grid-ir,2026-12-22,dbccc38+grid,erinome_mxs,routed and extracted,-57.0,-10800,-34.0,,0,153569,145175,M8 every 10 um and M5 0.216 um; link inputs of u_port3 and u_port4 -34.0 ps hold at SS
+top-skew,2026-12-22,dbccc38+grid+skew,erinome_mxs,routed and extracted,-71.7,-46888,-19.9,,0,154587,156967,top tree built with a skew bound of 100 ps instead of 25; not adopted
+align-both,2026-12-22,71c8385,erinome_mxs,routed and extracted,-71.4,-24418,-4.4,,0,153471,144119,link windows centered at the worse corner of each side; sign-off ir 1.90% VDD / 1.46% VSS; 11.3% SLVT
+link-pad,2026-12-22,71c8385+pad,erinome_mxs,routed and extracted,-224.0,-24980,4.7,,0,153471,144121,routed repair with a delay buffer at each link input under 5 ps of hold; the buffers were legalized away from their 2 um nets; not adopted
