@@ -13,50 +13,38 @@ twelve SRAM macros, 96 in all.
 
 ![Routed top level](doc/images/erinome_mxs_routed.png)
 
-The picture shows the routed top level (`make doc-pictures`, commit 456652f;
-the layout of commit 16305dd differs from it only in the top's repairs): the
-eight partitions in one row along the south edge, the PLL keep-out between
-`u_port2` and `u_port3`, the fenced port stations above the partitions and
-the band of top logic along the north edge.
+The picture shows the routed top level (`make doc-pictures`, commit
+71c8385): the eight partitions in one row along the south edge, the PLL
+keep-out between `u_port2` and `u_port3`, the fenced port stations above the
+partitions and the band of top logic along the north edge.
 
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS at full size
 with no router violation, and the RTL is frozen (run record "RTL freeze",
 with three later changes, each made for a failing sign-off run). The
-partition meets timing at both corners in sign-off, but its static drop on
-VSS (0.75%) exceeds its 0.7% share, and the top's drop analysis read 4.89%
-on VDD against 2.3%, at its north edge. The top misses setup by 46 ps at SS in
-the flow's report, on partition-to-station and router-to-station paths and on
-the station clock gates, and flat timing and the budget table (exit criteria
-1 and 2) are not met either. The testbench meets both latency bounds and the
-two-flit uplink rate (criterion 3), and catches sign-off's mutants at both
-levels. Every miss is listed in `signoff/pending` with its figure and cause,
-and the runs are in [runs/](runs/).
+partition meets timing at both corners, and both levels' static drop is now
+within its share (run record "Static drop at both levels"). The top misses
+setup by 71.4 ps at SS in the flow's report, on partition-to-station,
+router-to-station and staging-to-uplink paths and on the station clock
+gates, and one link input misses hold by 4.4 ps at SS. Its 5,184 link ports
+have no buffer of their own, because they run straight to the partitions'
+pins 2 um inside the die edge, which sign-off's electrical check fails. Flat
+timing and the budget table (exit criteria 1 and 2) are not met either. The
+testbench meets both latency bounds and the two-flit uplink rate (criterion
+3), and catches sign-off's mutants at both levels. Every miss is listed in
+`signoff/pending` with its figure and cause, and the runs are in
+[runs/](runs/).
 
-Whole sign-off runs were made on the layouts of commit 16305dd (run record
-"Whole sign-off runs"). `make signoff` was started as one command on commit
-a1409f3, whose layouts are those of 16305dd for the partition; it rebuilt
-both levels and ran the partition's whole run, and was stopped as its top
-run began, because the top's flow had changed since. The top's whole run was
-then made by hand on the layout of 16305dd. The runs were made in checkouts
-outside the project's folder, so the lock check was not applicable there (it
-passes in the project's checkout). The partition's gate-level runs were
-repeated with `--only gatesim` after the RTL guard of commit d57dcff, and
-passed.
-
-| Level | Passed | Open or failed | Not finished when this was written |
-|---|---|---|---|
-| `mxs_port` | placement, size, structure, design, lvs, grid, equiv, crossings, electrical, parasitics, slack, corners, power, routing, rtl, coverage, macros, bench, drc, mutants; gatesim in its own run | ir (VSS 0.75%); clocks, sdc, constrained, exceptions (time-out of the constraint audit) | the audit's own run with six times the time-outs, started 01:25 and still running when this was written |
-| `erinome_mxs` | size, design, structure, equiv, crossings, rtl, bench, coverage, placement, gatesim, power, lvs | none yet; the drop analysis had printed 4.89% on VDD (limit 2.3%) before its verdict | mutants, drc, grid, macros, routing, ir, parasitics, slack, corners, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record |
-
-Excerpts of the reports are in the run record "Whole sign-off runs". Hand-off
-views were built by `make handoff` on commit 6474df0 (19 files) and were not
-rebuilt for commit 16305dd in this round.
+Whole sign-off runs of both levels were started on the layouts of commit
+71c8385 side by side, by hand, because `make signoff` runs the levels one
+after the other and both take hours. Their results are in the run record
+"Whole sign-off runs" once they end. Hand-off views were built by
+`make handoff` on these layouts (19 files).
 
 ## Targets and results
 
-Figures of commit 16305dd (the last change to the layouts) unless another
+Figures of commit 71c8385 (the last change to the layouts) unless another
 commit is named.
 
 | Target | Specification | Measured | Made by |
@@ -68,20 +56,20 @@ commit is named.
 | Partition cells at synthesis (TAGS = 64) | about 33,000 | 35,175 | synthesis |
 | Top cells of its own at synthesis | 70,000 in the limits | 71,299 | synthesis |
 | Router violations, partition / top | none | 0 / 0 | `make route` |
-| Setup at SS after routing, partition / top | no negative slack | +12.8 / -46.4 ps (sign-off: partition +21.4 ps) | flow's final report on extracted wires; sign-off slack check |
-| Hold at FF after routing, partition / top | no negative slack | +10.7 / +6.5 ps (sign-off: partition +10.3 ps) | flow's final report on extracted wires; sign-off slack check |
-| Flat timing, both levels, func SS setup / func FF hold / shift hold | no negative slack | -44.4 / -2.4 / -48.0 ps | `make flat-timing` |
-| Flat slack against the partition budgets, all eight placements | none negative | 24,449 of 42,528 entries negative | `make budget-table` |
-| Clock latency at the top's registers, SS / FF | port registers within 30 ps of the mean (sign-off clocks check) | 816 to 876 ps / 446 to 504 ps | `make flat-timing` |
+| Setup at SS after routing, partition / top | no negative slack | +12.3 / -71.4 ps (sign-off: PORT_SETUP) | flow's final report on extracted wires; sign-off slack check |
+| Hold after routing, partition / top | no negative slack | +11.4 / -4.4 ps (the top's at SS, on one link input; sign-off: PORT_HOLD) | flow's final report on extracted wires; sign-off slack check |
+| Flat timing, both levels, func SS setup / func hold SS, FF / shift hold SS, FF | no negative slack | -77.2 / -2.2, +3.2 / -2.2, -8.8 ps | `make flat-timing` |
+| Flat slack against the partition budgets, all eight placements | none negative | 27,309 of 42,528 entries negative | `make budget-table` |
+| Clock latency at the top's registers, SS / FF | port registers within 30 ps of the mean (sign-off clocks check) | 723 to 823 ps / 408 to 504 ps | `make flat-timing` |
 | Partition utilization, routed | 64% | 62.9% on 76 x 214 um | `make targets` |
 | Channels between partitions | at most 12 um | 6.0 um | `make targets` |
-| SLVT share of cells, partition / top | at most 35% | 15.4% / 12.2% | `make targets` |
+| SLVT share of cells, partition / top | at most 35% | 16.4% / 11.3% | `make targets` |
 | Equivalence of the routed netlists with the RTL | proved | both levels equivalent | `make equivalence-final` in CI |
-| Scan shift through every chain of the routed netlists | every chain shifts | partition: 4 chains, 8,237 of 8,237 flops; top: 40 chains, 35,463 of 35,463 own flops | `make scan-shift`, commit 456652f |
+| Scan shift through every chain of the routed netlists | every chain shifts | partition: 4 chains, 8,237 of 8,237 flops; top: 40 chains, 35,463 of 35,463 own flops | `make scan-shift` |
 | Four-state check, no unknown control output after reset | none unknown | none | `make xcheck` in CI |
 | Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 93.3% and 95% / 96.7% and 90% | sign-off mutant check in CI, commit 000538f |
 | Coverage, top / partition | 90% of lines and branches | 100% and 97.3% / 100% and 98.2% | sign-off coverage check in CI, commit 000538f; the assertion guards' counts have arms that a bench with clean resets never takes |
-| Static IR drop, partition / top | 0.7% / 2.3% per rail | partition 0.51% on VDD, 0.75% on VSS / top 4.89% on VDD in the analysis log, at the north edge (314.3, 308.1) among the port input buffers; VSS and the verdict not yet printed | sign-off ir check |
+| Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.51% VDD, 0.57% VSS / 1.90% VDD, 1.46% VSS | sign-off ir check (`--only ir`) |
 
 ## Using the repository
 
