@@ -1,6 +1,52 @@
 Whole sign-off runs
 ===================
 
+Runs on the layouts of commit 71c8385
+-------------------------------------
+
+Partition (``mxs_port``): ``signoff run signoff/mxs_port.toml -j 4 --record``
+on a clean checkout of commit 60039e9 (the layouts of commit 71c8385),
+outside the project's folder, so the lock check was not applicable there.
+SIGNOFF PASS, the first whole pass of a level:
+
+.. code-block:: text
+
+   SIGNOFF PASS mxs_port: 26 passed; not applicable: lock, frozen, antenna,
+     rebuilt, levels, goals, faults, record
+   figures: setup_slack_ns=0.017238 hold_slack_ns=0.010092 power_mw=129.765
+     wire_length_um=393030 cell_area_um2=6932.48 timed_endpoints=36352 exceptions=2
+
+Its 20 figures are in ``runs/signoff.csv`` (commit dc3949c). The IR drop was
+0.51% on VDD and 0.57% on VSS, the DRC deck ran on 36 of the die's 176
+windows as the command samples them, and the mutant check's survivors were
+mutants 26, 90 and 98 (its catch rate is above the limit).
+
+Top (``erinome_mxs``): not signed off, and no whole run has reached a verdict
+on these layouts.
+
+- A first attempt of both runs side by side stopped when the disk filled
+  (``OSError: [Errno 28] No space left on device``) about two hours in.
+- A second run (two jobs, clean checkout of commit 60039e9) had passed size,
+  design, structure, equiv, rtl, bench, coverage, crossings, power,
+  placement, gatesim (24 of 24), lvs, grid and macros after two hours and
+  found nothing failed; drc, routing, mutants, parasitics, slack, corners,
+  clocks, electrical, sdc, constrained, exceptions, ir, levels, goals,
+  faults and record had no verdict when its machine was shut down, and its
+  output was lost.
+- A third run (eight jobs, in the project's checkout at commit dc3949c,
+  after ``make route THREADS=8`` had rebuilt both levels to the same final
+  slack as commit 71c8385: partition +12.311 / +11.377 ps, top -71.408 /
+  -4.440 ps) had passed lock, size, structure, design, bench, equiv, rtl
+  and coverage when this record was written, and was ended by the hand-in.
+  A partition run started beside it for the top's levels check had passed
+  lock, placement, size, structure, grid, design and lvs by then.
+
+The checks run alone on the top (``--only ir``, ``--only electrical`` and the
+flow's final report) give its known misses, which stand in
+``signoff/pending``: setup -71.4 ps and hold -4.4 ps at SS, and the 5,184
+link ports without a buffer of their own. The top's IR drop was 1.90% on VDD
+and 1.46% on VSS against 2.3%.
+
 Runs on the layouts of commit 16305dd
 -------------------------------------
 

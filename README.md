@@ -36,11 +36,12 @@ testbench meets both latency bounds and the two-flit uplink rate (criterion
 `signoff/pending` with its figure and cause, and the runs are in
 [runs/](runs/).
 
-Whole sign-off runs of both levels were started on the layouts of commit
-71c8385 side by side, by hand, because `make signoff` runs the levels one
-after the other and both take hours. Their results are in the run record
-"Whole sign-off runs" once they end. Hand-off views were built by
-`make handoff` on these layouts (19 files).
+The partition passed a whole sign-off run on the layouts of commit 71c8385
+(SIGNOFF PASS, 26 checks passed, the lock check not applicable outside the
+project's folder). No whole run of the top has reached a verdict on these
+layouts: the run record "Whole sign-off runs" lists the checks each attempt
+passed and why it ended. Hand-off views were built by `make handoff` on these
+layouts (19 files).
 
 ## Targets and results
 
