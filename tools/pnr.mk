@@ -8,7 +8,10 @@ SCAN_STITCH ?= flow/scan_stitch.tcl
 ROUTER ?= laypnr
 
 # The router's tree builder spends skew on timing unless a limit bounds it.
-TREE_OPTIONS ?= -max_skew 25
+# At the top, the 106 ps that it reports as leaving room ended the routed top
+# with a quarter of the negative setup slack that a 25 ps limit left.
+PORT_TREE_OPTIONS ?= -max_skew 25
+TOP_TREE_OPTIONS ?= -max_skew 106
 VIEWER ?= openroad
 
 PORT_PNR := $(BUILD)/mxs_port
@@ -28,7 +31,7 @@ define pnr_run
 	@DESIGN=$(1) STAGE_SCRIPT=$(2) LEVEL_SDC=$(3) CORNERS="$(4)" \
 	  STAGE_INPUT=$< STAGE_OUTPUT=$(if $(5),,$(basename $@)) VIEW_FILE=$(5) \
 	  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(PORT_PNR)/views \
-	  TREE_OPTIONS="$(TREE_OPTIONS)" \
+	  TREE_OPTIONS="$(if $(filter erinome_mxs,$(1)),$(TOP_TREE_OPTIONS),$(PORT_TREE_OPTIONS))" \
 	  /usr/bin/time -f "$(1) $(notdir $(basename $@)): %e s, %M kB" -o $(@D)/logs/$(notdir $(basename $@)).time \
 	  $(ROUTER) -exit flow/stage.tcl > $(@D)/logs/$(notdir $(basename $@)).log 2>&1 \
 	  || { tail -25 $(@D)/logs/$(notdir $(basename $@)).log; exit 1; }
@@ -64,7 +67,7 @@ $(PORT_PNR)/6_place.odb: $(PORT_PNR)/5_scan_stitch.odb \
 
 # Partition clock tree, routing and repair
 $(PORT_PNR)/7_cts.odb: $(PORT_PNR)/6_place.odb \
-    $(call content,port-cts,flow/cts.tcl $(TREE_SCRIPTS) $(PORT_INPUTS))
+    $(call content,port-cts,flow/cts.tcl $(TREE_SCRIPTS) $(PORT_INPUTS) tools/pnr.mk)
 	$(call pnr_stage,mxs_port,flow/cts.tcl,$(PORT_SDC))
 
 $(PORT_PNR)/8_groute.odb: $(PORT_PNR)/7_cts.odb \
@@ -132,7 +135,7 @@ $(TOP_PNR)/7_route_trial.odb: $(TOP_PNR)/6_place.odb \
 
 # Top clock tree, routing and repair
 $(TOP_PNR)/7_cts.odb: $(TOP_PNR)/6_place.odb \
-    $(call content,top-cts,flow/cts.tcl $(TREE_SCRIPTS) $(TOP_INPUTS))
+    $(call content,top-cts,flow/cts.tcl $(TREE_SCRIPTS) $(TOP_INPUTS) tools/pnr.mk)
 	$(call pnr_stage,erinome_mxs,flow/cts.tcl,$(TOP_SDC))
 
 $(TOP_PNR)/8_groute.odb: $(TOP_PNR)/7_cts.odb \
