@@ -13,7 +13,9 @@ set enable_net [$enable_port getNet]
 
 # Swap each DFFHQN for the SDFH of the same drive and threshold. The two masters differ in
 # their pins, so a new instance takes over the connections and then the old name.
+# The new instance joins the old one's group, or a fenced flop would lose its fence.
 set swapped 0
+set fenced 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
@@ -36,11 +38,16 @@ foreach inst [$block getInsts] {
         $scan_inst setOrient [$inst getOrient]
         $scan_inst setLocation {*}[$inst getLocation]
     }
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+        $group addInst $scan_inst
+        incr fenced
+    }
     odb::dbInst_destroy $inst
     $scan_inst rename $name
     incr swapped
 }
-puts "scan swap: $swapped flops now take scan"
+puts "scan swap: $swapped flops now take scan, $fenced of them in a group"
 
 # Check that no plain flop is left
 foreach inst [$block getInsts] {
