@@ -402,7 +402,10 @@ RTL at both levels, with the outputs tied low until stitching.
 Clock gates are instantiated through ``mxs_clock_gate``, which wraps
 ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable. The wide registers
 are gated this way: each 320-bit flit register, each tag's state row, the
-configuration registers and each staging slot. Synthesis may infer more.
+configuration registers and each staging slot. Synthesis may infer more. The
+top's flow swaps its gates to the SLVT variant before the clock tree, because
+the tree clocks them well ahead of their registers and their enables come
+from ports and distant registers.
 
 SRAM wrappers
 -------------

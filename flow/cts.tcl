@@ -19,6 +19,19 @@ foreach iterm $detached {
 }
 puts "== [llength $detached] macro clock pins detached"
 
+# Set the clock gates' threshold
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> base]} {
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$clock_gate_vt]
+    if {$master ne [$inst getMaster]} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+}
+puts "== $swapped clock gates swapped to ${clock_gate_vt}VT"
+
 # Build the tree
 # Options that only this router takes, such as its skew limit, come from the
 # make include.

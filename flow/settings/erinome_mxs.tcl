@@ -80,6 +80,11 @@ set setup_margin 0.0
 # Clock tree
 set clock_wire_layer M5
 
+# The top's clock gates take their enables from ports and far registers, and
+# the tree clocks them well ahead of their registers, so they use the fastest
+# threshold.
+set clock_gate_vt SL
+
 # Clock nets keep double spacing down to the leaves, and the trunks go on M6
 # and M7. A trial global route then spread the registers over 109 ps at the
 # slow corner, against 135 ps with the default spacing and trunks on M4 to M7.

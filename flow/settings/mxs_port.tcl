@@ -73,6 +73,7 @@ set setup_margin 0.0
 
 # Clock tree
 set clock_wire_layer M5
+set clock_gate_vt R
 set clock_ndr half
 set hold_buffer_percent 20
 
