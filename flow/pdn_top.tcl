@@ -17,7 +17,10 @@ foreach layer {M5 M8 M9} {
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $cut_pitch(M7) $cut_pitch(M7)]
+# The stacks from M5 to M8 keep at most eight rows of cuts, because their M6
+# landing, as tall as the M8 strap, broke the deck's 0.64 um limit on M6 width.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $cut_pitch(M7) $cut_pitch(M7)] \
+  -max_rows $stack_rows(M5)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch(M8) $cut_pitch(M8)]
 
 # Join the partitions' M6 pins to M8 through M7 straps over each partition.

@@ -65,6 +65,7 @@ set bump_pad 16.0
 set cut_pitch(M6) 0.078
 set cut_pitch(M7) 0.078
 set cut_pitch(M8) 0.114
+set stack_rows(M5) 8
 
 # The platform's wire values stop at M7, and drop analysis needs the power layers.
 set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
