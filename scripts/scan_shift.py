@@ -190,7 +190,7 @@ def main():
     # Build the simulation
     models = os.path.join(os.path.dirname(os.path.abspath(arguments.out)), "asap7_cells.v")
     write_cell_models(arguments.platform, models)
-    cells = [models, "tb/cells/ICGx1_ASAP7_75t_R.sv"] + sorted(glob.glob("rtl/models/*.v"))
+    cells = [models] + sorted(glob.glob("tb/cells/*.sv")) + sorted(glob.glob("rtl/models/*.v"))
     objects = os.path.join(arguments.out, "obj")
     shutil.rmtree(objects, ignore_errors=True)
     simulator = os.path.join(arguments.out, "scan_shift")
