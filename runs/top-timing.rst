@@ -330,3 +330,107 @@ outputs at -6 to +12 ps; the routed repair then took the top from -96.8 to
 -46.4 ps of setup (TNS -15.9 ns) and from -6.0 to +6.5 ps of hold, with no
 router violation, 12.2% SLVT and 157,116 cells. The partition is the same
 as in ``route-margin``. This is the flow's best routed result so far.
+
+Fenced stations, whole link windows and faster gates
+----------------------------------------------------
+
+The top of commit 71c8385 ended at setup -71.4 ps (TNS -24.4 ns, 1,239
+failing endpoints) and hold -4.4 ps. Its failing endpoints fell into four
+groups of about -60 to -70 ps each: staging to uplink (437), ``up_req_flit``
+to the lanes (337), router to stations (276) and partitions to stations
+(about 150). A path of the last group showed the cause of two of them. The
+register ``g_station[7].u_station.response_flit[19]`` stood at x = 429 um,
+270 um west of its fence above ``u_port7``, behind six repeaters. The scan
+swap makes each flop anew, and the new instance did not join the old one's
+group, so each station fence kept 2 of its 669 cells. The fences stayed
+exclusive, so nothing else could use them either.
+
+Five changes were made one on top of the other, each run from the
+floorplan or the clock tree to the routed repair with ``make route`` on a
+copy of the build, and each is a commit of its own. Figures are the flow's
+own final report on extracted wires (setup at SS, hold at its worse corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 12 18
+
+   * - Run (commit)
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Failing endpoints
+     - Hold WNS (ps)
+     - Worst setup group
+   * - base (71c8385)
+     - -71.4
+     - -24.4
+     - 1,239
+     - -4.4
+     - partitions to stations
+   * - ``top-skew106``: tree skew limit 106 ps (881d2d2)
+     - -63.8
+     - -5.92
+     - 428
+     - +5.2
+     - clock gate enable, partitions to stations
+   * - ``top-fenced``: flops kept in the fences (0ac3b8c)
+     - -55.7
+     - -26.5
+     - 1,615
+     - -14.5
+     - link inputs into the partitions
+   * - ``top-window``: whole link window centered (186c117)
+     - -28.5
+     - -0.062
+     - 38
+     - +3.4
+     - ``up_req_valid`` to a lane clock gate
+   * - ``top-slvt-gates``: SLVT clock gates (d4e1d0e)
+     - -0.7
+     - -0.003
+     - 9
+     - -8.1
+     - ``up_req_flit`` to the lanes
+   * - ``top-stacks``: eight-row power via stacks (99ec34a)
+     - -12.5
+     - -0.224
+     - 73
+     - +0.7
+     - router to stations, ``up_req_flit`` to the lanes
+
+With a 25 ps limit the tree builder reported that it held back 92 ps for
+later growth and that about 106 ps would leave room. At 106 ps it spent no
+skew on purpose, since hold at a clock gate or a port cannot be mended, but
+the routed top had a quarter of the negative slack. The same run at four
+and at eight threads gave the same figures.
+
+With the stations fenced, the partition-to-station and router-to-station
+paths closed, and the misses moved onto the link inputs: ``u_port7``'s clock
+got no delay buffer, and its link inputs were 55.7 ps short of setup at SS
+while their hold at FF was +38 ps. The alignment had weighed only link
+hold. It now delays a partition's clock while the worse of input setup and
+output hold trails the worse of input hold (less the 20 ps lead) and output
+setup by more than two steps, which is the old rule wherever setup is
+ample. After the tree each partition then had its link inputs at -1 to
++10 ps of setup and +29 to +43 ps of hold, by the placement estimate.
+
+The worst path left was a lane gate enabled straight from ``up_req_valid``,
+which the RVT gate's 68 ps of setup at SS made 28.5 ps short. The 189 gates
+of the top are now swapped to SLVT before the clock tree, which left 9
+failing setup endpoints. Hold then missed by 8.1 ps at SS on three link
+inputs of ``u_port3`` and ``u_port4``, whose window moved by about 40 ps at
+SS between global route (+29 ps) and the routed repair (-8 ps).
+
+The last change was for the DRC deck, not timing. The top's whole sign-off
+run on the layouts of commit 71c8385 found 689 breaks of the 0.64 um limit on
+M6 width in a fifth of its windows, all at the M6 landings of the M5-to-M8
+power stacks, which were as tall as the 1.6 um M8 straps. With at most eight
+rows of cuts they are 0.58 to 0.60 um tall. Any change ahead of placement
+moves every later result, and this one cost 11.8 ps of setup against
+``top-slvt-gates`` while it closed hold.
+
+The flow stays at ``top-stacks``. Its 73 failing endpoints are the
+``up_req_flit`` inputs into the lanes (62, worst -9.2 ps), staging to
+uplink (4) and router to stations (3, worst -12.5 ps). The link input hold
+window, which only the partition's clock delay moves, still shifts by tens
+of picoseconds between global and detailed routing, and nothing checks it
+again after routing.
