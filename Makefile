@@ -82,6 +82,24 @@ check-floorplan-routed: route-port
 test-flow: place check-floorplan check-floorplan-negative early route check-route check-route-negative \
   check-floorplan-routed equivalence-final
 
+# Grid landings on the macros' supply pins
+# The top's DRC run does not draw the macros inside the partition, so it
+# judges these landings alone. This check stands in for it there.
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+landings = $(PYTHON) scripts/macro_landings.py --gds $(BUILD)/mxs_port/final.gds $(addprefix --lef ,$(MACRO_LEFS))
+
+.PHONY: macro-landings macro-landings-negative
+macro-landings:
+	@$(landings) --def $(BUILD)/mxs_port/final.def
+
+macro-landings-negative:
+	@mkdir -p $(BUILD)/checks/landings
+	@$(PYTHON) tests/cases/landings/shift_macros.py $(BUILD)/mxs_port/final.def $(BUILD)/checks/landings/shifted.def
+	@if $(landings) --def $(BUILD)/checks/landings/shifted.def > $(BUILD)/checks/landings/negative.log 2>&1; then \
+	  cat $(BUILD)/checks/landings/negative.log; echo "$@: FAIL, the check passed shifted macros"; exit 1; fi
+	@cat $(BUILD)/checks/landings/negative.log
+	$(call negative_verdict,$(BUILD)/checks/landings/negative.log,FAIL. landings off the supply pins,shift_macros.py)
+
 # Hand-off views for chip integration: the assembled GDS, both netlists with their
 # parasitics, the partition abstract and timing views, the budgets, the constraints
 # and the top's pin order
