@@ -1,7 +1,7 @@
 // Clock-gate cell for simulation, SLVT
 
-// The top's layout swaps its clock gates to this variant, so the netlist runs
-// need it beside the RVT model. It is never synthesized.
+// The top's layout swaps its clock gates to this variant. It behaves as the
+// RVT model, which must be compiled beside it.
 module ICGx1_ASAP7_75t_SL (
   input  logic CLK,
   input  logic ENA,
@@ -9,11 +9,11 @@ module ICGx1_ASAP7_75t_SL (
   output logic GCLK
 );
 
-  logic enable_latched;
-
-  always_latch
-    if (!CLK) enable_latched = ENA | SE;
-
-  assign GCLK = CLK & enable_latched;
+  ICGx1_ASAP7_75t_R u_gate (
+    .CLK  (CLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .GCLK (GCLK)
+  );
 
 endmodule
