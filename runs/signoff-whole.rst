@@ -41,6 +41,43 @@ on these layouts.
   A partition run started beside it for the top's levels check had passed
   lock, placement, size, structure, grid, design and lvs by then.
 
+A fourth top run (eight jobs, in the project's checkout at commit f2fb6dd,
+on a new machine after ``make route THREADS=8`` had rebuilt both levels to
+the same final slack) was stopped by hand after 105 minutes, once the
+layouts of commit 99ec34a had replaced these. A partition run beside it
+(four jobs) ended SIGNOFF PASS with 28 checks passed, the lock check
+included. The top run had judged 23 checks:
+
+.. code-block:: text
+
+   PASS  lock size structure design bench equiv rtl coverage crossings gatesim
+         placement mutants lvs grid parasitics corners macros
+   FAIL  drc          3 of 6 items passed, 3999 s
+           fail rule/M4.S.2: 110 of 'Min. horizontal spacing between M4 : 40nm'
+           fail rule/M4.W.3: 2897 of 'M4 vertical width may not be an even
+             integer multiple of its minimum width'
+           fail rule/M6.W.2: 689 of 'Max. vertical width of M6 : 640nm'
+           note: the deck ran on 465 of the die's 2325 windows
+   OPEN  electrical   12 of 13 items passed (port_buffers: 5184 ports)
+   OPEN  slack        32 of 36 items passed
+           fail setup/func/SS: -0.071846 ns, 847 of 76384 endpoints miss
+           fail hold/shift/SS, TT, FF: -0.003181, -0.003778, -0.006437 ns,
+             scan_in[32] to g_station[1].u_station.cfg_tag_timeout[4]
+
+The M4 markers lie inside the partitions, on the M4 landings (0.408 by
+0.096 um) of the M4-to-M5 grid vias that join the macros' M4 supply pins to
+the macro straps, and no other M4 shape touches them there. At the top the
+command does not draw the black-box macros inside the hardened partition,
+so each landing stands alone. In the partition's own run it draws the
+macros' LEF pins, the landings merge into their 8.3 um M4 supply bars, and
+the deck finds none. Two of that run's windows hold 29 such bars, and a run
+of the partition's DRC alone with ``--seed 2`` passed as well. The item is
+listed in ``signoff/pending`` as a tool item, and ``make macro-landings``
+stands in: it places the macros' supply pins from their LEF and finds all
+3,000 landings on a pin. The M6 markers were the landings of the top's
+M5-to-M8 power stacks, as tall as the 1.6 um M8 straps, which commit
+99ec34a keeps to eight rows of cuts (0.58 to 0.60 um).
+
 The checks run alone on the top (``--only ir``, ``--only electrical`` and the
 flow's final report) give its known misses, which stand in
 ``signoff/pending``: setup -71.4 ps and hold -4.4 ps at SS, and the 5,184

@@ -33,3 +33,8 @@ grid-ir,2026-12-22,dbccc38+grid,erinome_mxs,routed and extracted,-57.0,-10800,-3
 top-skew,2026-12-22,dbccc38+grid+skew,erinome_mxs,routed and extracted,-71.7,-46888,-19.9,,0,154587,156967,top tree built with a skew bound of 100 ps instead of 25; not adopted
 align-both,2026-12-22,71c8385,erinome_mxs,routed and extracted,-71.4,-24418,-4.4,,0,153471,144119,link windows centered at the worse corner of each side; sign-off ir 1.90% VDD / 1.46% VSS; 11.3% SLVT
 link-pad,2026-12-22,71c8385+pad,erinome_mxs,routed and extracted,-224.0,-24980,4.7,,0,153471,144121,routed repair with a delay buffer at each link input under 5 ps of hold; the buffers were legalized away from their 2 um nets; not adopted
+top-skew106,2026-12-22,881d2d2,erinome_mxs,routed and extracted,-63.8,-5920,5.2,,0,,,top tree with the 106 ps skew limit that the tree builder reports as leaving room; same figures at 4 and 8 threads
+top-fenced,2026-12-22,0ac3b8c,erinome_mxs,routed and extracted,-55.7,-26530,-14.5,,0,,,station flops kept in their fences through the scan swap; misses moved onto the link inputs
+top-window,2026-12-22,186c117,erinome_mxs,routed and extracted,-28.5,-62,3.4,,0,,,alignment centers the whole link window with input setup and output setup
+top-slvt-gates,2026-12-22,d4e1d0e,erinome_mxs,routed and extracted,-0.7,-3,-8.1,,0,,,189 top clock gates swapped to SLVT; hold misses on three link inputs at SS
+top-stacks,2026-12-22,99ec34a,erinome_mxs,routed and extracted,-12.5,-224,0.7,,0,152676,,M5-to-M8 power stacks kept to eight rows of cuts for the M6 width rule; sign-off func SS setup -18.6 ps on 317 endpoints; 9.0% SLVT

@@ -401,7 +401,9 @@ With a 25 ps limit the tree builder reported that it held back 92 ps for
 later growth and that about 106 ps would leave room. At 106 ps it spent no
 skew on purpose, since hold at a clock gate or a port cannot be mended, but
 the routed top had a quarter of the negative slack. The same run at four
-and at eight threads gave the same figures.
+and at eight threads gave the same figures. An earlier run with a 100 ps
+limit on an older flow (``top-skew`` in the run table) had ended 14.7 ps worse
+than its reference (``grid-ir``) and was not adopted then.
 
 With the stations fenced, the partition-to-station and router-to-station
 paths closed, and the misses moved onto the link inputs: ``u_port7``'s clock
