@@ -1,6 +1,53 @@
 Whole sign-off runs
 ===================
 
+Runs on the layouts of commit 99ec34a
+-------------------------------------
+
+Both runs were made in a second checkout of the project beside the first
+(so the lock check applies), at commit 910e1a8, whose layouts are those of
+commit 99ec34a, built by ``make route``.
+
+Partition (``mxs_port``): ``signoff run signoff/mxs_port.toml -j 4``, on the
+same partition layout as commit 71c8385 (the same final DEF, rebuilt):
+
+.. code-block:: text
+
+   SIGNOFF PASS mxs_port: 28 passed; not applicable: frozen, antenna, rebuilt,
+     levels, goals, faults
+   figures: setup_slack_ns=0.017238 hold_slack_ns=0.010092 power_mw=129.76
+     wire_length_um=3.9303e+05 cell_area_um2=6932.5 timed_endpoints=36352
+
+A run of its DRC check alone with ``--seed 2`` (other windows) passed too.
+
+Top (``erinome_mxs``): ``signoff run signoff/erinome_mxs.toml -j 8 --record``,
+started 42 minutes after the partition's.
+
+It had judged 24 checks when this record was written, 2 h 20 min in, and
+none had failed on an item that ``signoff/pending`` does not list:
+
+.. code-block:: text
+
+   PASS  lock size design structure equiv bench rtl placement coverage
+         crossings gatesim lvs mutants grid power macros parasitics corners
+   OPEN  drc          3 of 5 items passed
+           fail rule/M4.S.2: 110 of 'Min. horizontal spacing between M4 : 40nm'
+           fail rule/M4.W.3: 2831 of 'M4 vertical width may not be an even
+             integer multiple of its minimum width'
+   OPEN  electrical   12 of 13 items passed (port_buffers: 5184 ports)
+   OPEN  slack        33 of 36 items passed
+           fail setup/func/SS: -0.018552 ns, up_req_flit[471] to
+             g_lane[1].u_lane.lane_flit[151]; 317 of 76384 endpoints miss,
+             by 2.171 ns in all
+           fail hold/shift/TT, FF: -0.008631, -0.017081 ns, scan_in[32] to
+             u_merge.g_port[1].u_staging.g_slot[4].data[84]
+
+The M6 width breaks of the earlier layouts are gone. The M4 markers are the
+partition's grid via landings described below. The shift-mode audit of the
+timing check (one single-threaded timer session) had run for more than an
+hour, and clocks, sdc, constrained, exceptions, ir, levels, goals, faults
+and record had no verdict.
+
 Runs on the layouts of commit 71c8385
 -------------------------------------
 

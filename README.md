@@ -14,38 +14,42 @@ twelve SRAM macros, 96 in all.
 ![Routed top level](doc/images/erinome_mxs_routed.png)
 
 The picture shows the routed top level (`make doc-pictures`, commit
-71c8385): the eight partitions in one row along the south edge, the PLL
-keep-out between `u_port2` and `u_port3`, the fenced port stations above the
-partitions and the band of top logic along the north edge.
+99ec34a): the eight partitions in one row along the south edge, the PLL
+keep-out between `u_port2` and `u_port3`, the port stations in their fences
+above the partitions and the band of top logic along the north edge.
 
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS at full size
 with no router violation, and the RTL is frozen (run record "RTL freeze",
 with three later changes, each made for a failing sign-off run). The
-partition meets timing at both corners, and both levels' static drop is now
-within its share (run record "Static drop at both levels"). The top misses
-setup by 71.4 ps at SS in the flow's report, on partition-to-station,
-router-to-station and staging-to-uplink paths and on the station clock
-gates, and one link input misses hold by 4.4 ps at SS. Its 5,184 link ports
-have no buffer of their own, because they run straight to the partitions'
-pins 2 um inside the die edge, which sign-off's electrical check fails. Flat
-timing and the budget table (exit criteria 1 and 2) are not met either. The
-testbench meets both latency bounds and the two-flit uplink rate (criterion
-3), and catches sign-off's mutants at both levels. Every miss is listed in
-`signoff/pending` with its figure and cause, and the runs are in
-[runs/](runs/).
+partition meets timing at both corners and passed a whole sign-off run on
+its current layout (SIGNOFF PASS, 28 checks passed). The top misses setup by
+12.5 ps at SS in the flow's report, on 73 endpoints (`up_req_flit` inputs
+into the lanes, staging-to-uplink and router-to-station paths), and meets
+hold (+0.7 ps). Its 5,184 link ports have no buffer of their own, because
+they run straight to the partitions' pins 2 um inside the die edge, which
+sign-off's electrical check fails. Flat timing and the budget table (exit
+criteria 1 and 2) are not met either. The testbench meets both latency
+bounds and the two-flit uplink rate (criterion 3), and catches sign-off's
+mutants at both levels. Every miss is listed in `signoff/pending` with its
+figure and cause, and the runs are in [runs/](runs/). At the top, sign-off's
+DRC check judges the M4 landings of the partition's macro grid vias without
+the black-box macros' pins, which it draws only in the partition's own run.
+That item stands in `signoff/pending` as a tool item, and `make
+macro-landings` stands in for it (all 3,000 landings lie on a supply pin).
 
-The partition passed a whole sign-off run on the layouts of commit 71c8385
-(SIGNOFF PASS, 26 checks passed, the lock check not applicable outside the
-project's folder). No whole run of the top has reached a verdict on these
-layouts: the run record "Whole sign-off runs" lists the checks each attempt
-passed and why it ended. Hand-off views were built by `make handoff` on these
-layouts (19 files).
+The partition passed a whole sign-off run on the layouts of commit 99ec34a
+(SIGNOFF PASS, 28 checks passed, the lock check included). The top's whole
+run on the same layouts had judged 24 checks when this was written: drc,
+electrical and slack were open on items that `signoff/pending` lists, and
+no other check had failed. Its sign-off timing audit had run for over an
+hour, and clocks, sdc, constrained, exceptions, ir, levels, goals, faults
+and record had no verdict yet (run record "Whole sign-off runs").
 
 ## Targets and results
 
-Figures of commit 71c8385 (the last change to the layouts) unless another
+Figures of commit 99ec34a (the last change to the layouts) unless another
 commit is named.
 
 | Target | Specification | Measured | Made by |
@@ -57,20 +61,20 @@ commit is named.
 | Partition cells at synthesis (TAGS = 64) | about 33,000 | 35,175 | synthesis |
 | Top cells of its own at synthesis | 70,000 in the limits | 71,299 | synthesis |
 | Router violations, partition / top | none | 0 / 0 | `make route` |
-| Setup at SS after routing, partition / top | no negative slack | +12.3 / -71.4 ps (sign-off: partition +17.2 ps) | flow's final report on extracted wires; sign-off slack check |
-| Hold after routing, partition / top | no negative slack | +11.4 / -4.4 ps (the top's at SS, on one link input; sign-off: partition +10.1 ps) | flow's final report on extracted wires; sign-off slack check |
-| Flat timing, both levels, func SS setup / func hold SS, FF / shift hold SS, FF | no negative slack | -77.2 / -2.2, +3.2 / -2.2, -8.8 ps | `make flat-timing` |
-| Flat slack against the partition budgets, all eight placements | none negative | 27,309 of 42,528 entries negative | `make budget-table` |
-| Clock latency at the top's registers, SS / FF | port registers within 30 ps of the mean (sign-off clocks check) | 723 to 823 ps / 408 to 504 ps | `make flat-timing` |
+| Setup at SS after routing, partition / top | no negative slack | +12.3 / -12.5 ps (sign-off: partition +17.2 ps, top -18.6 ps on 317 endpoints) | flow's final report on extracted wires; sign-off slack check |
+| Hold after routing, partition / top | no negative slack | +11.4 / +0.7 ps (sign-off: partition +10.1 ps; top func met, shift -17.1 ps at FF from `scan_in[32]`) | flow's final report on extracted wires; sign-off slack check |
+| Flat timing, both levels, func SS setup / func hold SS, FF / shift hold SS, FF | no negative slack | -18.4 / +16.2, -0.5 / +6.6, -18.5 ps | `make flat-timing` |
+| Flat slack against the partition budgets, all eight placements | none negative | 30,348 of 42,528 entries negative | `make budget-table` |
+| Clock latency at the top's registers, SS / FF | port registers within 30 ps of the mean (sign-off clocks check) | 658 to 703 ps / 381 to 428 ps | `make flat-timing` |
 | Partition utilization, routed | 64% | 62.9% on 76 x 214 um | `make targets` |
 | Channels between partitions | at most 12 um | 6.0 um | `make targets` |
-| SLVT share of cells, partition / top | at most 35% | 16.4% / 11.3% | `make targets` |
+| SLVT share of cells, partition / top | at most 35% | 16.4% / 9.0% | `make targets` |
 | Equivalence of the routed netlists with the RTL | proved | both levels equivalent | `make equivalence-final` in CI |
 | Scan shift through every chain of the routed netlists | every chain shifts | partition: 4 chains, 8,237 of 8,237 flops; top: 40 chains, 35,463 of 35,463 own flops | `make scan-shift` |
 | Four-state check, no unknown control output after reset | none unknown | none | `make xcheck` in CI |
 | Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 93.3% and 95% / 96.7% and 90% | sign-off mutant check in CI, commit 000538f |
 | Coverage, top / partition | 90% of lines and branches | 100% and 97.3% / 100% and 98.2% | sign-off coverage check in CI, commit 000538f; the assertion guards' counts have arms that a bench with clean resets never takes |
-| Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.51% VDD, 0.57% VSS / 1.90% VDD, 1.46% VSS | sign-off ir check (`--only ir`) |
+| Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.51% VDD, 0.57% VSS / 1.90% VDD, 1.46% VSS | sign-off ir check; the top's figures are of commit 71c8385 (`--only ir`), before its power stacks lost cuts in commit 99ec34a, and were not measured again |
 
 ## Using the repository
 
@@ -99,7 +103,7 @@ Other targets:
 | `make place`, `make route` | both levels to placement, or to GDS |
 | `make signoff` | both levels to GDS, the whole sign-off runs (partition first), the own checks and the hand-off views |
 | `make handoff` | the hand-off views in `build/handoff`: assembled GDS, both netlists with their SPEF, the partition LEF and Liberty at SS, TT and FF, the constraints, the budget table and the pin order of both levels |
-| `make checks`, `make checks-negative` | the own checks (four-state reset check, scan shift, flat timing, budget table, SLVT share, utilization, channels) and their bad inputs |
+| `make checks`, `make checks-negative` | the own checks (four-state reset check, scan shift, flat timing, budget table, SLVT share, utilization, channels, the partition's grid landings on the macros' supply pins) and their bad inputs |
 | `make equivalence-final` | the routed netlists against the RTL |
 | `make model` | the protocol models (outside CI) |
 
