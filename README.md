@@ -45,7 +45,8 @@ run on the same layouts had judged 24 checks when this was written: drc,
 electrical and slack were open on items that `signoff/pending` lists, and
 no other check had failed. Its sign-off timing audit had run for over an
 hour, and clocks, sdc, constrained, exceptions, ir, levels, goals, faults
-and record had no verdict yet (run record "Whole sign-off runs").
+and record had no verdict yet (run record "Whole sign-off runs"). Hand-off
+views were built by `make handoff` on these layouts (19 files).
 
 ## Targets and results
 
