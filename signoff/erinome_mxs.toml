@@ -1,7 +1,7 @@
 # Top level sign-off configuration
 include = ["signoff/erinome_mxs.limits.toml", "signoff/erinome_mxs.power.toml"]
 design = "designs/erinome_mxs.json"
-patience = 3
+patience = 6
 
 [files]
 synth = "build/erinome_mxs/synth.v"
