@@ -147,23 +147,31 @@ doc-pictures: $(BUILD)/erinome_mxs/erinome_mxs_routed.png $(BUILD)/mxs_port/mxs_
 power-sources: $(BUILD)/erinome_mxs/2_power.odb
 	$(PYTHON) scripts/power_sources.py --sites $(BUILD)/erinome_mxs/bump_sites.txt --out signoff/erinome_mxs.power.toml
 
-# Whole sign-off: both levels to GDS, the sign-off command on the partition and
-# then on the top, the project's own checks and the hand-off views.
-# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the runs.
-# The top's run takes the most memory, so it runs fewer checks at once.
+# Whole sign-off: both levels to GDS, then the sign-off command on both levels
+# side by side, and the project's own checks and the hand-off views beside the
+# top's run once the partition's run is done (the top's run takes hours, most of
+# them in one single-threaded timing audit a mode). Each run's log is printed
+# when it ends. SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the runs.
+# The top's run takes the most memory (about 16 GB at eight jobs), so it runs
+# fewer checks at once by default.
 SIGNOFF_JOBS_mxs_port ?= 4
 SIGNOFF_JOBS_erinome_mxs ?= 2
 SIGNOFF_OPTIONS ?=
 .PHONY: signoff
 # Only SIGNOFF PASS signs a level off, so an open item fails the target too.
 signoff: route
-	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	@mkdir -p $(SIGNOFF_OUT); \
+	level_run() { signoff run signoff/$$1.toml -j $$2 $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$$1 \
+	  > $(SIGNOFF_OUT)/$$1.log 2>&1; echo "signoff: $$1 ended, $$(tail -n 1 $(SIGNOFF_OUT)/$$1.log)"; }; \
+	level_run erinome_mxs $(SIGNOFF_JOBS_erinome_mxs) & top=$$!; \
+	level_run mxs_port $(SIGNOFF_JOBS_mxs_port); \
+	$(MAKE) -k check-route equivalence-final checks checks-negative handoff > $(SIGNOFF_OUT)/own.log 2>&1; own=$$?; \
+	echo "signoff: own checks ended with status $$own, log in $(SIGNOFF_OUT)/own.log"; \
+	wait $$top; status=0; \
 	for level in mxs_port erinome_mxs; do \
-	  jobs=$(SIGNOFF_JOBS_mxs_port); [ $$level = erinome_mxs ] && jobs=$(SIGNOFF_JOBS_erinome_mxs); \
-	  signoff run signoff/$$level.toml -j $$jobs $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$$level \
-	    2>&1 | tee $(SIGNOFF_OUT)/$$level.log; \
-	  tail -1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	  cat $(SIGNOFF_OUT)/$$level.log; \
+	  tail -n 1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	$(MAKE) -k check-route equivalence-final checks checks-negative handoff || status=1; \
+	cat $(SIGNOFF_OUT)/own.log; [ $$own = 0 ] || status=1; \
 	echo "signoff: $$([ $$status = 0 ] && echo 'every level and own check passed' || echo 'not signed off, see the logs above')"; \
 	exit $$status

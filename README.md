@@ -102,7 +102,7 @@ Other targets:
 |---|---|
 | `make bench` | every testbench run in Verilator |
 | `make place`, `make route` | both levels to placement, or to GDS |
-| `make signoff` | both levels to GDS, the whole sign-off runs (partition first), the own checks and the hand-off views |
+| `make signoff` | both levels to GDS, the whole sign-off runs of both levels side by side, then the own checks and the hand-off views beside the top's run |
 | `make handoff` | the hand-off views in `build/handoff`: assembled GDS, both netlists with their SPEF, the partition LEF and Liberty at SS, TT and FF, the constraints, the budget table and the pin order of both levels |
 | `make checks`, `make checks-negative` | the own checks (four-state reset check, scan shift, flat timing, budget table, SLVT share, utilization, channels, the partition's grid landings on the macros' supply pins) and their bad inputs |
 | `make equivalence-final` | the routed netlists against the RTL |
