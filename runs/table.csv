@@ -38,3 +38,5 @@ top-fenced,2026-12-22,0ac3b8c,erinome_mxs,routed and extracted,-55.7,-26530,-14.
 top-window,2026-12-22,186c117,erinome_mxs,routed and extracted,-28.5,-62,3.4,,0,,,alignment centers the whole link window with input setup and output setup
 top-slvt-gates,2026-12-22,d4e1d0e,erinome_mxs,routed and extracted,-0.7,-3,-8.1,,0,,,189 top clock gates swapped to SLVT; hold misses on three link inputs at SS
 top-stacks,2026-12-22,99ec34a,erinome_mxs,routed and extracted,-12.5,-224,0.7,,0,152676,,M5-to-M8 power stacks kept to eight rows of cuts for the M6 width rule; sign-off func SS setup -18.6 ps on 317 endpoints; 9.0% SLVT
+slvt-tree-1,2026-12-22,ec432c3+slvt-tree,erinome_mxs,routed and extracted,0.9,0,7.3,,0,,126271,SLVT tree cells at both levels; flat func SS setup +0.9 ps; shift hold from scan_in -26.5 ps at FF; not adopted
+slvt-tree-2,2026-12-22,ec432c3+slvt-tree+shift-hold,erinome_mxs,routed and extracted,-19.3,-68,7.4,,0,152050,126480,adds a shift-mode hold pass to the routed repair; partition clock pins 130 ps later after alignment; flat func SS setup -46.3 ps; not adopted
