@@ -1,6 +1,52 @@
 Whole sign-off runs
 ===================
 
+Runs of make signoff on the layouts of commit ec432c3
+-----------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS_erinome_mxs=8 SIGNOFF_OPTIONS=--record``
+was run once as one command, in the project checkout at commit 5c078d2,
+whose layouts are those of commit 99ec34a. Its ``route`` step found every
+stage current, so this run rebuilt nothing. The rebuild from a clean checkout
+through routing and equivalence is what CI runs; a clean-checkout run of the
+whole target was not made, because the top's sign-off alone takes five hours.
+The target ran both levels side by side (21:22 to 02:37), and the own checks
+beside the top once the partition's run had ended. It ended "not signed off".
+
+.. code-block:: text
+
+   SIGNOFF PASS mxs_port: 27 passed; not applicable: frozen, antenna, rebuilt,
+     levels, goals, faults, record
+   SIGNOFF FAIL erinome_mxs (not signed off): 25 passed; failed: levels;
+     open: drc, slack, electrical; not applicable: frozen, antenna, rebuilt,
+     faults, record
+
+This is the first top run in which every check reached a verdict. clocks,
+sdc, constrained, exceptions, ir (2.06% on VDD and 1.70% on VSS against
+2.3%), routing and goals passed. drc, slack and electrical are open on the
+items that ``signoff/pending`` lists, with the same figures as the run on
+commit 910e1a8 (setup -18.6 ps on 317 endpoints, shift hold -17.1 ps at FF,
+2,831 and 110 M4 markers, 5,184 ports without a buffer). The top's timing
+audit took about two hours a mode.
+
+``levels`` failed on a folder that an earlier session had left in the build,
+not on the design:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed
+           fail mxs_port: build/signoff/mxs_port.drc-seed2/report.json says PARTIAL
+
+With that folder removed, ``--only levels`` passed (1 of 1 items, against
+this run's partition report). The whole top run was not repeated.
+
+The own checks gave the figures of commit 99ec34a again. The route check,
+both equivalence proofs, the four-state check, both scan shifts, the targets
+and the macro landings passed, and every negative case failed as it must.
+Flat timing failed in three of four sessions and the budget table had
+30,348 negative entries, as ``signoff/pending`` lists. The hand-off views
+were built (19 files).
+
 Runs on the layouts of commit 99ec34a
 -------------------------------------
 

@@ -39,14 +39,18 @@ the black-box macros' pins, which it draws only in the partition's own run.
 That item stands in `signoff/pending` as a tool item, and `make
 macro-landings` stands in for it (all 3,000 landings lie on a supply pin).
 
-The partition passed a whole sign-off run on the layouts of commit 99ec34a
-(SIGNOFF PASS, 28 checks passed, the lock check included). The top's whole
-run on the same layouts had judged 24 checks when this was written: drc,
-electrical and slack were open on items that `signoff/pending` lists, and
-no other check had failed. Its sign-off timing audit had run for over an
-hour, and clocks, sdc, constrained, exceptions, ir, levels, goals, faults
-and record had no verdict yet (run record "Whole sign-off runs"). Hand-off
-views were built by `make handoff` on these layouts (19 files).
+`make signoff` was run once on the layouts of commit 99ec34a (run record
+"Whole sign-off runs", section on commit ec432c3), with the build already
+current. The partition passed (SIGNOFF PASS, 27 checks passed). The top's run
+reached a verdict in every check for the first time: drc, slack and
+electrical are open on listed items, and levels failed on a stale partition
+run left in the build folder (it passed once that folder was removed). The
+top's IR drop is 2.06% on VDD and 1.70% on VSS. The own checks gave the
+figures below, and the hand-off views were built (19 files). A trial of an
+SLVT clock tree and a shift-mode hold pass (run record "Trial of an SLVT
+clock tree and a shift hold pass") cut the insertion delay by a third but
+showed that the link window alignment decides the top's timing; neither
+change is taken yet.
 
 ## Targets and results
 
@@ -75,7 +79,7 @@ commit is named.
 | Four-state check, no unknown control output after reset | none unknown | none | `make xcheck` in CI |
 | Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 93.3% and 95% / 96.7% and 90% | sign-off mutant check in CI, commit 000538f |
 | Coverage, top / partition | 90% of lines and branches | 100% and 97.3% / 100% and 98.2% | sign-off coverage check in CI, commit 000538f; the assertion guards' counts have arms that a bench with clean resets never takes |
-| Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.51% VDD, 0.57% VSS / 1.90% VDD, 1.46% VSS | sign-off ir check; the top's figures are of commit 71c8385 (`--only ir`), before its power stacks lost cuts in commit 99ec34a, and were not measured again |
+| Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.51% VDD, 0.57% VSS / 2.06% VDD, 1.70% VSS | sign-off ir check, whole runs of `make signoff` |
 
 ## Using the repository
 
