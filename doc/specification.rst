@@ -491,9 +491,37 @@ the scan flops, the port buffers and repair, and the partition placed at
 outline then grew to 76 x 200.6 um, on which the first routed partition ended
 at 68%, because hold repair at the macro inputs and the link ports took
 717 um2 of buffers and the clock tree 131 um2, against the 336 um2 allowed.
-The outline is therefore 76 x 214 um (16,264 um2), on which the partition
-places at 57% and ends at 62.4% once routed. The width is kept, so that eight
-slices, the keep-out and the channels still fit in a die 740 um wide.
+At RTL freeze the outline was set from the routed partition, so that its
+core holds the routed cells at the specification's 64%. The routed partition
+of commit 99ec34a held about 10,130 um2 of cells, taps and macros, of which
+about 690 um2 were hold buffers. The outline allows for the hold buffers
+explicitly, because they are the part that grows when the clock tree or the
+budgets move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Area (um2)
+   * - register files, 6 of each size
+     - 3,090
+   * - logic, repair and clock tree cells
+     - 6,340
+   * - taps
+     - 90
+   * - hold buffers, about 8,600 on the macro inputs and link ports
+     - 700
+   * - total
+     - 10,220
+
+At 64% this needs 15,970 um2 of core. The width stays at 1,407 sites
+(75.978 um), so that eight slices, the keep-out and the channels still fit
+in a die 740 um wide, and the core is 210.2 um high. With the two 1.08 um row
+margins the outline is 782 rows, 75.978 x 211.14 um (16,042 um2 after
+snapping to rows, against the goal of at most 16,050 um2), and the core of
+774 rows is 15,878 um2. The first build of this outline routed at 64.3%
+(10,206 um2, 692 um2 of them hold buffers).
 
 Die and row
 ~~~~~~~~~~~
@@ -530,8 +558,8 @@ the row is nearly symmetric, and the west and east end slices are both about
 Top band
 ~~~~~~~~
 
-The top's band is the strip above the partitions, 310 - 2 - 214 = 94 um
-high. It holds the lane inputs, the router, the merge and the configuration
+The top's band is the strip above the partitions, 310 - 2.16 - 211.14 =
+96.7 um high. It holds the lane inputs, the router, the merge and the configuration
 registers at its center under the upstream pins, one port station above each
 partition, and the request and response buses running east and west on M4 and
 M6.

@@ -31,6 +31,8 @@ set limits [read $limits_file]
 close $limits_file
 regexp {top_layer\s*=\s*"(M\d)"} $limits -> limit_top_layer
 regexp {top_supply_layer\s*=\s*"(M\d)"} $limits -> limit_supply_layer
+set limit_die_area ""
+regexp {figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([0-9.]+)} $limits -> limit_die_area
 
 # Set the specification's targets
 set target_utilization 64.0
@@ -68,6 +70,15 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
+
+# Check the snapped outline against its goal
+set die_area [expr {$die_width * $die_height}]
+if {$limit_die_area eq ""} {
+  result 0 "die area" "no die_area_um2 goal in signoff/$design.limits.toml"
+} else {
+  result [expr {$die_area <= $limit_die_area}] "die area" \
+    [format "%.3f x %.3f um, %.0f um2, at most %.0f" $die_width $die_height $die_area $limit_die_area]
+}
 
 # List ports in bit order
 proc ordered_terms {patterns} {

@@ -60,3 +60,9 @@ max = 10
 [[goal]]
 figure = "bench_response_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: eight partitions at 64% in one row with the keep-out,
+# about 2.4 times as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 230000

@@ -6,9 +6,9 @@ set macro_masters {fakeregfile_64x64 fakeregfile_128x64}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ICG*}
 set hard_blocks {}
 
-# Floorplan, sized by the first routed run, which ended at 68% on 76 x 200.5 um
+# Floorplan at the 64% of the core that the outline goal allows, 782 rows
 set die_width 76.0
-set die_height 214.0
+set die_height 211.14
 
 # Area that the clock tree and the hold buffers add after placement, as measured
 # on the first routed run (717 um2 of repair buffers, 131 um2 of clock buffers)
