@@ -234,6 +234,7 @@ check-floorplan-negative: $(PORT_PNR)/6_place.odb $(TOP_PNR)/6_place.odb
 	$(call floorplan_negative,erinome_mxs,$(TOP_PNR)/6_place.def,$(PORT_PNR)/views/mxs_port.lef,tests/cases/floorplan/wide_channel.tcl,channels)
 	$(call floorplan_negative,mxs_port,$(PORT_PNR)/6_place.def,,tests/cases/floorplan/overlapping_macro.tcl,macros legal)
 	$(call floorplan_negative,mxs_port,$(PORT_PNR)/6_place.def,,tests/cases/floorplan/floating_supply.tcl,supplies)
+	$(call floorplan_negative,mxs_port,$(PORT_PNR)/6_place.def,,tests/cases/floorplan/grown_outline.tcl,die area)
 
 # Routed levels, with the router's final check
 router_clean = @grep -h "router violations" $(1)/logs/final.log; \
