@@ -36,7 +36,9 @@ puts "== $swapped clock gates swapped to ${clock_gate_vt}VT"
 # Options that only this router takes, such as its skew limit, come from the
 # make include.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -apply_ndr $clock_ndr {*}$::env(TREE_OPTIONS)
+set buffers [lmap cell $clock_buffers {string cat $cell _ASAP7_75t_ $clock_buffer_vt}]
+clock_tree_synthesis -apply_ndr $clock_ndr -buf_list $buffers -root_buf [lindex $buffers end] \
+  {*}$::env(TREE_OPTIONS)
 
 # Check a clock net's path to the root for a gate
 proc ungated {net root} {
@@ -136,9 +138,11 @@ estimate_parasitics -placement
 # Align the partitions with the top's registers
 # The tree builder balances a partition on the latest insertion delay in its
 # timing view, which leaves the partition's registers early.
-set estimate -placement
-source flow/align_partitions.tcl
-detailed_placement
+if {[llength $hard_blocks]} {
+  set estimate -placement
+  source flow/align_partitions.tcl
+  detailed_placement
+}
 
 # Repair setup and hold
 estimate_parasitics -placement

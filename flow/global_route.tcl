@@ -35,12 +35,14 @@ source flow/repair_constraints.tcl
 global_route -verbose -congestion_report_file $output_dir/8_groute_congestion.rpt
 
 # Align the partitions again on the routes
-# Routing slows the long clock trunks of the top more than the partitions'
-# short ones, which moves each partition's link hold window by 20 to 30 ps.
+# Routing slows the top's long clock trunks more than the partitions' short
+# ones, so each partition's chain is set again from the routed arrivals.
 estimate_parasitics -global_routing
 global_route -start_incremental
-set estimate -global_routing
-source flow/align_partitions.tcl
+if {[llength $hard_blocks]} {
+  set estimate -global_routing
+  source flow/align_partitions.tcl
+}
 
 # Repair on the routes
 repair_limits

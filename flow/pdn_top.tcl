@@ -24,9 +24,13 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $cut_pitch(M7) $cut_
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch(M8) $cut_pitch(M8)]
 
 # Join the partitions' M6 pins to M8 through M7 straps over each partition.
+# The core's stacks keep clear of each partition's north edge, where an M8
+# strap just above the pins otherwise closes M5 and M6 over them and the
+# router shorts the pin wires to the partition's own M6.
 # The cut pitches keep the stacked vias apart by the deck's spacing, which
 # the default arrays break above M6.
-define_pdn_grid -name partitions -macro -cells [join $hard_blocks |]
+define_pdn_grid -name partitions -macro -cells [join $hard_blocks |] \
+  -halo [list 0 0 0 $partition_grid_halo]
 add_pdn_stripe -grid partitions -layer M7 -width $strap_width(M7) \
   -pitch $strap_pitch(M7) -offset $strap_offset(M7) \
   -spacing [expr {$strap_pitch(M7) / 2.0 - $strap_width(M7)}]

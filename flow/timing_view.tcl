@@ -14,3 +14,8 @@ file delete $parasitics
 
 # Write this corner's view
 write_timing_model -scene $corners -library_name ${design}_$corners -cell_name $design $::env(VIEW_FILE)
+
+# Write this corner's mean register arrival, which the top aligns to
+set arrival [open [file rootname $::env(VIEW_FILE)].clock w]
+puts $arrival [format %.1f [mean_clock_arrival clk $corners]]
+close $arrival

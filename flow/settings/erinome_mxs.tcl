@@ -19,9 +19,10 @@ set min_row_width 14.0
 # Rows stop short of the north edge so that the M5 straps end clear of the pins there.
 set row_margin 1.08
 
-# Halos as wide as half a channel leave no rows in the channels.
+# Halos as wide as half a channel leave no rows in the channels. The north
+# halo also keeps the core grid's M8 stacks off the partitions' pins.
 set partition_halo_x 3.0
-set partition_halo_y 2.16
+set partition_halo_y 2.7
 
 # PLL keep-out at the south edge between the third and fourth partition
 set keepout_after 2
@@ -66,6 +67,7 @@ set cut_pitch(M6) 0.078
 set cut_pitch(M7) 0.078
 set cut_pitch(M8) 0.114
 set stack_rows(M5) 8
+set partition_grid_halo 2.7
 
 # The platform's wire values stop at M7, and drop analysis needs the power layers.
 set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
@@ -80,6 +82,8 @@ set setup_margin 0.0
 
 # Clock tree
 set clock_wire_layer M5
+set clock_buffers {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
+set clock_buffer_vt SL
 
 # The top's clock gates take their enables from ports and far registers, and
 # the tree clocks them well ahead of their registers, so they use the fastest
@@ -97,13 +101,13 @@ set tree_setup_margin 0
 set hold_buffer_percent 50
 set link_hold_margin 0
 
-# Each partition gets delay buffers at its clock pin until the hold window at
-# its link ports is centered. One buffer moves it about 10 ps at the fast corner.
+# Each partition's clock pin gets a chain of delay buffers that puts its
+# registers at the top's mean register arrival. One buffer delays the pin about
+# 20 ps at the slow corner and 10 ps at the fast one.
 set clock_delay_cell BUFx2_ASAP7_75t_R
-set clock_delay_step 10
-# Routing moved the link hold windows by up to 15 ps after they were
-# centered at global route, and the inputs then missed hold by 12.4 ps.
-set link_input_lead 20
+set clock_delay_step(slow) 20.0
+set clock_delay_step(fast) 10.0
+set clock_offset_limit 15.0
 
 # Routing
 set signal_layers M2-M7

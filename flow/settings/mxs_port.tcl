@@ -73,6 +73,8 @@ set setup_margin 0.0
 
 # Clock tree
 set clock_wire_layer M5
+set clock_buffers {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
+set clock_buffer_vt SL
 set clock_gate_vt R
 set clock_ndr half
 set hold_buffer_percent 20
