@@ -26,29 +26,28 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */f
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# The station figures are those of the functional mode, since the station is a register in
-# either mode. Link-layer ports take the tester's 3000 ps plus the top's port buffer, so 3040 ps.
+# The station figures and the hold budgets are those of the functional mode, since the
+# station is a register in either mode and hold does not depend on the period. Link-layer ports take the tester's 3000 ps plus the top's port buffer, so 3040 ps.
 # Scan data crosses the top from the west or east die edge, up to 740 um of repeated wire,
 # which is given 1000 ps on top of the tester's 3000 ps.
 
 # Budget the port station ports
-set station_inputs [get_ports {rst_n up_req_valid up_req_flit up_rsp_credit cfg_*}]
+set station_inputs [get_ports {up_req_valid up_req_flit up_rsp_credit cfg_*}]
 set station_outputs [get_ports {up_ready up_req_credit up_rsp_valid up_rsp_flit status_*}]
-set_input_delay {*}$outside -max 250 $station_inputs
+set_input_delay {*}$outside -max 280 $station_inputs
 set_input_delay {*}$outside -min 0 $station_inputs
-set_output_delay {*}$outside -max 160 $station_outputs
-# Hold the station outputs 25 ps past the edge. The station register's hold time
-# at the fast corner and its clock against this level's mean arrival take about
-# that much, which a minimum of 0 left to the top.
-set_output_delay {*}$outside -min -25 $station_outputs
+set_input_delay {*}$outside -max 250 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_output_delay {*}$outside -max 190 $station_outputs
+set_output_delay {*}$outside -min -55 $station_outputs
 
 # Budget the link-layer ports
 set link_inputs [get_ports {dn_req_credit dn_rsp_valid dn_rsp_flit}]
 set link_outputs [get_ports {dn_ready dn_req_valid dn_req_flit dn_rsp_credit}]
 set_input_delay {*}$outside -max 3040 $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
+set_input_delay {*}$outside -min -30 $link_inputs
 set_output_delay {*}$outside -max 3040 $link_outputs
-set_output_delay {*}$outside -min 0 $link_outputs
+set_output_delay {*}$outside -min -30 $link_outputs
 
 # Budget the scan ports
 set scan_inputs [get_ports {scan_en scan_in}]

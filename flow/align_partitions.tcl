@@ -28,70 +28,110 @@ proc clock_pin_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Return each partition's register offset from the top's mean register arrival
-proc partition_offsets {} {
-  global partitions insertion
+# Measure the top's mean register arrival at each corner
+proc measure_top_mean {} {
+  global top_mean
+  foreach corner {slow fast} {
+    dict set top_mean $corner [mean_clock_arrival clk $corner]
+  }
+}
+
+# Return a partition's register offsets from the top's mean at both corners
+proc partition_offset {name} {
+  global top_mean insertion
   set offsets {}
   foreach corner {slow fast} {
-    set mean [mean_clock_arrival clk $corner]
-    foreach name $partitions {
-      set pin [clock_pin_arrival $name/clk $corner]
-      set registers [expr {$pin + [dict get $insertion $corner]}]
-      dict set offsets $name $corner [list $mean $pin $registers [expr {$registers - $mean}]]
-    }
+    set registers [expr {[clock_pin_arrival $name/clk $corner] + [dict get $insertion $corner]}]
+    lappend offsets [expr {$registers - [dict get $top_mean $corner]}]
   }
   return $offsets
+}
+
+# Weigh a partition's offsets by one delay buffer's delay at each corner
+proc offset_steps {offsets} {
+  global clock_delay_step
+  lassign $offsets slow fast
+  return [expr {($slow / $clock_delay_step(slow) + $fast / $clock_delay_step(fast)) / 2.0}]
 }
 
 # Report the offsets against the clock plan
 proc report_partition_clocks {stage} {
-  global partitions clock_offset_limit
-  set offsets [partition_offsets]
+  global partitions clock_offset_limit top_mean insertion
+  measure_top_mean
   set worst 0.0
   foreach name $partitions {
-    foreach corner {slow fast} {
-      lassign [dict get $offsets $name $corner] mean pin registers offset
+    foreach corner {slow fast} offset [partition_offset $name] {
       set worst [expr {max($worst, abs($offset))}]
+      set registers [expr {[dict get $top_mean $corner] + $offset}]
       puts [format "== clock plan %s: %s %s top mean %.1f ps, clock pin %.1f ps, registers %.1f ps, offset %+.1f ps" \
-        $stage $name $corner $mean $pin $registers $offset]
+        $stage $name $corner [dict get $top_mean $corner] [expr {$registers - [dict get $insertion $corner]}] \
+        $registers $offset]
     }
   }
   puts [format "== clock plan %s: largest offset %.1f ps, the plan allows %.1f ps" $stage $worst $clock_offset_limit]
-  return $offsets
+  return $worst
 }
 
-# Count a partition's delay buffers
+# List a partition's delay buffers, the first one inserted first
 proc delay_buffers {name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match "${name}_clock_delay*" [$inst getName]]} {
+    if {[string match "${name}_clock_delay_*" [$inst getName]]} {
       lappend found [$inst getName]
     }
   }
-  return $found
+  return [lsort -dictionary $found]
 }
 
 # Set each partition's delay chain from its offset
-# The chain length follows from the measured arrivals alone: the offsets at
-# both corners are divided by one buffer's delay there and averaged, and the
-# chain grows or shrinks by that many buffers in one step.
-set offsets [report_partition_clocks before]
-foreach name $partitions {
-  set steps {}
-  foreach corner {slow fast} {
-    lappend steps [expr {-[lindex [dict get $offsets $name $corner] 3] / $clock_delay_step($corner)}]
+# The chain grows or shrinks in one step by the number of buffers that the
+# measured offsets ask for, averaged over the two corners. Rounded up, it
+# leaves the partition late by less than a step, for trimming.
+proc set_partition_chains {{rounding nearest}} {
+  global partitions clock_delay_cell
+  measure_top_mean
+  foreach name $partitions {
+    set steps [offset_steps [partition_offset $name]]
+    if {$rounding eq "up"} {
+      set change [expr {int(ceil(-$steps - 0.25))}]
+    } else {
+      set change [expr {-round($steps)}]
+    }
+    set chain [delay_buffers $name]
+    set length [expr {max(0, [llength $chain] + $change)}]
+    if {$length < [llength $chain]} {
+      remove_buffers {*}[lrange $chain $length end]
+    }
+    for {set index [llength [delay_buffers $name]]} {$index < $length} {incr index} {
+      insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $name/clk] \
+        -buffer_name ${name}_clock_delay_$index -net_name ${name}_clock_delay_$index
+    }
+    puts "== $name: [llength $chain] delay buffers before, [llength [delay_buffers $name]] after"
   }
-  set change [expr {round(([lindex $steps 0] + [lindex $steps 1]) / 2.0)}]
-  set chain [delay_buffers $name]
-  set length [expr {max(0, [llength $chain] + $change)}]
-  if {$length < [llength $chain]} {
-    remove_buffers {*}[lrange [lsort -dictionary $chain] $length end]
-  }
-  for {set index [llength [delay_buffers $name]]} {$index < $length} {incr index} {
-    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $name/clk] \
-      -buffer_name ${name}_clock_delay_$index -net_name ${name}_clock_delay_$index
-  }
-  puts "== $name: [llength $chain] delay buffers before, [llength [delay_buffers $name]] after"
 }
-estimate_parasitics $estimate
-report_partition_clocks after
+
+# Trim each chain by its buffers' thresholds
+# A faster threshold shortens a buffer's delay by a fraction of a step
+# without moving it, so each buffer in turn takes the threshold that leaves
+# the smallest weighted offset.
+proc trim_partition_chains {} {
+  global partitions clock_delay_cell
+  regexp {^(.*_ASAP7_75t_)[A-Z]+$} $clock_delay_cell -> base
+  measure_top_mean
+  foreach name $partitions {
+    foreach buffer [delay_buffers $name] {
+      set inst [[ord::get_db_block] findInst $buffer]
+      set best ""
+      foreach vt {R L SL} {
+        $inst swapMaster [[ord::get_db] findMaster ${base}$vt]
+        set cost [expr {abs([offset_steps [partition_offset $name]])}]
+        if {$best eq "" || $cost < $best_cost - 1e-3} {
+          set best $vt
+          set best_cost $cost
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster ${base}$best]
+      puts [format "== %s: %s takes %sVT, %.2f steps off" $name $buffer $best $best_cost]
+    }
+  }
+}

@@ -139,9 +139,12 @@ estimate_parasitics -placement
 # The tree builder balances a partition on the latest insertion delay in its
 # timing view, which leaves the partition's registers early.
 if {[llength $hard_blocks]} {
-  set estimate -placement
   source flow/align_partitions.tcl
+  report_partition_clocks tree
+  set_partition_chains
   detailed_placement
+  estimate_parasitics -placement
+  report_partition_clocks aligned
 }
 
 # Repair setup and hold

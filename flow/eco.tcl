@@ -52,15 +52,29 @@ proc report_left {} {
 }
 set left [report_left]
 
+# Check the partitions' clocks against the plan
+set offset_missed 0
+if {[llength $hard_blocks]} {
+  source flow/align_partitions.tcl
+  set offset_missed [expr {[report_partition_clocks extracted] > $clock_offset_limit}]
+}
+
 # Repair the misses and route the changes
 # One round serves: on the top's routed database a second round resized 7
 # cells and gained nothing.
 set missed [expr {[dict get $left setup] < 0 || [dict get $left hold] < $hold_margin
   || [dict get $left shift_hold] < $hold_margin || [dict get $left slew] > 0
-  || [dict get $left capacitance] > 0}]
+  || [dict get $left capacitance] > 0 || $offset_missed}]
 if {$missed} {
   remove_fillers
   global_route -start_incremental
+
+  # Align the partitions on the extracted wires
+  if {[llength $hard_blocks]} {
+    set_partition_chains up
+    trim_partition_chains
+    report_partition_clocks aligned
+  }
   repair_limits
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -76,6 +90,9 @@ if {$missed} {
   filler_placement $filler_masters
   check_placement
   set left [report_left]
+  if {[llength $hard_blocks]} {
+    report_partition_clocks repaired
+  }
 } else {
   puts "== nothing to repair"
 }

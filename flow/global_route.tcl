@@ -40,8 +40,11 @@ global_route -verbose -congestion_report_file $output_dir/8_groute_congestion.rp
 estimate_parasitics -global_routing
 global_route -start_incremental
 if {[llength $hard_blocks]} {
-  set estimate -global_routing
   source flow/align_partitions.tcl
+  report_partition_clocks routes
+  set_partition_chains
+  estimate_parasitics -global_routing
+  report_partition_clocks aligned
 }
 
 # Repair on the routes

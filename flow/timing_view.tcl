@@ -16,6 +16,10 @@ file delete $parasitics
 write_timing_model -scene $corners -library_name ${design}_$corners -cell_name $design $::env(VIEW_FILE)
 
 # Write this corner's mean register arrival, which the top aligns to
+# The top's delay chain drives the clock pin with a slower edge than the
+# ideal one of the view, which delays the partition's first stage, so the
+# arrival is read at the slew of the clock plan.
+set_input_transition $clock_pin_slew [get_ports clk]
 set arrival [open [file rootname $::env(VIEW_FILE)].clock w]
 puts $arrival [format %.1f [mean_clock_arrival clk $corners]]
 close $arrival

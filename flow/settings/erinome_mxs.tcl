@@ -99,14 +99,13 @@ set tree_setup_margin 0
 
 # The top takes over 40,000 hold buffers, past the repair's default cap.
 set hold_buffer_percent 50
-set link_hold_margin 0
 
 # Each partition's clock pin gets a chain of delay buffers that puts its
 # registers at the top's mean register arrival. One buffer delays the pin about
-# 20 ps at the slow corner and 10 ps at the fast one.
+# 30 ps at the slow corner and 13 ps at the fast one.
 set clock_delay_cell BUFx2_ASAP7_75t_R
-set clock_delay_step(slow) 20.0
-set clock_delay_step(fast) 10.0
+set clock_delay_step(slow) 30.0
+set clock_delay_step(fast) 13.0
 set clock_offset_limit 15.0
 
 # Routing

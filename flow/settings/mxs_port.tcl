@@ -75,6 +75,7 @@ set setup_margin 0.0
 set clock_wire_layer M5
 set clock_buffers {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
 set clock_buffer_vt SL
+set clock_pin_slew 50.0
 set clock_gate_vt R
 set clock_ndr half
 set hold_buffer_percent 20
@@ -87,9 +88,6 @@ set hold_margin 10
 # the tree keep 15 ps in hand.
 set tree_setup_margin 15
 
-# The link inputs and outputs keep 30 ps more hold, which the top needs
-# because its registers share little of the clock path with this partition's.
-set link_hold_margin 30
 
 # Routing
 set signal_layers M2-M6
