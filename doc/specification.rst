@@ -407,6 +407,59 @@ top's flow swaps its gates to the SLVT variant before the clock tree, because
 the tree clocks them well ahead of their registers and their enables come
 from ports and distant registers.
 
+Clock tree plan
+~~~~~~~~~~~~~~~
+
+``clk`` enters at the north center. The top's tree is built from SLVT
+buffers (``BUFx4`` to ``BUFx24``, the largest at the root), with its trunks
+on M6 and M7 at double spacing. It fans out over the band to the top's
+registers and to the eight partition clock pins, which lie on each
+partition's north edge. Each partition pin is driven through a chain of
+``BUFx2`` delay buffers that sets the partition's registers at the top's
+mean register arrival. The partition builds its own tree from its pin, also
+from SLVT buffers, with a skew limit of 25 ps. The register files hang on
+leaf buffers of the register tree in both levels.
+
+The partition's insertion delay is taken from its timing view at a 50 ps
+edge at the clock pin, which is the slew that the top's chain gives there.
+The top computes each chain from that figure and the measured arrivals: a
+partition whose registers would stand more than a chain step from the top's
+mean gains or loses buffers, and each buffer's threshold is then trimmed on
+the extracted wires. The offsets are reported per partition and corner after
+the tree, on the global routes and after routing, and flat timing reports
+them again across both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - SS
+     - FF
+   * - top's register insertion delay, mean, at most
+     - 500 ps
+     - 340 ps
+   * - partition's insertion delay from its pin, at a 50 ps edge
+     - 225 ps
+     - 150 ps
+   * - partition clock pin, the top's mean less the partition's insertion
+     - about 240 ps
+     - about 170 ps
+   * - partition registers against the top's mean, at most
+     - 15 ps
+     - 10 ps
+   * - partition's own skew, at most
+     - 25 ps
+     - 25 ps
+
+Every clock path takes the 5% derate of the specification. A port path
+between the levels shares only the tree's root with the register at its
+other end, so both of its clock paths, about 460 ps each at SS, are derated
+against each other. That costs about 15 ps more at SS, and 12 ps more at FF,
+than the partition sees alone on its own 225 ps tree. The partition's port
+budgets carry this derate and the 15 ps offset above, 30 ps in all (see
+Budgets and timing).
+
 SRAM wrappers
 -------------
 
@@ -713,6 +766,62 @@ Budgets and timing
      - 0.7% partition, 2.3% top
    * - macro power for analysis
      - 1.8 mW per 128x64, 1.3 mW per 64x64
+
+Port budgets
+~~~~~~~~~~~~
+
+The partition's budgets are the time that the top may take outside each
+port, counted from the partition's own mean register arrival. Each is the sum
+of the delays that the top puts on the path and the clock plan's 30 ps. The
+figures are SS delays with the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14 14 14
+
+   * - Part
+     - Station inputs
+     - Station outputs
+     - Link ports
+   * - station register, clock to output (``DFFHQNx2``, 8 fF)
+     - 102
+     -
+     -
+   * - repeaters with up to 40 um of wire each (``BUFx4``), two stages
+     - 116
+     - 116
+     -
+   * - station register setup
+     -
+     - 12
+     -
+   * - station clock against the top's mean
+     - 30
+     - 30
+     -
+   * - the top's link port delay
+     -
+     -
+     - 235
+   * - the top's port buffer (SLVT) and 2 um of wire
+     -
+     -
+     - 20
+   * - clock plan, offset and derate
+     - 30
+     - 30
+     - 30
+   * - budget (ps)
+     - 280
+     - 190
+     - 285
+
+``rst_n`` keeps a budget of 250 ps, because the partition's reset fan-out
+leaves only about 20 ps beyond it. Hold budgets are 0 at the station inputs,
+55 ps past the edge at the station outputs (the station register's hold time
+and its clock, 25 ps, and the clock plan's 30 ps) and 30 ps at the link
+ports on both sides, since a die pin adds no delay of its own. A budget was
+loosened only where the partition still meets the other side of it.
 
 Top port delays count from the mean clock arrival at the port registers.
 Top and partition ports are registered next to their pins. The partition's

@@ -48,10 +48,21 @@ proc partition_offset {name} {
 }
 
 # Weigh a partition's offsets by one delay buffer's delay at each corner
-proc offset_steps {offsets} {
+# A chain in place gives its own buffers' mean delay, because the last one
+# drives the wire to the pin and takes more than the others.
+proc offset_steps {offsets {name ""}} {
   global clock_delay_step
-  lassign $offsets slow fast
-  return [expr {($slow / $clock_delay_step(slow) + $fast / $clock_delay_step(fast)) / 2.0}]
+  set steps {}
+  foreach corner {slow fast} offset $offsets {
+    set step $clock_delay_step($corner)
+    set chain [expr {$name eq "" ? {} : [delay_buffers $name]}]
+    if {[llength $chain]} {
+      set delay [expr {[clock_pin_arrival $name/clk $corner] - [clock_pin_arrival [lindex $chain 0]/A $corner]}]
+      set step [expr {max($step / 2.0, $delay / [llength $chain])}]
+    }
+    lappend steps [expr {$offset / $step}]
+  }
+  return [expr {([lindex $steps 0] + [lindex $steps 1]) / 2.0}]
 }
 
 # Report the offsets against the clock plan
@@ -91,7 +102,7 @@ proc set_partition_chains {{rounding nearest}} {
   global partitions clock_delay_cell
   measure_top_mean
   foreach name $partitions {
-    set steps [offset_steps [partition_offset $name]]
+    set steps [offset_steps [partition_offset $name] $name]
     if {$rounding eq "up"} {
       set change [expr {int(ceil(-$steps - 0.25))}]
     } else {

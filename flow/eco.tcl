@@ -69,11 +69,9 @@ if {$missed} {
   remove_fillers
   global_route -start_incremental
 
-  # Align the partitions on the extracted wires
+  # Set the partitions' chains on the extracted wires
   if {[llength $hard_blocks]} {
     set_partition_chains up
-    trim_partition_chains
-    report_partition_clocks aligned
   }
   repair_limits
   repair_timing -setup -setup_margin 0
@@ -90,11 +88,17 @@ if {$missed} {
   filler_placement $filler_masters
   check_placement
   set left [report_left]
-  if {[llength $hard_blocks]} {
-    report_partition_clocks repaired
-  }
 } else {
   puts "== nothing to repair"
+}
+
+# Trim the partitions' chains on the routed wires
+# A threshold swap keeps each buffer's footprint and pins, so nothing is routed again.
+if {[llength $hard_blocks]} {
+  report_partition_clocks routed
+  trim_partition_chains
+  set left [report_left]
+  report_partition_clocks trimmed
 }
 
 # Count the router's violations
