@@ -95,11 +95,12 @@ define flat_level
 	else echo "flat timing: FAIL, no layout of $(1) in $(BUILD)/$(1)"; exit 1; fi
 endef
 
-# Run one timing session. Arguments: script, mode, corner, output folder, partition parasitics, partition SDC.
+# Run one timing session. Arguments: script, mode, corner, output folder, partition parasitics, partition SDC,
+# and the hand-off folder, whose views are then read in place of the levels.
 define flat_session
 	@rm -rf $(4) && mkdir -p $(4)
 	@FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(4) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) \
-	  PORT_NETLIST=$(FLAT_BUILD)/mxs_port/netlist.v PORT_SPEF=$(5) PORT_SDC=$(6) \
+	  FLAT_HANDOFF=$(7) PORT_NETLIST=$(FLAT_BUILD)/mxs_port/netlist.v PORT_SPEF=$(5) PORT_SDC=$(6) \
 	  TOP_NETLIST=$(FLAT_BUILD)/erinome_mxs/netlist.v TOP_SPEF=$(FLAT_BUILD)/erinome_mxs/parasitics.spef \
 	  CLOCK_TREE_BUILT=$$(cat $(FLAT_BUILD)/clock_tree) \
 	  timeout $(FLAT_TIMEOUT) $(TIMER) -exit scripts/$(1).tcl > $(4)/$(1).log 2>&1; \
