@@ -11,22 +11,30 @@ if {[info commands set_thread_count] ne ""} {
 }
 puts "flat timing: $mode mode at the $corner corner"
 
-# Read the corner's libraries
-source flow/settings/mxs_port.tcl
-set pvt [dict get {slow SS fast FF} $corner]
-foreach vt $vt_flavors {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_2*.lib*]] 0]
+# Read the design from the levels, or from the hand-off views alone
+set handoff [expr {[info exists ::env(FLAT_HANDOFF)] ? $::env(FLAT_HANDOFF) : ""}]
+if {$handoff ne ""} {
+  puts "flat timing: reading the hand-off views in $handoff"
+  set kit $platform/lib/NLDM
+  source $handoff/erinome_mxs_flat.tcl
+} else {
+  # Read the corner's libraries
+  source flow/settings/mxs_port.tcl
+  set pvt [dict get {slow SS fast FF} $corner]
+  foreach vt $vt_flavors {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_2*.lib*]] 0]
+    }
   }
-}
-foreach master $macro_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
-}
+  foreach master $macro_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+  }
 
-# Link the top with the partition's netlist in each copy
-read_verilog $::env(PORT_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design erinome_mxs
+  # Link the top with the partition's netlist in each copy
+  read_verilog $::env(PORT_NETLIST)
+  read_verilog $::env(TOP_NETLIST)
+  link_design erinome_mxs
+}
 set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == mxs_port" *] {get_full_name $cell}]]
 if {[llength $partitions] != 8} {
   puts "flat timing: FAIL, [llength $partitions] partition copies linked, 8 expected"
@@ -34,23 +42,29 @@ if {[llength $partitions] != 8} {
 }
 puts "flat timing: linked [llength $partitions] partition copies after [expr {[clock seconds] - $started}] s"
 
-# Annotate the wires, the partition's once for each copy
-read_spef $::env(TOP_SPEF)
-foreach partition $partitions {
-  read_spef -path $partition $::env(PORT_SPEF)
-}
-
-# Apply the mode's constraints. The top's wires are read again afterwards, because the
-# port loads in the constraints are timed wrongly until the parasitics are read anew.
 set propagated $::env(CLOCK_TREE_BUILT)
-if {$propagated} {
-  set ::clock_tree_built 1
+if {$handoff eq ""} {
+  # Annotate the wires, the partition's once for each copy
+  read_spef $::env(TOP_SPEF)
+  foreach partition $partitions {
+    read_spef -path $partition $::env(PORT_SPEF)
+  }
+
+  # Apply the mode's constraints. The top's wires are read again afterwards, because the
+  # port loads in the constraints are timed wrongly until the parasitics are read anew.
+  if {$propagated} {
+    set ::clock_tree_built 1
+  }
+  read_sdc constraints/erinome_mxs.$mode.sdc
+  if {$propagated} {
+    set_propagated_clock [all_clocks]
+  }
+  read_spef $::env(TOP_SPEF)
+
+  # Write the constraints as the timer holds them, with the budgets' reference register
+  # resolved, so that the hand-off views time without the sign-off helper.
+  write_sdc -no_timestamp $out/erinome_mxs.$mode.sdc
 }
-read_sdc constraints/erinome_mxs.$mode.sdc
-if {$propagated} {
-  set_propagated_clock [all_clocks]
-}
-read_spef $::env(TOP_SPEF)
 
 # Check that every driver with a load has its wires. The unannotated drivers that may remain
 # are outputs that synthesis left without a load (such as a full adder's spare carry).
