@@ -18,7 +18,8 @@ help:
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make route      both levels to GDS"
 	@echo "make signoff    both levels to GDS, the whole sign-off runs and the own checks"
-	@echo "make handoff    the hand-off views in build/handoff"
+	@echo "make handoff    the hand-off views in build/handoff, checked against each other"
+	@echo "make handoff-timing  flat timing of the hand-off views against make flat-timing"
 
 # Content stamps
 # A target that lists $(call content,NAME,FILES) is remade only when the
@@ -100,32 +101,117 @@ macro-landings-negative:
 	@cat $(BUILD)/checks/landings/negative.log
 	$(call negative_verdict,$(BUILD)/checks/landings/negative.log,FAIL. landings off the supply pins,shift_macros.py)
 
-# Hand-off views for chip integration: the assembled GDS, both netlists with their
-# parasitics, the partition abstract and timing views, the budgets, the constraints
-# and the top's pin order
+# Hand-off views for chip integration
 HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES := erinome_mxs/final.gds erinome_mxs/final.v erinome_mxs/final.spef \
-  mxs_port/final.v mxs_port/final.spef mxs_port/views/mxs_port.lef \
-  mxs_port/views/mxs_port_slow.lib mxs_port/views/mxs_port_typical.lib mxs_port/views/mxs_port_fast.lib
+HANDOFF_CHECKS := $(CHECKS_BUILD)/handoff
+PARTITIONS := $(addprefix u_port,0 1 2 3 4 5 6 7)
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
-.PHONY: handoff
-# The table goes into the views whether or not every margin is positive, so its
-# verdict is printed and the copy fails only if the table is missing.
-handoff: route
-	@$(MAKE) --no-print-directory budget-table || echo "handoff: the budget table has negative margins, see $(BUILD)/checks/flat/budget_table.rst"
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
-	@cp $(BUILD)/erinome_mxs/final.gds $(HANDOFF)/erinome_mxs.gds
-	@cp $(BUILD)/erinome_mxs/final.v $(HANDOFF)/erinome_mxs.v
-	@cp $(BUILD)/erinome_mxs/final.spef $(HANDOFF)/erinome_mxs.spef
-	@cp $(BUILD)/mxs_port/final.v $(HANDOFF)/mxs_port.v
-	@cp $(BUILD)/mxs_port/final.spef $(HANDOFF)/mxs_port.spef
-	@cp $(BUILD)/mxs_port/views/mxs_port.lef $(BUILD)/mxs_port/views/mxs_port_*.lib $(HANDOFF)/
-	@cp constraints/*.sdc $(HANDOFF)/constraints/
-	@cp $(BUILD)/checks/flat/budget_table.csv $(BUILD)/checks/flat/budget_table.rst $(HANDOFF)/
-	@$(PYTHON) scripts/pin_order.py --def $(BUILD)/erinome_mxs/final.def --out $(HANDOFF)/erinome_mxs_pins.csv
-	@$(PYTHON) scripts/pin_order.py --def $(BUILD)/mxs_port/final.def --out $(HANDOFF)/mxs_port_pins.csv
+# Write the top's abstract and timing views as the partition's are written
+TOP_VIEW_SDC := $(TOP_PNR)/views/erinome_mxs.func.views.sdc
+TOP_VIEWS := $(TOP_PNR)/views/erinome_mxs.lef $(TOP_PNR)/views/erinome_mxs_slow.lib \
+  $(TOP_PNR)/views/erinome_mxs_typical.lib $(TOP_PNR)/views/erinome_mxs_fast.lib
+
+# Drop the port drivers, which the views would count into every arc
+$(TOP_VIEW_SDC): $(call content,top-view-sdc,$(TOP_SDC))
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $(TOP_SDC) > $@
+
+$(TOP_PNR)/views/erinome_mxs.lef: $(TOP_PNR)/final.odb \
+    $(call content,top-abstract,flow/abstract.tcl $(TOP_INPUTS))
+	$(call pnr_run,erinome_mxs,flow/abstract.tcl,$(TOP_SDC),slow fast,$@)
+
+$(TOP_PNR)/views/erinome_mxs_%.lib: $(TOP_PNR)/final.odb $(TOP_VIEW_SDC) $(PORT_VIEWS) \
+    $(call content,top-view,flow/timing_view.tcl $(TOP_INPUTS))
+	$(call pnr_run,erinome_mxs,flow/timing_view.tcl,$(TOP_VIEW_SDC),$*,$@)
+
+# Count the partition's port paths that start or end at a register file
+$(HANDOFF_CHECKS)/register_file_paths.txt: $(PORT_PNR)/final.odb \
+    $(call content,port-register-file-paths,scripts/register_file_arcs.tcl $(PORT_INPUTS))
+	$(call pnr_run,mxs_port,scripts/register_file_arcs.tcl,$(PORT_VIEW_SDC),slow,$@)
+	@grep -h "^register file arcs: [0-9]" $(@D)/logs/register_file_paths.log
+
+.PHONY: handoff handoff-check handoff-timing handoff-negative handoff-check-negative handoff-timing-negative \
+  pin-order-negative
+# The budget table goes into the views whether or not every margin is positive,
+# so its verdict is printed and only a missing table stops the copy. The check of
+# the views against each other ends the target.
+handoff: route $(TOP_VIEWS) $(HANDOFF_CHECKS)/register_file_paths.txt
+	@$(MAKE) --no-print-directory budget-table || echo "handoff: the budget table has negative margins, see $(FLAT_BUILD)/budget_table.rst"
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints/source
+	@echo "handoff: assembled GDS, whole netlist and parasitics"
+	@cp $(TOP_PNR)/final.gds $(HANDOFF)/erinome_mxs.gds
+	@cat $(PORT_PNR)/final.v $(TOP_PNR)/final.v > $(HANDOFF)/erinome_mxs_flat.v
+	@$(PYTHON) scripts/merge_spef.py --top $(TOP_PNR)/final.spef --partition $(PORT_PNR)/final.spef \
+	  --instances $(PARTITIONS) --out $(HANDOFF)/erinome_mxs_flat.spef | tail -n 1
+	@tclsh scripts/write_read_order.tcl $(PLATFORM_DIR) $(HANDOFF)/erinome_mxs_flat.tcl
+
+	@echo "handoff: constraints by mode, resolved in the flat sessions and as written"
+	@for session in $(FLAT_SESSIONS); do mode=$${session%_*}; corner=$${session#*_}; \
+	  cp $(FLAT_BUILD)/$$session/erinome_mxs.$$mode.sdc $(HANDOFF)/constraints/erinome_mxs.$$mode.$$corner.sdc || exit 1; \
+	done
+	@cp constraints/*.sdc $(HANDOFF)/constraints/source/
+
+	@echo "handoff: abstracts and timing views of both levels"
+	@cp $(PORT_PNR)/views/mxs_port.lef $(TOP_VIEWS) $(HANDOFF)/
+	@$(PYTHON) scripts/mark_estimates.py --paths $(HANDOFF_CHECKS)/register_file_paths.txt \
+	  --commit $$(git rev-parse --short HEAD) \
+	  $(foreach corner,slow typical fast,$(PORT_PNR)/views/mxs_port_$(corner).lib $(HANDOFF)/mxs_port_$(corner).lib)
+
+	@echo "handoff: budgets, pin order and bump sites"
+	@cp $(FLAT_BUILD)/port_budgets.csv $(HANDOFF)/mxs_port_budgets.csv
+	@cp $(FLAT_BUILD)/budget_table.csv $(FLAT_BUILD)/budget_table.rst $(HANDOFF)/
+	@cp $(TOP_PNR)/bump_sites.txt $(HANDOFF)/erinome_mxs_bump_sites.txt
+	@$(PYTHON) scripts/pin_order.py --def $(TOP_PNR)/final.def --partition-def $(PORT_PNR)/final.def \
+	  --out $(HANDOFF)/erinome_mxs_pins.csv --link-out $(HANDOFF)/erinome_mxs_link_pins.csv
+	@$(PYTHON) scripts/pin_order.py --def $(PORT_PNR)/final.def --out $(HANDOFF)/mxs_port_pins.csv
 	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/SHA256SUMS))) files in $(HANDOFF)"
+	@$(PYTHON) scripts/check_handoff.py $(HANDOFF)
+
+# Check the views against each other without rebuilding them
+handoff-check:
+	@$(PYTHON) scripts/check_handoff.py $(HANDOFF)
+
+# Bad input: a partition abstract that has lost a pin
+handoff-check-negative:
+	@rm -rf $(HANDOFF_CHECKS)/lost_pin
+	@$(PYTHON) tests/cases/handoff/lost_pin.py $(HANDOFF) $(HANDOFF_CHECKS)/lost_pin dn_rsp_flit[17]
+	@if $(PYTHON) scripts/check_handoff.py --skip-gds $(HANDOFF_CHECKS)/lost_pin > $(HANDOFF_CHECKS)/lost_pin.log 2>&1; then \
+	  cat $(HANDOFF_CHECKS)/lost_pin.log; echo "$@: FAIL, the check passed an abstract without a pin"; exit 1; fi
+	@grep "fault\|FAIL" $(HANDOFF_CHECKS)/lost_pin.log
+	$(call negative_verdict,$(HANDOFF_CHECKS)/lost_pin.log,fault: mxs_port.lef: macro mxs_port. 1 pins differ,lost_pin.py)
+
+# Bad input: two link pins that have traded places
+pin-order-negative:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@$(PYTHON) tests/cases/handoff/swapped_link_pins.py $(TOP_PNR)/final.def $(HANDOFF_CHECKS)/swapped_pins.def \
+	  'dn_rsp_flit[1000]' 'dn_rsp_flit[1001]'
+	@if $(PYTHON) scripts/pin_order.py --def $(HANDOFF_CHECKS)/swapped_pins.def --partition-def $(PORT_PNR)/final.def \
+	  --out $(HANDOFF_CHECKS)/swapped_pins.csv --link-out $(HANDOFF_CHECKS)/swapped_link_pins.csv \
+	  > $(HANDOFF_CHECKS)/swapped_pins.log 2>&1; then cat $(HANDOFF_CHECKS)/swapped_pins.log; \
+	  echo "$@: FAIL, the pin order passed two swapped pins"; exit 1; fi
+	@grep "fault\|FAIL" $(HANDOFF_CHECKS)/swapped_pins.log
+	@rm -f $(HANDOFF_CHECKS)/swapped_pins.def
+	$(call negative_verdict,$(HANDOFF_CHECKS)/swapped_pins.log,^pin order: fault: port 3: 648 die pins. not the 648 signals in the link order,swapped_link_pins.py)
+
+handoff-negative: handoff-check-negative handoff-timing-negative pin-order-negative
+
+# Time the hand-off views alone, which must give the figures of flat timing
+handoff-timing: handoff
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_session,flat_timing,$(mode),$(corner),$(HANDOFF_CHECKS)/$(mode)_$(corner),,,$(abspath $(HANDOFF)))$(newline)))
+	@$(PYTHON) scripts/compare_timing.py --flat $(FLAT_BUILD) --handoff $(HANDOFF_CHECKS) --sessions $(FLAT_SESSIONS)
+
+# Bad input: hand-off parasitics that load one partition copy more than the layout does
+handoff-timing-negative:
+	@rm -rf $(HANDOFF_CHECKS)/heavier
+	@$(PYTHON) tests/cases/handoff/heavier_copy.py $(HANDOFF) $(HANDOFF_CHECKS)/heavier/views u_port5
+	$(call flat_session,flat_timing,func,slow,$(HANDOFF_CHECKS)/heavier/func_slow,,,$(abspath $(HANDOFF_CHECKS))/heavier/views)
+	@$(PYTHON) scripts/compare_timing.py --flat $(FLAT_BUILD) --handoff $(HANDOFF_CHECKS)/heavier --sessions func_slow \
+	  > $(HANDOFF_CHECKS)/heavier/compare.log 2>&1; status=$$?; cat $(HANDOFF_CHECKS)/heavier/compare.log; \
+	  test $$status -ne 0 || { echo "$@: FAIL, the comparison passed"; exit 1; }
+	$(call negative_verdict,$(HANDOFF_CHECKS)/heavier/compare.log,^handoff timing: func_slow: FAIL. the hand-off views differ,heavier_copy.py)
 
 # Run the sign-off checks beside the flow, each target's output kept together
 test: check-tools
@@ -165,7 +251,8 @@ signoff: route
 	  > $(SIGNOFF_OUT)/$$1.log 2>&1; echo "signoff: $$1 ended, $$(tail -n 1 $(SIGNOFF_OUT)/$$1.log)"; }; \
 	level_run erinome_mxs $(SIGNOFF_JOBS_erinome_mxs) & top=$$!; \
 	level_run mxs_port $(SIGNOFF_JOBS_mxs_port); \
-	$(MAKE) -k check-route equivalence-final checks checks-negative handoff > $(SIGNOFF_OUT)/own.log 2>&1; own=$$?; \
+	$(MAKE) -k check-route equivalence-final checks checks-negative handoff handoff-timing handoff-negative \
+	  > $(SIGNOFF_OUT)/own.log 2>&1; own=$$?; \
 	echo "signoff: own checks ended with status $$own, log in $(SIGNOFF_OUT)/own.log"; \
 	wait $$top; status=0; \
 	for level in mxs_port erinome_mxs; do \

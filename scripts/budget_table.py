@@ -42,10 +42,16 @@ def main():
 
     # Join each placement's flat slack with the partition's own slack at the same port
     rows = []
+    budgets = {}
     for mode in arguments.modes:
         for corner in arguments.corners:
             session = f"{mode}_{corner}"
             partition = {row["port"]: row for row in read_csv(f"{arguments.partition}/{session}/partition_ports.csv")}
+            for port, own in partition.items():
+                budget = (own["direction"], own["budget_max_ps"], own["budget_min_ps"])
+                if budgets.setdefault(mode, {}).setdefault(port, budget) != budget:
+                    say(f"FAIL, {port} has the {mode} budget {budgets[mode][port]} at one corner and {budget} at {corner}")
+                    sys.exit(1)
             flat = read_csv(f"{arguments.flat}/{session}/partition_ports.csv")
             placements = sorted({row["partition"] for row in flat})
             if placements != PLACEMENTS:
@@ -97,6 +103,18 @@ def main():
         writer = csv.DictWriter(table, fieldnames=columns, extrasaction="ignore")
         writer.writeheader()
         writer.writerows(rows)
+
+    # Write the partition's port budgets by mode
+    ports = sorted(budgets[arguments.modes[0]], key=lambda port: (bus_of(port), len(port), port))
+    with open(f"{arguments.out}/port_budgets.csv", "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(["port", "direction"] + [f"{mode}_{bound}_ps" for mode in arguments.modes
+                                                 for bound in ("max", "min")])
+        for port in ports:
+            writer.writerow([port, budgets[arguments.modes[0]][port][0]]
+                            + [value for mode in arguments.modes for value in budgets[mode][port][1:]])
+    say(f"budgets of {len(ports)} partition ports in {' and '.join(arguments.modes)} mode in "
+        f"{arguments.out}/port_budgets.csv")
 
     # Write the worst margin of each bus in each placement
     worst = {}
