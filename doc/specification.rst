@@ -32,7 +32,7 @@ Levels and units
    * - top
      - ``erinome_mxs``
      - 1
-     - 35,000 of its own, expected near 45,000
+     - 70,000 of its own (35,000 in the requirements)
      - none
    * - partition
      - ``mxs_port``
@@ -46,6 +46,15 @@ value from 32 to 64 is accepted. At 32 the round trip that holds full rate
 halves and about 38% of the partition's cells go (estimate). The first
 synthesis counts cells, and ``TAGS`` is then set to come nearest 33,000 cells
 per partition.
+
+The top is planned at 70,000 cells of its own, twice the requirements'
+estimate, because most of it is flops that the function needs. The merge's
+staging buffers alone hold 8 ports x 8 slots x 320 bits, 20,480 flops, and
+the lane, route, station and output registers about 15,000 more. The first
+synthesis gave 70,971 cells, and the frozen RTL gives 71,291 in sign-off's
+size check. With the partitions at about 35,000 cells each, the whole design
+is about 350,000 cells at synthesis, against about 300,000 in the
+requirements, before placement and hold repair add their buffers.
 
 The top contains these units:
 

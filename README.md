@@ -23,8 +23,10 @@ above the partitions and the band of top logic along the north edge.
 The design is **not signed off**. Both levels are routed to GDS at full size
 with no router violation, and the RTL is frozen (run record "RTL freeze",
 with three later changes, each made for a failing sign-off run). The
-partition meets timing at both corners and passed a whole sign-off run on
-its current layout (SIGNOFF PASS, 28 checks passed). The top misses setup by
+partition meets timing at both corners and passed both whole sign-off runs
+on its current layout (SIGNOFF PASS, 28 checks passed in the run of its own
+and 27 in the run of `make signoff`, whose record check had nothing to
+judge). The top misses setup by
 12.5 ps at SS in the flow's report, on 73 endpoints (`up_req_flit` inputs
 into the lanes, staging-to-uplink and router-to-station paths), and meets
 hold (+0.7 ps). Its 5,184 link ports have no buffer of their own, because
@@ -64,7 +66,8 @@ commit is named.
 | Uplink rate, all ports busy | 2 flits per cycle | 2.000 | bench run `workload` |
 | One port at full rate, reads at the 121-cycle link budget | 1 flit per cycle | 1.000 (writes 0.501) | bench run `fullrate` |
 | Partition cells at synthesis (TAGS = 64) | about 33,000 | 35,175 | synthesis |
-| Top cells of its own at synthesis | 70,000 in the limits | 71,299 | synthesis |
+| Top cells of its own at synthesis | about 35,000 (estimate) | 71,291, because the merge staging is 8 ports x 8 slots x 320 bits in flops (20,480 of the top's 35,463 flops); the specification now plans 70,000 | sign-off size check, run of `make signoff` on commit ec432c3 |
+| Cells of the whole design as placed | about 300,000 (estimate) | 528,219 in the routed layouts (134,299 of the top's own and 8 x 49,240 in the partitions), because the top is twice its estimate and hold repair added 42,879 buffers at the top and 8,161 in each partition; 409,865 at placement | count of the routed and placed DEF of commit ec432c3, fillers and taps left out |
 | Router violations, partition / top | none | 0 / 0 | `make route` |
 | Setup at SS after routing, partition / top | no negative slack | +12.3 / -12.5 ps (sign-off: partition +17.2 ps, top -18.6 ps on 317 endpoints) | flow's final report on extracted wires; sign-off slack check |
 | Hold after routing, partition / top | no negative slack | +11.4 / +0.7 ps (sign-off: partition +10.1 ps; top func met, shift -17.1 ps at FF from `scan_in[32]`) | flow's final report on extracted wires; sign-off slack check |
@@ -107,7 +110,8 @@ Other targets:
 | `make bench` | every testbench run in Verilator |
 | `make place`, `make route` | both levels to placement, or to GDS |
 | `make signoff` | both levels to GDS, the whole sign-off runs of both levels side by side, then the own checks and the hand-off views beside the top's run |
-| `make handoff` | the hand-off views in `build/handoff`: assembled GDS, both netlists with their SPEF, the partition LEF and Liberty at SS, TT and FF, the constraints, the budget table and the pin order of both levels |
+| `make handoff` | the hand-off views in `build/handoff`, checked against each other: the assembled GDS, the whole netlist with the parasitics of all eight copies and its read order, the constraints by mode, the abstracts and Liberty views of both levels, the budgets and budget table, the link pin order and the bump sites ([integration notes](doc/integration.rst)) |
+| `make handoff-timing`, `make handoff-negative` | flat timing of the hand-off views alone against `make flat-timing`, and the hand-off checks on their bad inputs |
 | `make checks`, `make checks-negative` | the own checks (four-state reset check, scan shift, flat timing, budget table, SLVT share, utilization, channels, the partition's grid landings on the macros' supply pins) and their bad inputs |
 | `make equivalence-final` | the routed netlists against the RTL |
 | `make model` | the protocol models (outside CI) |
