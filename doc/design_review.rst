@@ -5,8 +5,10 @@ The plan of Erinome-MXS was read against the customer's requirements before
 design work started, and each fault was kept only with a concrete failing
 case. Findings R1 to R14 come from the first reading. Findings C1 to C6 come
 from a second reading of the plan, and each of them also held for the plan as
-first written. Every fix below is part of the Erinome-MXS specification and
-interface documents. No requirement was eased.
+first written. Findings P1 to P3 come from a reading of the closure plan, the
+plan of work from the first routed levels to sign-off, against the
+requirements before that work began. Every fix below is part of the
+Erinome-MXS specification and interface documents. No requirement was eased.
 
 Tests are testbench runs named by their plusargs. A run named in the last
 column passes on the RTL of commit 49d2c87 and later. A row that names a
@@ -183,3 +185,46 @@ layout or sign-off run says whether that run has been made.
      - The 128 cycles are the tag's round trip from allocation to release,
        and the link gets the remainder, 121 cycles as measured.
      - ``+test=fullrate`` at a 121-cycle round trip (1.000 flit per cycle)
+   * - P1
+     - The partition's die-area goal of at most 16,050 um2 was first
+       judged on the requested outline and with utilization taken on the
+       die. At 1,407 sites (75.978 um) a requested height from 211.14 to
+       211.25 um reads under the goal, but the die is snapped to whole rows
+       of 0.27 um, 782 or 783 rows (16,042 or 16,062 um2). Counted on the
+       die, the routed cells, taps and macros (about 10,130 um2 on commit
+       99ec34a) read 63.1% where the core holds them at 63.8%.
+     - moderate
+     - The goal is judged on the die after snapping, with utilization
+       counted on the core and an explicit allowance for hold buffers:
+       782 rows, 75.978 x 211.14 um, 16,042 um2.
+     - floorplan check of the placed partition (die area item) in CI, and
+       its negative case ``grown_outline.tcl``, one row over the goal;
+       sign-off's goals check
+   * - P2
+     - The port-buffer strip between the die edge and the partitions has no
+       supply of its own. Only one net's M8 strap crosses the strip's
+       height, the partitions own M1 to M6 above it, and the channels
+       beside ``u_port3`` to ``u_port5`` hold only VDD drops, so the VSS
+       rails of the strip under those slices would run about 250 um
+       between feeds.
+     - serious
+     - Both nets are fed along the strip, for example by M5 drops in every
+       channel, at the die ends and in the gap between a partition's pin
+       groups, joined by an M6 pair along the strip.
+     - sign-off ir check of the top on the layout with the strip, run
+       before its link nets are routed (not run yet)
+   * - P3
+     - The register files have no layout in the kit, so the assembled GDS
+       carries each 0.408 x 0.096 um M4 landing of the partition's
+       M4-to-M5 grid vias on its own. The top's DRC finds 2,831 M4.W.3 and
+       110 M4.S.2 markers there (run of ``make signoff`` on commit
+       ec432c3), which were listed as a fault of the tool although the
+       shapes are real and go to chip integration.
+     - serious
+     - The landings are drawn legal on their own: 0.072 um tall (or longer
+       than 0.48 um), which M4.W.3 allows and which still lies inside the
+       macro's 0.096 um supply bar, and the M4.S.2 spacing is fixed at the
+       cause that the markers' places show. The tool item is removed.
+     - sign-off drc check of the top on the assembled GDS, and
+       ``make macro-landings`` (every landing on a supply pin); open until
+       a top layout with the new landings is run
