@@ -1,134 +1,483 @@
 Erinome-MXS integration notes
 =============================
 
-Erinome-MXS is integrated four times in the memory host chip, once per
-quadrant, with its upstream lanes facing the fabric and its eight downstream
-ports facing the link layers in the PHY row below. This document tells you
-what the block expects from its surroundings. The ports, credits and
-registers are specified in the Erinome-MXS interface document, and the
-floorplan and budgets in the Erinome-MXS specification.
+Erinome-MXS is placed four times in the memory host chip, once per quadrant,
+with its upstream lanes facing the fabric and its eight downstream ports
+facing the link layers in the PHY row below. It is one hard block of
+740.016 x 309.96 um that contains eight copies of one hardened port
+partition. This document tells you what the block expects from the chip
+around it and which views you get. The ports, credits and registers are
+specified in the Erinome-MXS interface document, and the floorplan, clocks
+and budgets are derived in the Erinome-MXS specification.
+
+Unless a section names another run, the figures below come from the routed
+layouts of commit ec432c3, which are those of commit 99ec34a with the
+partition at 75.978 x 214.11 um. They will change with the next layouts.
+Timing figures whose paths pass through a register file are estimates,
+because the register files have a typical timing model only.
 
 Outline and pins
 ----------------
 
-The block is 740 x 310 um. Its eight partitions stand in one row along
-the south edge, ``u_port0`` in the west, and the top's own logic fills a band
-of about 94 um along the north edge.
+The eight partitions ``u_port0`` to ``u_port7`` stand in one row along the
+south edge, west to east, each 2.16 um above the die edge. The top's own
+logic fills the band above them, along the north edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+
+   * - Partition
+     - x (um)
+     - Partition
+     - x (um)
+   * - ``u_port0``
+     - 11.280
+     - ``u_port4``
+     - 406.848
+   * - ``u_port1``
+     - 93.216
+     - ``u_port5``
+     - 488.832
+   * - ``u_port2``
+     - 175.200
+     - ``u_port6``
+     - 570.816
+   * - ``u_port3``
+     - 324.864
+     - ``u_port7``
+     - 652.752
+
+The channels between neighbouring partitions are 6 um wide. The quadrant
+PLL keep-out lies on the south edge between ``u_port2`` and ``u_port3``,
+from x = 257.187 to 318.855 um and from the die edge up to y = 77.490 um
+(a twelfth of the width and a quarter of the height). The block places no
+cell in it and draws no shape in it on any layer from M1 to M9, so the
+chip's PLL and its wires can use the whole area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
 
    * - Pins
      - Edge
+     - Layer
      - Placement
-   * - ``up_*``, ``clk``
-     - north
-     - centered over the merge, on M5
    * - ``dn_*`` of port p
      - south
-     - directly below partition p, on M5, in bit order, 648 pins a port
+     - M5
+     - 648 pins directly below partition p, in the link layers' order
+   * - ``up_*``, ``clk``
+     - north
+     - M5
+     - 1,290 pins from x = 308.124 to 431.868 um, centered over the merge,
+       with ``clk`` at x = 370.044 um
    * - ``rst_n``, ``scan_en``, ``scan_in``
      - west
-     - by the band
+     - M4
+     - 42 pins from y = 259.164 to 267.036 um
    * - ``scan_out``
      - east
-     - by the band
+     - M4
+     - 40 pins from y = 259.356 to 266.844 um
 
-The link-layer pins of each port lie directly below the partition that
-serves it, so a link layer that abuts the south edge reaches every pin of its
-port within its own 76 um slice. The quadrant PLL keep-out, a twelfth of the
-width and a quarter of the height, sits at the south edge between the third
-and fourth slices from the west and carries no pin, cell or wire of the
-block on any layer.
+Every pin is 0.024 um wide and 0.24 um deep, on a pitch of 0.096 um. The
+block routes signals on M1 to M7 and carries power on M8 and M9, so no chip
+wire can cross it.
 
-Timing budgets
---------------
+Each link layer abuts the south edge under its own slice. Its 648 pins lie
+within the 76 um of that slice, in this order from west to east:
+``dn_req_valid``, ``dn_req_flit`` bits 0 to 319, ``dn_req_credit`` bits 0
+to 3, ``dn_ready``, ``dn_rsp_valid``, ``dn_rsp_flit`` bits 0 to 319 and
+``dn_rsp_credit``. The die pin of bit b of port p carries index
+``320*p + b`` on the flit buses, ``4*p + b`` on ``dn_req_credit`` and ``p``
+on the one-bit signals. The pin order file of the hand-off gives each pin's
+name, layer and position.
 
-All port budgets count from the mean clock arrival at the block's port
-registers, and every port is registered next to its pin.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - First pin x (um)
+     - Last pin x (um)
+   * - 0
+     - 14.124
+     - 84.012
+   * - 1
+     - 96.060
+     - 165.948
+   * - 2
+     - 178.044
+     - 247.932
+   * - keep-out
+     - 257.187
+     - 318.855
+   * - 3
+     - 327.708
+     - 397.596
+   * - 4
+     - 409.692
+     - 479.580
+   * - 5
+     - 491.676
+     - 561.564
+   * - 6
+     - 573.660
+     - 643.548
+   * - 7
+     - 655.596
+     - 725.484
+
+Clock
+-----
+
+``clk`` enters at the north center and drives one tree at the top. The tree
+reaches the top's registers and the clock pin of each partition, and each
+partition has a tree of its own from its clock pin. Insertion delay is
+counted from the block's ``clk`` pin, as ``make flat-timing`` measured it
+across both levels with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS (ps)
+     - FF (ps)
+   * - top registers, from / mean / to
+     - 657.8 / 677.1 / 702.8
+     - 381.1 / 402.0 / 427.5
+   * - partition clock pins
+     - 322.1 to 366.9
+     - 199.3 to 206.3
+   * - partition trees, clock pin to the registers' mean
+     - 331.1 to 333.4
+     - 187.6 to 189.6
+   * - each partition's mean against the top's mean
+     - -23.4 to +23.2
+     - -13.3 to -7.9
+
+Every port budget of the block counts from the mean arrival at its port
+registers. Your clock tree must therefore treat the ``clk`` pin as a sink
+whose registers are clocked 677 ps (SS) and 402 ps (FF) after the pin, and
+clock the fabric's and the link layers' registers that face the block at that
+time. Any offset between them and the block's mean arrival comes out of the
+port delays below. The constraints assume that each input, ``clk`` included,
+is driven by a BUFx2 cell.
+
+Port budgets
+------------
+
+The block's own port delays are those of the specification, 300 ps on the
+fabric ports, because the fabric's registers are across the quadrant, and
+235 ps on the link ports, because the link layers abut the south edge. They are the
+time that your side of each interface may take, counted from the mean clock
+arrival at the block's port registers. Every port of the block is registered
+next to its pin, so the rest of the cycle is spent on the pin's wire and
+buffer alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Outside delay, func mode
-     - Outside delay, shift mode
-     - Load
+     - ``func`` mode, input and output
+     - ``shift`` mode
+     - Output load
    * - ``up_*``
      - 300 ps
      - 3 ns
      - 8 fF
-   * - every other port
+   * - ``dn_*``
      - 235 ps
      - 3 ns
      - 4 fF
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - not timed (``scan_in`` and ``scan_out`` are cut)
+     - 3 ns
+     - 4 fF
 
-The outside is taken to drive each input with a BUFx2 cell. Setup is timed
-with 20 ps of uncertainty and 5% OCV at the slow corner, and hold with 8 ps at
-the slow and fast corners.
+Hold is checked against a minimum delay of 0 at every port. ``rst_n`` has
+no budget. It is bounded to 500 ps of wire into the first stage of the reset
+synchronizer and has no hold check.
+
+Inside the block each partition has port budgets of its own, so that one
+abstract holds in all eight placements. They are derived from the port
+station, a register stage fenced directly above each slice, which is the
+same distance from every copy. With the slow corner's delays derated by 5%:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part of the budget
+     - ps
+     - Used by
+   * - station register, clock to output (DFFHQNx2, 8 fF)
+     - 102
+     - inputs
+   * - repeaters with up to 40 um of wire each (BUFx4), two stages
+     - 116
+     - both
+   * - station register setup
+     - 12
+     - outputs
+   * - station clock against the partition's mean arrival
+     - 30
+     - both
+   * - top port buffer (BUFx2, 4 fF) and 2 um of wire
+     - 38
+     - link ports
+
+This gives the partition budgets below. The file ``mxs_port_budgets.csv`` of
+the hand-off lists them for every port and mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - ``func`` max / min
+     - ``shift`` max / min
+   * - station inputs (``up_req_*``, ``up_rsp_credit``, ``cfg_*``, ``rst_n``)
+     - 250 / 0 ps
+     - 250 / 0 ps
+   * - station outputs (``up_ready``, ``up_req_credit``, ``up_rsp_*``,
+       ``status_*``)
+     - 160 / -25 ps
+     - 160 / -25 ps
+   * - link inputs and outputs (``dn_*``)
+     - 275 / 0 ps (235 + 38, rounded up)
+     - 3,040 / 0 ps
+   * - ``scan_en``, ``scan_in`` / ``scan_out``
+     - 250 / 0, 160 / 0 ps
+     - 4,000 / 0 ps
+
+The station outputs hold 25 ps past the edge, because the station register's
+hold time at the fast corner and its clock offset take about that much. The
+budget table of the hand-off gives, for every partition port in all eight
+placements, the flat slack against these budgets. On the layouts of commit
+ec432c3, 30,348 of its 42,528 entries are negative (worst setup -117.8 ps at
+``u_port5/up_rsp_valid``, worst hold -77.6 ps at ``u_port7/dn_req_flit[312]``),
+so the budgets do not yet hold in every placement.
 
 Resets and the peers
 --------------------
 
-``rst_n`` is asynchronous and active low and may be asserted with the clock
-running. Hold it low for at least 4 cycles. The block lowers ``up_ready`` and
-``dn_ready`` while it is in reset, and the fabric and each link layer must
-drop their credits and their transfers toward the block while the ready that
-faces them is low, then grant their initial credits again at its rise. A
-link layer must act on a fall of its ``dn_ready`` within 8 cycles. The block
-has no ready input: a fabric that is reset on its own must reset the block
-with it, and a link layer that is reset on its own is brought back by a link
-restart of its port.
+``rst_n`` is asynchronous and active low, and you may assert it with the
+clock running. Inside the block it passes a two-stage synchronizer and a
+pipelined reset tree, so the block's readies fall and rise a few cycles after
+``rst_n`` does. The minimum low time is given in the interface document,
+section "Reset".
+
+``up_ready`` faces the fabric and ``dn_ready[p]`` faces link layer p. Each
+is low while the logic behind it is in reset or, for a port, in a link
+restart. The credit rule is the same on every interface, and the interface
+document gives its counts in section "Credits and ready":
+
+- A receiver grants its initial credits after each rise of the ready that
+  faces the sender, and none while that ready is low.
+- A sender starts with no credits and drops all that it holds while the
+  ready is low.
+- While ``dn_ready[p]`` is low, link layer p also drops every request of
+  that port that it has not answered. It must act on a fall within 8 cycles,
+  because a link restart holds the ready low for 16.
+
+The block has no ready input. A fabric that is reset on its own must reset
+the block with it. A link layer that is reset on its own is brought back by
+a link restart of its port.
 
 Scan
 ----
 
-The block has 40 scan chains, each inside one level: chains 4p to 4p+3 run
-through partition p, and chains 32 to 39 through the top's own flops. Shift
-runs at 100 MHz with ``scan_en`` held high. Each scan flop has only an
-inverting output, so a chain inverts the pattern once per flop.
+The block has 40 scan chains, each inside one level. Chains 4p to 4p+3 run
+through partition p and chains 32 to 39 through the top's own flops. The
+chains enter on ``scan_in`` at the west edge and leave on ``scan_out`` at
+the east edge. Shift runs at 100 MHz with ``scan_en`` held high, and the
+``shift`` mode's constraints time it at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+   * - 0 to 31 (partitions)
+     - 2,059 or 2,060
+   * - 32 to 39 (top)
+     - 4,432 or 4,433
+
+A load therefore takes 4,433 shift cycles, 44.3 us. Each scan flop has only
+an inverting output, so a chain inverts the pattern once per flop. The chain
+lengths are those of ``make scan-shift`` on the layouts of commit ec432c3,
+which shifted every chain of both routed netlists.
 
 Power
 -----
 
-The top carries power on M8 and M9 and is fed at bump sites at most 40 um
-apart per rail. The sites are in ``bump_sites.txt`` beside the top's grid
-stage, each with the extent of its 16 um pad along its M9 strap, and each
-rail's rows are counted down from the north edge. The static drop budget of 3% per rail is shared as 0.7%
-inside each partition and 2.3% on the top's grid. For analysis each 128x64
-macro draws 1.8 mW and each 64x64 macro 1.3 mW.
+The top carries VDD and VSS on M9 straps and is fed at bump sites on them,
+no more than 40 um apart per rail. The hand-off's ``erinome_mxs_bump_sites.txt``
+lists each site with the extent of its 16 um pad along the strap. The
+analysis feeds each site as ideal supply points along the strap under its
+pad, so your package must hold the supply at those points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Sites
+     - Columns (x, um)
+     - Rows (y, um)
+   * - VDD
+     - 150
+     - 19, from 14 to 734 every 40
+     - 8, from 299.96 down every 40
+   * - VSS
+     - 132
+     - 19, from 4 to 724 every 40
+     - 7, from 279.96 down every 40
+
+Sites over the keep-out are left out. The static drop of 3% per rail
+(18.9 mV at 0.63 V) is shared between the levels, because the drop inside a
+partition adds to the drop of the top's grid above it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured, VDD / VSS
+   * - partition
+     - 0.7%
+     - 0.51% / 0.57%
+   * - top
+     - 2.3%
+     - 2.06% / 1.70%
+
+The measured drops are those of sign-off's ir check in the run of
+``make signoff`` on commit ec432c3. They rest on the specification's
+analysis power of 1.8 mW for each 128x64 register file and 1.3 mW for each
+64x64 one.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every level to GDS and writes the views to
-``build/handoff``, with a ``SHA256SUMS`` list of the files.
+``make handoff`` builds both levels to GDS if they are not current, and
+writes the views to ``build/handoff`` with a ``SHA256SUMS`` list of the
+files. It then checks the views against each other (``handoff check``
+below) and fails if a check does.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 40 30
 
    * - File
      - Contents
+     - Check
    * - ``erinome_mxs.gds``
-     - the top merged with the eight partition copies and the cell layouts
-       (the register-file macros have no layout and stay empty)
-   * - ``erinome_mxs.v``, ``erinome_mxs.spef``
-     - the top's routed netlist and its extracted parasitics
-   * - ``mxs_port.v``, ``mxs_port.spef``
-     - the partition's routed netlist and parasitics, to be read once for
-       each copy (``read_spef -path u_portN``) for flat timing
+     - The top merged with the eight partition copies and the cell layouts.
+       The register files have no layout in the kit, so their cells are
+       empty and each partition's grid landings on their supply bars stand
+       alone.
+     - handoff check (eight copies inside the die and apart, 96 empty
+       register-file cells and no other, every shape inside the LEF
+       outline, the keep-out clear), and sign-off's drc and lvs checks of
+       the top
+   * - ``erinome_mxs_flat.v``
+     - One netlist of the whole design, the partition's module followed by
+       the top's
+     - handoff timing, and the equivalence of both routed netlists with the
+       RTL (``make equivalence-final``)
+   * - ``erinome_mxs_flat.spef``
+     - The parasitics of the top and of all eight partition copies, under
+       their hierarchical names. The kit's extraction rules have one RC
+       corner, so this file serves SS and FF alike.
+     - handoff timing
+   * - ``erinome_mxs_flat.tcl``
+     - The read order for flat timing: the libraries of the corner, the
+       netlist, the constraints of the mode and the parasitics
+     - handoff timing
+   * - ``constraints/erinome_mxs.MODE.CORNER.sdc``
+     - The top's constraints in ``func`` and ``shift`` mode at SS (slow)
+       and FF (fast), as the timer holds them in the flat sessions, with the
+       register that the port budgets count from named
+     - handoff timing
+   * - ``constraints/source/``
+     - The constraints of both levels as written. They read the sign-off
+       command's helper for the mean clock arrival, which the chip's flow
+       does not have.
+     - sign-off's sdc, constrained and exceptions checks
    * - ``mxs_port.lef``, ``mxs_port_slow.lib``, ``mxs_port_typical.lib``,
        ``mxs_port_fast.lib``
-     - the partition abstract and its timing views, each corner written in a
-       session of its own from constraints without port drivers
-   * - ``constraints/``
-     - the constraints of both levels in ``func`` and ``shift`` mode, with the
-       partition's port budgets
+     - The partition abstract and its timing views at SS, TT and FF. Each
+       view carries a note of how many of its port paths start or end at a
+       register file, and those arcs are estimates.
+     - handoff check (pins equal to the netlist module's, outline equal to
+       the GDS cell's, every view noted)
+   * - ``erinome_mxs.lef``, ``erinome_mxs_slow.lib``,
+       ``erinome_mxs_typical.lib``, ``erinome_mxs_fast.lib``
+     - The top's abstract and its timing views at SS, TT and FF, written as
+       the partition's are, in ``func`` mode
+     - handoff check (pins equal to the netlist module's, outline equal to
+       the GDS top's)
+   * - ``mxs_port_budgets.csv``
+     - The partition's port budgets by mode, one row per port
+     - the same at both corners (``make budget-table``)
    * - ``budget_table.csv``, ``budget_table.rst``
-     - flat slack against budget at every partition port in all eight
+     - Flat slack against budget at every partition port in all eight
        placements, per mode and corner
+     - ``make budget-table``, which fails while an entry is negative
+   * - ``erinome_mxs_link_pins.csv``
+     - For each port and bit, the die pin's name, the partition signal,
+       layer and position, in the link layers' order, with the keep-out in
+       its place in the row
+     - pin order (every pin directly below its partition pin, in the
+       partition's order, none in the keep-out)
    * - ``erinome_mxs_pins.csv``, ``mxs_port_pins.csv``
-     - the pin order of each level, edge by edge, west to east and south to
-       north, with layer and position
+     - Every pin of each level, edge by edge
+     -
+   * - ``erinome_mxs_bump_sites.txt``
+     - The top's bump sites with their pads
+     - sign-off's ir check reads the same sites
+
+``handoff check`` is ``scripts/check_handoff.py``, which ``make handoff``
+runs and ``make handoff-check`` runs alone. ``make handoff-timing`` times the
+hand-off views in four sessions of their own, ``func`` and ``shift`` at SS
+and FF, that read only the hand-off files and the kit's libraries, and fails
+unless each gives the figures of ``make flat-timing``: the worst and total
+slack for setup and hold, the clock arrivals of every level, and the slack
+at each of the 10,632 partition pins. ``make handoff-negative`` shows each
+of these checks failing on a bad input: an abstract that has lost a pin,
+parasitics that load ``u_port5`` with half as much capacitance again, and
+two link pins that have traded places.
+
+To time the whole design in your own session, set ``kit`` to the
+``lib/NLDM`` folder of the ASAP7 platform, ``corner`` to ``slow`` or
+``fast`` and ``mode`` to ``func`` or ``shift``, and source
+``erinome_mxs_flat.tcl``.
+
+Results on the layouts of commit ec432c3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - handoff timing, ``func`` SS / FF
+     - same figures as flat timing: setup -18.4 / +143.1 ps, hold +16.2 /
+       -0.5 ps
+   * - handoff timing, ``shift`` SS / FF
+     - same figures as flat timing: setup +396.0 / +447.7 ps, hold +6.6 /
+       -18.5 ps
+   * - handoff check
+     - fails, because the top's M9 straps reach 9 nm below the die edge
+       (y = -0.009 um), outside the top's LEF outline. Every other item
+       passes.
+   * - pin order
+     - passes, 8 ports of 648 pins
+   * - partition views
+     - no port path starts or ends at a register file, so no arc rests on
+       their model
+   * - sign-off drc and lvs of the top (run of ``make signoff``)
+     - drc open on 2,831 M4.W.3 and 110 M4.S.2 markers at the partition's
+       grid landings (design review, finding P3), lvs passed
+
+The timing views leave out the path exceptions that name a ``-through`` or
+``-to`` point, so the top's views time ``scan_out`` in ``func`` mode, which
+its constraints cut. Flat timing with the whole netlist and parasitics is
+the reference for the block's own timing.
