@@ -155,7 +155,7 @@ handoff: route $(TOP_VIEWS) $(HANDOFF_CHECKS)/register_file_paths.txt
 	@echo "handoff: abstracts and timing views of both levels"
 	@cp $(PORT_PNR)/views/mxs_port.lef $(TOP_VIEWS) $(HANDOFF)/
 	@$(PYTHON) scripts/mark_estimates.py --paths $(HANDOFF_CHECKS)/register_file_paths.txt \
-	  --commit $$(git rev-parse --short HEAD) \
+	  --commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown) \
 	  $(foreach corner,slow typical fast,$(PORT_PNR)/views/mxs_port_$(corner).lib $(HANDOFF)/mxs_port_$(corner).lib)
 
 	@echo "handoff: budgets, pin order and bump sites"
