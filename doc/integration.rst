@@ -439,9 +439,10 @@ below) and fails if a check does.
 runs and ``make handoff-check`` runs alone. ``make handoff-timing`` times the
 hand-off views in four sessions of their own, ``func`` and ``shift`` at SS
 and FF, that read only the hand-off files and the kit's libraries, and fails
-unless each gives the figures of ``make flat-timing``: the worst and total
-slack for setup and hold, the clock arrivals of every level, and the slack
-at each of the 10,632 partition pins. ``make handoff-negative`` shows each
+unless each gives the figures of ``make flat-timing``, to the 0.1 ps to which
+they are printed. It compares the worst and total slack for setup and hold,
+the clock arrivals of every level and the slack at each of the 10,632
+partition pins. ``make handoff-negative`` shows each
 of these checks failing on a bad input: an abstract that has lost a pin,
 parasitics that load ``u_port5`` with half as much capacitance again, and
 two link pins that have traded places.

@@ -42,7 +42,7 @@ def read_session(folder):
 def differs(first, second, tolerance):
     if first == "" or second == "":
         return first != second
-    return abs(float(first) - float(second)) > tolerance
+    return abs(float(first) - float(second)) > tolerance + 1e-9
 
 
 def main():
@@ -50,7 +50,9 @@ def main():
     parser.add_argument("--flat", required=True, help="folder of the flat sessions, one MODE_CORNER folder each")
     parser.add_argument("--handoff", required=True, help="folder of the hand-off sessions, likewise")
     parser.add_argument("--sessions", nargs="+", default=["func_slow", "func_fast", "shift_slow", "shift_fast"])
-    parser.add_argument("--tolerance", type=float, default=0.05, help="ps")
+    # Allow one step of the printed 0.1 ps, since a difference in the timer's last bits can
+    # round a figure the other way (seen at two pins, 0.0002 ps apart).
+    parser.add_argument("--tolerance", type=float, default=0.1, help="ps")
     arguments = parser.parse_args()
 
     mismatches = 0
@@ -67,7 +69,7 @@ def main():
         for key in sorted(set(flat_figures) | set(handoff_figures)):
             first, second = flat_figures.get(key), handoff_figures.get(key)
             if first is None or second is None or any(
-                    abs(a - b) > arguments.tolerance for a, b in zip(first, second)):
+                    abs(a - b) > arguments.tolerance + 1e-9 for a, b in zip(first, second)):
                 found.append(f"{key}: levels {first}, hand-off {second}")
 
         # Compare every partition pin
