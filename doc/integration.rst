@@ -201,7 +201,9 @@ synchronizer and has no hold check.
 Inside the block each partition has port budgets of its own, so that one
 abstract holds in all eight placements. They are derived from the port
 station, a register stage fenced directly above each slice, which is the
-same distance from every copy. With the slow corner's delays derated by 5%:
+same distance from every copy, and from the clock plan, which lets each
+partition's registers stand up to 15 ps from the top's mean arrival at SS.
+With the slow corner's delays derated by 5%:
 
 .. list-table::
    :header-rows: 1
@@ -212,21 +214,29 @@ same distance from every copy. With the slow corner's delays derated by 5%:
      - Used by
    * - station register, clock to output (DFFHQNx2, 8 fF)
      - 102
-     - inputs
+     - station inputs
    * - repeaters with up to 40 um of wire each (BUFx4), two stages
      - 116
-     - both
+     - station ports
    * - station register setup
      - 12
-     - outputs
-   * - station clock against the partition's mean arrival
+     - station outputs
+   * - station clock against the top's mean arrival
      - 30
-     - both
-   * - top port buffer (BUFx2, 4 fF) and 2 um of wire
-     - 38
+     - station ports
+   * - partition registers against the top's mean arrival
+     - 15
+     - every port
+   * - derate on the clock paths that the levels do not share
+     - 15
+     - every port
+   * - top port buffer (SLVT) and 2 um of wire
+     - 20
      - link ports
 
-This gives the partition budgets below. The file ``mxs_port_budgets.csv`` of
+The two clock-plan lines enter the setup and the hold budget of every port
+as 30 ps together. This gives the partition budgets below, as the
+constraints of the partition hold them. The file ``mxs_port_budgets.csv`` of
 the hand-off lists them for every port and mode.
 
 .. list-table::
@@ -235,27 +245,38 @@ the hand-off lists them for every port and mode.
    * - Partition ports
      - ``func`` max / min
      - ``shift`` max / min
-   * - station inputs (``up_req_*``, ``up_rsp_credit``, ``cfg_*``, ``rst_n``)
+   * - station inputs (``up_req_*``, ``up_rsp_credit``, ``cfg_*``)
+     - 280 / 0 ps (278, rounded up)
+     - 280 / 0 ps
+   * - ``rst_n``
      - 250 / 0 ps
      - 250 / 0 ps
    * - station outputs (``up_ready``, ``up_req_credit``, ``up_rsp_*``,
        ``status_*``)
-     - 160 / -25 ps
-     - 160 / -25 ps
+     - 190 / -55 ps (188, rounded up)
+     - 190 / -55 ps
    * - link inputs and outputs (``dn_*``)
-     - 275 / 0 ps (235 + 38, rounded up)
-     - 3,040 / 0 ps
+     - 285 / -30 ps (235 + 20 + 30)
+     - 3,040 / -30 ps
    * - ``scan_en``, ``scan_in`` / ``scan_out``
      - 250 / 0, 160 / 0 ps
      - 4,000 / 0 ps
 
-The station outputs hold 25 ps past the edge, because the station register's
-hold time at the fast corner and its clock offset take about that much. The
-budget table of the hand-off gives, for every partition port in all eight
-placements, the flat slack against these budgets. On the layouts of commit
-ec432c3, 30,348 of its 42,528 entries are negative (worst setup -117.8 ps at
-``u_port5/up_rsp_valid``, worst hold -77.6 ps at ``u_port7/dn_req_flit[312]``),
-so the budgets do not yet hold in every placement.
+``rst_n`` keeps 250 ps, because it comes from the top's reset pipeline and
+the partition's reset fan-out leaves it 20 ps. The station outputs hold
+55 ps past the edge, 25 ps for the station register's hold time at the fast
+corner and its clock offset and 30 ps for the clock plan. The link ports
+keep the clock plan's 30 ps of hold on both sides, because a die pin has no
+delay of its own to spend.
+
+The budget table of the hand-off gives, for every partition port in all
+eight placements, the flat slack against these budgets. On the layouts of
+commit ec432c3, which were built against the earlier budgets (250 ps at the
+station inputs, 160 ps at its outputs and 275 ps at the link ports), 30,348
+of its 42,528 entries are negative (worst setup -117.8 ps at
+``u_port5/up_rsp_valid``, worst hold -77.6 ps at
+``u_port7/dn_req_flit[312]``), so the budgets do not yet hold in every
+placement.
 
 Resets and the peers
 --------------------
