@@ -39,13 +39,30 @@ add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch [list $cut_pitch(M7)
 
 # Build and check the grid
 pdngen
+
+# Clip the M9 straps to the die
+# pdngen ends them 9 nm below the south edge, off the die, where the GDS
+# then carries metal outside the outline.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || ([$box yMin] >= [$die yMin] && [$box yMax] <= [$die yMax])} {
+        continue
+      }
+      odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {max([$box yMin], [$die yMin])}] \
+        [$box xMax] [expr {min([$box yMax], [$die yMax])}] [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+    }
+  }
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
 # List the bump sites
 # Each rail's rows count down from the north edge, where the top's logic is
 # densest, and each site covers its strap under a pad of bump_pad.
-set block [ord::get_db_block]
 set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set sites [open [file dirname $::env(STAGE_OUTPUT)]/bump_sites.txt w]
 puts $sites "# net layer x_um y_um strap_width_um pad_bottom_um pad_top_um"
