@@ -40,3 +40,7 @@ top-slvt-gates,2026-12-22,d4e1d0e,erinome_mxs,routed and extracted,-0.7,-3,-8.1,
 top-stacks,2026-12-22,99ec34a,erinome_mxs,routed and extracted,-12.5,-224,0.7,,0,152676,,M5-to-M8 power stacks kept to eight rows of cuts for the M6 width rule; sign-off func SS setup -18.6 ps on 317 endpoints; 9.0% SLVT
 slvt-tree-1,2026-12-22,ec432c3+slvt-tree,erinome_mxs,routed and extracted,0.9,0,7.3,,0,,126271,SLVT tree cells at both levels; flat func SS setup +0.9 ps; shift hold from scan_in -26.5 ps at FF; not adopted
 slvt-tree-2,2026-12-22,ec432c3+slvt-tree+shift-hold,erinome_mxs,routed and extracted,-19.3,-68,7.4,,0,152050,126480,adds a shift-mode hold pass to the routed repair; partition clock pins 130 ps later after alignment; flat func SS setup -46.3 ps; not adopted
+clock-plan-1,2026-12-23,22b87ec,erinome_mxs,routed and extracted,-2.1,-4,5.4,,0,150248,127663,SLVT trees; chains set in one step from the clock plan; shift hold pass; flat func SS setup -13.9 ps; 20412 negative budget entries
+clock-plan-2,2026-12-23,74b09cb,erinome_mxs,routed and extracted,0.0,0,6.2,,0,150447,129736,budgets carry the clock plan's 30 ps; flat timing passes in all four sessions; 6564 negative budget entries
+clock-plan-3,2026-12-23,9710237,erinome_mxs,routed and extracted,0.0,0,6.2,,0,150445,129710,chains trimmed after routing; partition offsets within 14.4 ps at SS; flat func SS setup -6.5 ps at up_ready; 6296 negative budget entries
+clock-plan-3,2026-12-23,9710237,mxs_port,routed and extracted,2.5,0,10.3,,0,10118,49087,782 rows at 64%; SLVT tree; budgets of the clock plan
