@@ -40,7 +40,7 @@ add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch [list $cut_pitch(M7)
 # Build and check the grid
 pdngen
 
-# Clip the M9 straps to the die
+# Clip the M9 straps and their pins to the die
 # pdngen ends them 9 nm below the south edge, off the die, where the GDS
 # then carries metal outside the outline.
 set block [ord::get_db_block]
@@ -54,6 +54,27 @@ foreach net {VDD VSS} {
       odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {max([$box yMin], [$die yMin])}] \
         [$box xMax] [expr {min([$box yMax], [$die yMax])}] [$box getWireShapeType]
       odb::dbSBox_destroy $box
+    }
+  }
+  foreach term [[$block findNet $net] getBTerms] {
+    foreach pin [$term getBPins] {
+      set shapes {}
+      set clipped 0
+      foreach box [$pin getBoxes] {
+        set y0 [expr {max([$box yMin], [$die yMin])}]
+        set y1 [expr {min([$box yMax], [$die yMax])}]
+        set clipped [expr {$clipped || $y0 != [$box yMin] || $y1 != [$box yMax]}]
+        lappend shapes [list [$box getTechLayer] [$box xMin] $y0 [$box xMax] $y1]
+      }
+      if {!$clipped} {
+        continue
+      }
+      odb::dbBPin_destroy $pin
+      set pin [odb::dbBPin_create $term]
+      foreach shape $shapes {
+        odb::dbBox_create $pin {*}$shape
+      }
+      $pin setPlacementStatus FIRM
     }
   }
 }
