@@ -28,7 +28,61 @@ add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width \
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
-# Build and check the grid
+# Build the grid
 pdngen
+
+# Trim the macro landings
+# pdngen fills the whole height of the 96 nm supply bar with each landing. The
+# vias over the macros are copied with their M4 cut to macro_landing_height
+# about its centre, and every landing is placed again with its copy.
+set block [ord::get_db_block]
+set landing_height [ord::microns_to_dbu $macro_landing_height]
+set trimmed [dict create]
+foreach via [$block getVias] {
+  set bottom [$via getBottomLayer]
+  if {[$bottom getName] ne "M4" || [[$via getTopLayer] getName] ne "M5"} {
+    continue
+  }
+  set landing ""
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $bottom && [$box getDY] > $landing_height} {
+      set landing $box
+    }
+  }
+  if {$landing eq ""} {
+    continue
+  }
+  set copy [odb::dbVia_create $block [$via getName]_$landing_height]
+  foreach box [$via getBoxes] {
+    set low [$box yMin]
+    set high [$box yMax]
+    if {$box eq $landing} {
+      set low [expr {($low + $high - $landing_height) / 2}]
+      set high [expr {$low + $landing_height}]
+    }
+    odb::dbBox_create $copy [$box getTechLayer] [$box xMin] $low [$box xMax] $high
+  }
+  dict set trimmed $via $copy
+}
+
+set placed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || ![dict exists $trimmed [$box getBlockVia]]} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      set type [$box getWireShapeType]
+      set copy [dict get $trimmed [$box getBlockVia]]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $copy $x $y $type
+      incr placed
+    }
+  }
+}
+puts "== $placed macro landings trimmed to $macro_landing_height um in [dict size $trimmed] via kinds"
+
+# Check the grid
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -59,7 +59,19 @@ set strap_offset(M6) 2.0
 # nearest its centre, and 0.12 um straps left 1.03% of drop there.
 set macro_strap_width 0.408
 set macro_strap_pitch 2.16
-set macro_strap_offset 0.6
+
+# The eight straps over each register file are centred on its 8.36 um width,
+# (8.36 - 7 x 1.08) / 2, so that every landing ends short of the supply bars'
+# ends. The 128x64 bars end 24 nm from its signal pins, and a landing at the
+# bar end stood that close to the router's wires on those pins.
+set macro_strap_offset 0.4
+
+# The macros have no layout, so the top's GDS holds each M4 landing of the
+# strap vias on its own. A landing of 72 nm, three times the M4 width, is
+# legal there, where the 96 nm of the supply bar is an even multiple. It still
+# encloses the 24 nm cuts and lies inside the bar.
+set macro_landing_height 0.072
+
 set grid_pin_layer M6
 set power_layer_resistance {}
 
