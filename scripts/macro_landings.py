@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Macro supply landings of a partition."""
 import argparse
+import collections
 import re
 import sys
 
@@ -124,7 +125,9 @@ def main():
             f"within ({first.left * dbu:.3f}, {first.bottom * dbu:.3f}) to "
             f"({first.right * dbu:.3f}, {first.top * dbu:.3f})")
         fail("landings off the supply pins")
-    say(f"PASS, {count} landings, each on a macro's M4 supply pin")
+    sizes = collections.Counter((box.width() * dbu, box.height() * dbu) for box in map(db.Polygon.bbox, landings.each()))
+    shapes = ", ".join(f"{number} of {width:.3f} x {height:.3f} um" for (width, height), number in sorted(sizes.items()))
+    say(f"PASS, {count} landings ({shapes}), each on a macro's M4 supply pin")
 
 
 if __name__ == "__main__":
