@@ -109,9 +109,21 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   create_obstruction -region $keepout -layer $layer
 }
 
+# Clear the rows whose rails would lie half outside the die or on the partitions'
+# south edge, and those in the halo above the partitions. The M2 rail on the
+# die edge also broke the end-of-line keep-out beside the PLL blockage.
+set strip_end [ord::microns_to_dbu [expr {$partition_bottom - $row_height}]]
+set band_start [ord::microns_to_dbu [expr {$partition_bottom + $partition_height + $partition_halo_y}]]
+foreach row [$block getRows] {
+  set row_bottom [[$row getBBox] yMin]
+  if {$row_bottom == 0 || ($row_bottom >= $strip_end && $row_bottom < $band_start)} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Insert taps, drop slivers
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $partition_halo_x -halo_width_y $partition_halo_y -row_min_width $min_row_width
+  -halo_width_x $partition_halo_x -halo_width_y 0 -row_min_width $min_row_width
 
 # List ports in bit order
 proc ordered_ports {patterns} {
@@ -183,24 +195,115 @@ foreach edge {west east} patterns [list $west_pins $east_pins] {
   }
 }
 
-# Keep the nets from a die pin to the partition pin right above it free of buffers,
-# because the partition buffers them next to its pin and the wire is 2 um long.
+# Collect the strip rows and their taps
+set strip_top [ord::microns_to_dbu $partition_bottom]
+set strip_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] <= $strip_top} {
+    dict lappend strip_rows [[$row getBBox] yMin] $row
+  }
+}
+set row_bottoms [lsort -integer [dict keys $strip_rows]]
+set site_step [$site getWidth]
+set used {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMax] <= $strip_top} {
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_step} {
+      dict set used [$box yMin] [expr {$x / $site_step}] 1
+    }
+  }
+}
+
+# Find the free site nearest a place in a strip row
+proc free_site {row_bottom x sites} {
+  global used strip_rows site_step
+  set start [expr {round(double($x) / $site_step)}]
+  for {set step 0} {$step < 200} {incr step} {
+    foreach candidate [list [expr {$start + $step}] [expr {$start - $step}]] {
+      set inside 0
+      foreach row [dict get $strip_rows $row_bottom] {
+        set box [$row getBBox]
+        if {$candidate * $site_step >= [$box xMin] && ($candidate + $sites) * $site_step <= [$box xMax]} {
+          set inside $row
+        }
+      }
+      if {$inside eq "0"} {
+        continue
+      }
+      set free 1
+      for {set index $candidate} {$index < $candidate + $sites} {incr index} {
+        if {[dict exists $used $row_bottom $index]} {
+          set free 0
+        }
+      }
+      if {$free} {
+        for {set index $candidate} {$index < $candidate + $sites} {incr index} {
+          dict set used $row_bottom $index 1
+        }
+        return [list [expr {$candidate * $site_step}] [$inside getOrient]]
+      }
+    }
+  }
+  error "no free site in the strip row at [ord::dbu_to_microns $row_bottom] um"
+}
+
+# Gather the link pins of each partition, west to east
+set links {}
 foreach term [$block getBTerms] {
   set net [$term getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
     continue
   }
   set iterm [lindex [$net getITerms] 0]
-  if {![[[$iterm getInst] getMaster] isBlock]} {
+  if {![[[$iterm getInst] getMaster] isBlock] || [[$term getBBox] yMin] != 0} {
     continue
   }
-  set port_box [$term getBBox]
-  set pin_box [$iterm getBBox]
-  set reach [expr {abs([$port_box xCenter] - [$pin_box xCenter]) + abs([$port_box yCenter] - [$pin_box yCenter])}]
-  if {[ord::dbu_to_microns $reach] <= $direct_pin_reach} {
-    set_dont_touch [get_nets [$net getName]]
+  dict lappend links [[$iterm getInst] getName] [list [[$term getBBox] xCenter] $term $iterm]
+}
+
+# Buffer each link pin in the strip right under its partition pin. The rows are
+# taken in turn along the pins, so that neighbours stand in different rows, and
+# the middle rows of the strip are used.
+set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+set buffer_sites [expr {[$buffer_master getWidth] / $site_step}]
+set buffer_half [expr {[$buffer_master getWidth] / 2}]
+set first_row [expr {([llength $row_bottoms] - $port_buffer_rows) / 2}]
+set region [odb::dbRegion_create $block port_strip]
+odb::dbBox_create $region 0 0 [ord::microns_to_dbu $width] $strip_top
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region port_strip]
+set buffers 0
+foreach name $partitions {
+  set index 0
+  foreach link [lsort -integer -index 0 [dict get $links $name]] {
+    lassign $link x term iterm
+    set row_bottom [lindex $row_bottoms [expr {$first_row + $index % $port_buffer_rows}]]
+    lassign [free_site $row_bottom [expr {$x - $buffer_half}] $buffer_sites] buffer_x orient
+    set port_net [$term getNet]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $row_bottom]]
+    if {[$term getIoType] eq "INPUT"} {
+      set buffer [insert_buffer -buffer_cell $port_buffer_cell -load_pins $pin -location $location \
+        -buffer_name port_buffer -net_name port_link]
+    } else {
+      set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$port_net getName]] \
+        -location $location -buffer_name port_buffer -net_name port_link]
+    }
+    set inst [$block findInst [get_name $buffer]]
+    place_inst -name [$inst getName] -location $location -orientation $orient -status FIRM
+    $group addInst $inst
+    $inst setDoNotTouch 1
+    foreach buffer_pin [$inst getITerms] {
+      if {[$buffer_pin isInputSignal] || [$buffer_pin isOutputSignal]} {
+        [$buffer_pin getNet] setDoNotTouch 1
+      }
+    }
+    incr index
+    incr buffers
   }
 }
+puts "== $buffers port buffers in [llength $row_bottoms] strip rows, $port_buffer_rows of them used"
 
 # Fence each port station above its slice. Its registers face the partition's
 # pins there, which the partition's port budgets assume; left free, the placer

@@ -478,22 +478,58 @@ if {$design eq "erinome_mxs"} {
     }
   }
   check_pin_row "south pins" $order south
+
+  # Check the port buffers in the strip
   set off 0
+  set unbuffered {}
+  set astray {}
+  set partition_bottom_dbu [ord::microns_to_dbu $partition_bottom]
+  set reach [ord::microns_to_dbu $port_buffer_reach]
   foreach term $order {
     set net [$term getNet]
+    set buffer NULL
     set partition_pin NULL
-    if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-          set partition_pin $iterm
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      set buffer [[lindex [$net getITerms] 0] getInst]
+      if {[[$buffer getMaster] getName] ne $port_buffer_cell} {
+        set buffer NULL
+      }
+    }
+    if {$buffer ne "NULL"} {
+      foreach iterm [$buffer getITerms] {
+        set inner [$iterm getNet]
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal] || $inner eq "NULL" || $inner eq $net} {
+          continue
+        }
+        set loads [$inner getITerms]
+        if {[llength $loads] == 2 && [llength [$inner getBTerms]] == 0} {
+          foreach load $loads {
+            if {[[[$load getInst] getMaster] isBlock]} {
+              set partition_pin $load
+            }
+          }
         }
       }
     }
-    if {$partition_pin eq "NULL" || [[$term getBBox] xCenter] != [[$partition_pin getBBox] xCenter]} {
+    if {$partition_pin eq "NULL"} {
+      lappend unbuffered [$term getName]
+      continue
+    }
+    if {[[$term getBBox] xCenter] != [[$partition_pin getBBox] xCenter]} {
       incr off
     }
+    set box [$buffer getBBox]
+    if {[$box yMin] < [$die yMin] || [$box yMax] > $partition_bottom_dbu
+        || abs(([$box xMin] + [$box xMax]) / 2 - [[$term getBBox] xCenter]) > $reach} {
+      lappend astray [$buffer getName]
+    }
   }
-  result [expr {$off == 0}] "south pins under partitions" "$off pins not right under their partition pin"
+  result [expr {[llength $unbuffered] == 0 && [llength $astray] == 0}] "port buffers" \
+    [format "%d link pins, %d without a lone %s to their partition pin, %d buffers outside the strip or over %.1f um from their pin%s" \
+      [llength $order] [llength $unbuffered] $port_buffer_cell [llength $astray] $port_buffer_reach \
+      [expr {[llength $unbuffered] ? ", first [lindex $unbuffered 0]" : [llength $astray] ? ", first [lindex $astray 0]" : ""}]]
+  result [expr {$off == 0 && [llength $unbuffered] == 0}] "south pins under partitions" \
+    "$off pins not right under their partition pin"
 
   # Check the side pins
   check_pin_row "west pins" [ordered_terms $west_pins] west

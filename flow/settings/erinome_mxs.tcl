@@ -10,7 +10,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ICG*}
 set die_width 740.0
 set die_height 310.0
 set partition_count 8
-set partition_bottom 2.16
+
+# The partitions stand on a strip of 19 rows that holds the link ports' buffers.
+# Their north edge stays at 216.27 um, where the 793-row outline ended before it
+# shrank by 11 rows, so the band above keeps its height.
+set partition_bottom 5.13
 set channel_width 6.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -19,7 +23,9 @@ set min_row_width 14.0
 # Rows stop short of the north edge so that the M5 straps end clear of the pins there.
 set row_margin 1.08
 
-# Halos as wide as half a channel leave no rows in the channels.
+# Halos as wide as half a channel leave no rows in the channels. Rows start
+# partition_halo_y above the partitions. The strip keeps 17 rows, from one row
+# above the die edge to one row below the partitions.
 set partition_halo_x 3.0
 set partition_halo_y 2.16
 
@@ -44,7 +50,13 @@ set north_pins {up_req_valid up_req_flit up_req_credit up_ready clk up_rsp_credi
 set south_pins {dn_req_valid dn_req_flit dn_req_credit dn_ready dn_rsp_valid dn_rsp_flit dn_rsp_credit}
 set west_pins {rst_n scan_en scan_in}
 set east_pins {scan_out}
-set direct_pin_reach 5.0
+
+# Port buffers in the strip, one under each link pin. The partition's link budgets
+# count a BUFx2 with 4 fF. Spread over 16 rows, the buffers of one row stand
+# 1.5 um apart, and each row holds a sixteenth of a slice's buffers.
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set port_buffer_rows 16
+set port_buffer_reach 1.0
 
 # Power grid
 set rail_width 0.018
