@@ -79,6 +79,19 @@ set cut_pitch(M7) 0.078
 set cut_pitch(M8) 0.114
 set stack_rows(M5) 8
 
+# The strip's own feed. The M5 straps stay out of the strip under the pin groups,
+# where the link wires run, so only drops in the channels, at the die ends and
+# between a partition's two pin groups reach its rails. Each such window gets a
+# drop of each net, at least strip_drop_gap from the other net's. A pair of M8
+# straps along the strip, VDD at 0.4 to 2.0 um and VSS at 3.2 to 4.8 um, joins
+# the drops to every M9 strap. Their gap of 1.2 um keeps the deck's 1.0 um
+# between long M8 wires.
+set strip_pin_clearance 0.4
+set strip_drop_gap 1.5
+set strip_drop_step 0.048
+set strip_offset(M8) 1.2
+set strip_spacing(M8) 1.2
+
 # The platform's wire values stop at M7, and drop analysis needs the power layers.
 set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
