@@ -109,21 +109,17 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   create_obstruction -region $keepout -layer $layer
 }
 
-# Clear the rows whose rails would lie half outside the die or on the partitions'
-# south edge, and those in the halo above the partitions. The M2 rail on the
-# die edge also broke the end-of-line keep-out beside the PLL blockage.
-set strip_end [ord::microns_to_dbu [expr {$partition_bottom - $row_height}]]
-set band_start [ord::microns_to_dbu [expr {$partition_bottom + $partition_height + $partition_halo_y}]]
+# Clear the rows on the die edge, whose rails would lie half outside the die.
+# The M2 rail there also broke the end-of-line keep-out beside the PLL blockage.
 foreach row [$block getRows] {
-  set row_bottom [[$row getBBox] yMin]
-  if {$row_bottom == 0 || ($row_bottom >= $strip_end && $row_bottom < $band_start)} {
+  if {[[$row getBBox] yMin] == 0} {
     odb::dbRow_destroy $row
   }
 }
 
 # Insert taps, drop slivers
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $partition_halo_x -halo_width_y 0 -row_min_width $min_row_width
+  -halo_width_x $partition_halo_x -halo_width_y $partition_halo_y -row_min_width $min_row_width
 
 # List ports in bit order
 proc ordered_ports {patterns} {

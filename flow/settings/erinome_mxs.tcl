@@ -11,7 +11,7 @@ set die_width 740.0
 set die_height 310.0
 set partition_count 8
 
-# The partitions stand on a strip of 19 rows that holds the link ports' buffers.
+# The partitions stand 19 rows up, over a strip that holds the link ports' buffers.
 # Their north edge stays at 216.27 um, where the 793-row outline ended before it
 # shrank by 11 rows, so the band above keeps its height.
 set partition_bottom 5.13
@@ -23,9 +23,9 @@ set min_row_width 14.0
 # Rows stop short of the north edge so that the M5 straps end clear of the pins there.
 set row_margin 1.08
 
-# Halos as wide as half a channel leave no rows in the channels. Rows start
-# partition_halo_y above the partitions. The strip keeps 17 rows, from one row
-# above the die edge to one row below the partitions.
+# Halos as wide as half a channel leave no rows in the channels. Rows keep
+# partition_halo_y from the partitions, so the strip has 10 rows, from one row
+# above the die edge to 2.97 um.
 set partition_halo_x 3.0
 set partition_halo_y 2.16
 
@@ -52,10 +52,10 @@ set west_pins {rst_n scan_en scan_in}
 set east_pins {scan_out}
 
 # Port buffers in the strip, one under each link pin. The partition's link budgets
-# count a BUFx2 with 4 fF. Spread over 16 rows, the buffers of one row stand
-# 1.5 um apart, and each row holds a sixteenth of a slice's buffers.
+# count a BUFx2 with 4 fF. Spread over the 10 rows, the buffers of one row stand
+# 0.96 um apart.
 set port_buffer_cell BUFx2_ASAP7_75t_L
-set port_buffer_rows 16
+set port_buffer_rows 10
 set port_buffer_reach 1.0
 
 # Power grid
