@@ -10,7 +10,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ICG*}
 set die_width 740.0
 set die_height 310.0
 set partition_count 8
-set partition_bottom 2.16
+
+# The partitions stand 19 rows up, over a strip that holds the link ports' buffers.
+# Their north edge stays at 216.27 um, where the 793-row outline ended before it
+# shrank by 11 rows, so the band above keeps its height.
+set partition_bottom 5.13
 set channel_width 6.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -19,10 +23,12 @@ set min_row_width 14.0
 # Rows stop short of the north edge so that the M5 straps end clear of the pins there.
 set row_margin 1.08
 
-# Halos as wide as half a channel leave no rows in the channels. The north
-# halo also keeps the core grid's M8 stacks off the partitions' pins.
+# Halos as wide as half a channel leave no rows in the channels. Rows keep
+# partition_halo_y from the partitions, so the strip has 10 rows, from one row
+# above the die edge to 2.97 um. The top's core grid keeps its stacks out of the
+# north halo, off the partitions' pins.
 set partition_halo_x 3.0
-set partition_halo_y 2.7
+set partition_halo_y 2.16
 
 # PLL keep-out at the south edge between the third and fourth partition
 set keepout_after 2
@@ -45,7 +51,13 @@ set north_pins {up_req_valid up_req_flit up_req_credit up_ready clk up_rsp_credi
 set south_pins {dn_req_valid dn_req_flit dn_req_credit dn_ready dn_rsp_valid dn_rsp_flit dn_rsp_credit}
 set west_pins {rst_n scan_en scan_in}
 set east_pins {scan_out}
-set direct_pin_reach 5.0
+
+# Port buffers in the strip, one under each link pin. The partition's link budgets
+# count an SLVT BUFx2 and 2 um of wire, 20 ps. Spread over the 10 rows, the
+# buffers of one row stand 0.96 um apart.
+set port_buffer_cell BUFx2_ASAP7_75t_SL
+set port_buffer_rows 10
+set port_buffer_reach 1.0
 
 # Power grid
 set rail_width 0.018
@@ -67,7 +79,20 @@ set cut_pitch(M6) 0.078
 set cut_pitch(M7) 0.078
 set cut_pitch(M8) 0.114
 set stack_rows(M5) 8
-set partition_grid_halo 2.7
+set partition_grid_halo $partition_halo_y
+
+# The strip's own feed. The M5 straps stay out of the strip under the pin groups,
+# where the link wires run, so only drops in the channels, at the die ends and
+# between a partition's two pin groups reach its rails. Each such window gets a
+# drop of each net, at least strip_drop_gap from the other net's. A pair of M8
+# straps along the strip, VDD at 0.4 to 2.0 um and VSS at 3.2 to 4.8 um, joins
+# the drops to every M9 strap. Their gap of 1.2 um keeps the deck's 1.0 um
+# between long M8 wires.
+set strip_pin_clearance 0.4
+set strip_drop_gap 1.5
+set strip_drop_step 0.048
+set strip_offset(M8) 1.2
+set strip_spacing(M8) 1.2
 
 # The platform's wire values stop at M7, and drop analysis needs the power layers.
 set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
