@@ -42,6 +42,7 @@
   "bench": {
     "top": "erinome_mxs_tb",
     "files": [
+      "tb/mxs_soft_error_pkg.sv",
       "tb/mxs_reference_model.sv",
       "tb/mxs_peers.sv",
       "tb/mxs_scoreboard.sv",

@@ -42,6 +42,7 @@
       "rtl/mxs_staging_buffer.sv",
       "rtl/mxs_merge.sv",
       "rtl/erinome_mxs.sv",
+      "tb/mxs_soft_error_pkg.sv",
       "tb/mxs_reference_model.sv",
       "tb/mxs_peers.sv",
       "tb/mxs_scoreboard.sv",

@@ -190,7 +190,10 @@ def main():
     # Build the simulation
     models = os.path.join(os.path.dirname(os.path.abspath(arguments.out)), "asap7_cells.v")
     write_cell_models(arguments.platform, models)
-    cells = [models] + sorted(glob.glob("tb/cells/*.sv")) + sorted(glob.glob("rtl/models/*.v"))
+    # The register-file models read their planned soft errors from the
+    # testbench's package, which plans none here.
+    cells = [models, "tb/mxs_soft_error_pkg.sv"] + sorted(glob.glob("tb/cells/*.sv")) + \
+        sorted(glob.glob("rtl/models/*.v"))
     objects = os.path.join(arguments.out, "obj")
     shutil.rmtree(objects, ignore_errors=True)
     simulator = os.path.join(arguments.out, "scan_shift")

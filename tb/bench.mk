@@ -3,7 +3,7 @@
 TB_BUILD ?= $(BUILD)/tb
 BENCH_TESTS := latency workload fullrate reset errors timeout stall refused ordering config restart window
 BENCH_PERIOD := 0.6667
-BENCH_FILES := tb/mxs_reference_model.sv tb/mxs_peers.sv tb/mxs_scoreboard.sv tb/erinome_mxs_tb.sv
+BENCH_FILES := tb/mxs_soft_error_pkg.sv tb/mxs_reference_model.sv tb/mxs_peers.sv tb/mxs_scoreboard.sv tb/erinome_mxs_tb.sv
 
 # The clock-gate cell model stands in for the kit's in these private runs only
 BENCH_CELLS := tb/cells/ICGx1_ASAP7_75t_R.sv

@@ -14,10 +14,12 @@ module fakeregfile_64x64 (
 
   reg [63:0] memory [0:63];
 
-  // write masked bits
+  // Write the masked bits. The testbench can plan a soft error in the
+  // word, which is inverted in the stored copy only.
   always @(posedge wclk) begin
     if (wen_in) begin
-      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+      memory[waddr_in] <= ((wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in))
+                          ^ mxs_soft_error_pkg::upset(64, wdata_in);
     end
   end
 
