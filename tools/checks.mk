@@ -19,7 +19,7 @@ endef
 
 # Four-state simulation of the top RTL with the simulator (poppy)
 XCHECK_BUILD := $(CHECKS_BUILD)/xcheck
-XCHECK_FILES := $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv tb/xcheck/erinome_mxs_xcheck.sv
+XCHECK_FILES := tb/mxs_soft_error_pkg.sv $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv tb/xcheck/erinome_mxs_xcheck.sv
 XCHECK_TIMEOUT ?= 900
 
 # Run the check on a copy of the RTL, patched by a case file if one is given.
