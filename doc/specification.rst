@@ -454,6 +454,48 @@ reorder buffer addresses its six 128x64 macros by ``{tag index, flit index}``.
 Each macro word holds one (64,57) SEC-DED code word, so six words carry the
 320-bit flit and 22 side bits.
 
+Code word layout
+~~~~~~~~~~~~~~~~
+
+The 342 payload bits of an entry are the flit in bits 319:0 and the side bits
+in bits 341:320, which are written as zero. Word w, in the macro of index w,
+holds payload bits 57w to 57w + 56. Code bit k of a word is Hamming position
+k:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Code bits
+     - Content
+   * - 0
+     - Overall parity, set so that the 64 bits have even parity.
+   * - 1, 2, 4, 8, 16, 32
+     - Check bit 2^j, the parity of the data bits at the positions whose
+       number has bit j set.
+   * - 3, 5 to 7, 9 to 15, 17 to 31, 33 to 63
+     - Data bits 0 to 56 of the word, in ascending order.
+
+A word with odd parity has one error, at the position that the syndrome
+names, and is corrected. A word with even parity and a syndrome other than
+zero has two errors and cannot be corrected. In word 5, positions 42 to 63
+hold side bits, and no flit bit depends on their correction.
+
+Soft errors in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench can place a soft error in any bit of a stored word, which the
+injection registers of the interface document cannot, since they reach only
+code bits 0 and 1. The models read a plan from the package
+``mxs_soft_error_pkg``, which keys each planned error by the 64-bit word about
+to be written and the macro's depth. The first write of a planned word stores
+it with the planned bits inverted, and uses the plan up. The testbench
+computes each stored word from the flit that it sends and the layout above,
+so a plan that is never used shows a stored word that differs from this
+layout. Without a plan the models store exactly the word at their pins, as
+the macros do, so synthesis, equivalence and the netlist simulations see the
+same macros.
+
 Floorplan
 ---------
 

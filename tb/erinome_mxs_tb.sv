@@ -790,7 +790,48 @@ module erinome_mxs_tb;
       check_register(0, REG_INJECT_EGRESS);
       check_register(1, REG_INJECT_REORDER);
     end
+    soft_errors();
     configure(0, REG_ADMISSION_TIMEOUT, 256);
+  endtask
+
+  // Soft errors at every code position of both queues of every port. The
+  // injection registers reach only code bits 0 and 1, so the models take
+  // these errors as the words are written.
+  task automatic soft_errors();
+    localparam int SWEEP = 64;
+    mxs_request requests[$];
+    int planned = model.soft_errors_planned;
+    int applied = mxs_soft_error_pkg::applied;
+    string what = "errors: soft errors";
+
+    note($sformatf("%s in %0d queued requests and %0d response flits of every port", what, SWEEP, SWEEP));
+    for (int p = 0; p < PORTS; p++) begin
+      model.egress_sweep[p] = SWEEP;
+      model.egress_swept[p] = 0;
+      model.reorder_sweep[p] = SWEEP;
+      model.reorder_swept[p] = 0;
+    end
+    for (int i = 0; i < SWEEP; i++)
+      for (int p = 0; p < PORTS; p++)
+        requests.push_back(i % 2 ? write((i + p) % LANES, p, i % CLASSES) : read((i + p) % LANES, p, i % CLASSES));
+    wait_all_done(requests, 3000, what);
+    wait_idle(2000, what);
+
+    // Every planned error must have been written, each into its own word
+    for (int p = 0; p < PORTS; p++)
+      if (model.egress_sweep[p] != 0 || model.reorder_sweep[p] != 0)
+        fail($sformatf("%s: port %0d left %0d queued requests and %0d response flits unswept", what, p,
+                       model.egress_sweep[p], model.reorder_sweep[p]));
+    planned = model.soft_errors_planned - planned;
+    applied = mxs_soft_error_pkg::applied - applied;
+    note($sformatf("%s: %0d planned, %0d written into the models", what, planned, applied));
+    if (applied != planned || mxs_soft_error_pkg::pending != 0)
+      fail($sformatf("%s: %0d of %0d planned errors were never written, so a stored word differs from the layout of the specification",
+                     what, planned - applied, planned));
+    if (mxs_soft_error_pkg::collisions != 0)
+      fail($sformatf("%s: %0d planned words were not unique", what, mxs_soft_error_pkg::collisions));
+    mxs_soft_error_pkg::clear();
+    for (int p = 0; p < PORTS; p++) check_counters(p, what);
   endtask
 
   // A dropped request must give back its queue credit, link credit and tag.

@@ -156,6 +156,32 @@ package mxs_reference_pkg;
     return mask;
   endfunction
 
+  // Build a SEC-DED code word as the specification lays it out (SRAM
+  // wrappers). Code bit k is Hamming position k, the data bits fill the
+  // positions that are not powers of two in ascending order, check bit 2^j
+  // covers the positions with bit j set, and bit 0 makes the parity even.
+  function automatic logic [63:0] code_word(logic [56:0] data);
+    logic [63:0] code = '0;
+    int index = 0;
+    for (int position = 3; position < 64; position++)
+      if ((position & (position - 1)) != 0) begin
+        code[position] = data[index];
+        index++;
+      end
+    for (int check = 0; check < 6; check++)
+      for (int position = 3; position < 64; position++)
+        if ((position & (position - 1)) != 0 && ((position >> check) & 1) != 0)
+          code[1 << check] ^= code[position];
+    code[0] = ^code[63:1];
+    return code;
+  endfunction
+
+  // Take one stored word of a flit, whose 22 side bits are written as zero
+  function automatic logic [63:0] flit_code_word(flit_t flit, int word);
+    logic [341:0] payload = {22'b0, flit};
+    return code_word(payload[57 * word +: 57]);
+  endfunction
+
   // The serial number rides in data words 3 and 5, so one injected word
   // never hides it.
   function automatic flit_t with_serial(flit_t flit, int serial);
@@ -350,6 +376,15 @@ package mxs_reference_pkg;
     int reorder_word[PORTS];
     bit reorder_double[PORTS];
 
+    // Soft errors planned in the register-file models. Flit k of a sweep
+    // takes one error in each of its six words, at positions that step by
+    // one from flit to flit, so 64 flits take every position of every word.
+    int egress_sweep[PORTS];
+    int egress_swept[PORTS];
+    int reorder_sweep[PORTS];
+    int reorder_swept[PORTS];
+    int soft_errors_planned;
+
     // Tags of each port
     tag_state_e tag_state[PORTS][TAGS];
     mxs_request tag_owner[PORTS][TAGS];
@@ -526,6 +561,21 @@ package mxs_reference_pkg;
             request.downstream_ignore |= word_mask(egress_word[port]);
           end
         end
+      end else if (egress_sweep[port] > 0 && request.allowed_refusals == 0) begin
+        plan_sweep(64, request.downstream_expected, egress_swept[port] + 7 * port, 11);
+        egress_sweep[port]--;
+        egress_swept[port]++;
+        count(port, COUNT_EGRESS_CORRECTED);
+      end
+    endfunction
+
+    // Plan one single-bit error in each word of a flit that a queue is
+    // about to store. The decoder corrects it, so only the counter shows it.
+    function void plan_sweep(int depth, flit_t flit, int first, int stride);
+      for (int word = 0; word < 6; word++) begin
+        logic [63:0] flip = 64'd1 << ((first + stride * word) % 64);
+        mxs_soft_error_pkg::plan(depth, flit_code_word(flit, word), flip);
+        soft_errors_planned++;
       end
     endfunction
 
@@ -787,6 +837,11 @@ package mxs_reference_pkg;
             ignore = word_mask(word);
           end
         end
+      end else if (reorder_sweep[port] > 0 && !error) begin
+        plan_sweep(128, flit, reorder_swept[port] + 3 * port, 13);
+        reorder_sweep[port]--;
+        reorder_swept[port]++;
+        owner.read_event[slot] = COUNT_REORDER_CORRECTED;
       end
 
       if (error) begin
