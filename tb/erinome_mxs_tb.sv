@@ -866,6 +866,7 @@ module erinome_mxs_tb;
   task automatic mass_timeouts(int first_port, int count, int timeout);
     mxs_request held[$];
     int restarts_before[PORTS];
+    int base[PORTS];
     int timed_out = 0;
     int enables = 'hFF;
     string what = $sformatf("timeout: ports %0d to %0d", first_port, first_port + count - 1);
@@ -892,6 +893,20 @@ module erinome_mxs_tb;
     if (timed_out != held.size()) fail($sformatf("%s: %0d requests were not answered by a timeout", what,
                                                  held.size() - timed_out));
     configure(0, REG_TAG_TIMEOUT, 64);
+
+    // Every tag waits in quarantine for its late flits, so new requests stay
+    // in the queue. A tag freed early would reach the link here.
+    note($sformatf("%s: new requests while every tag is in quarantine", what));
+    for (int p = first_port; p < first_port + count; p++) begin
+      base[p] = link[p].received;
+      void'(write(p % LANES, p, p % CLASSES));
+      void'(read((p + 1) % LANES, p, (p + 1) % CLASSES));
+    end
+    wait_cycles(80);
+    for (int p = first_port; p < first_port + count; p++)
+      if (link[p].received != base[p])
+        fail($sformatf("%s: port %0d passed %0d requests to its link with every tag in quarantine", what, p,
+                       link[p].received - base[p]));
 
     note($sformatf("%s: late answers, some reads in part", what));
     for (int p = first_port; p < first_port + count; p++) link[p].release_late(60);
