@@ -35,3 +35,23 @@ bench: $(TB_BUILD)/verilator/bench
 	done; \
 	echo "bench: $$failed failed, $$total ms in all, logs in $(TB_BUILD)/verilator"; \
 	test $$failed -eq 0
+
+# Bad input for the soft-error step of the errors run: a decoder that leaves
+# one code position uncorrected must fail it
+BENCH_NEGATIVE := $(TB_BUILD)/negative
+BENCH_NEGATIVE_CASE := tests/cases/bench/uncorrected_position.patch
+
+.PHONY: bench-negative
+bench-negative:
+	@rm -rf $(BENCH_NEGATIVE) && mkdir -p $(BENCH_NEGATIVE)/rtl
+	@cp $(RTL_FILES) $(BENCH_NEGATIVE)/rtl/
+	@echo "bench-negative: applying $(notdir $(BENCH_NEGATIVE_CASE)) to a copy of the RTL"
+	@patch -s -p0 -d $(BENCH_NEGATIVE) < $(BENCH_NEGATIVE_CASE)
+	@echo "bench-negative: building in $(BENCH_NEGATIVE), log in $(BENCH_NEGATIVE)/build.log"
+	@verilator $(BENCH_VERILATOR_FLAGS) --top-module erinome_mxs_tb --Mdir $(BENCH_NEGATIVE)/obj -o ../bench \
+	  $(addprefix $(BENCH_NEGATIVE)/rtl/,$(notdir $(RTL_FILES))) $(MACRO_MODELS) $(BENCH_CELLS) $(BENCH_FILES) \
+	  > $(BENCH_NEGATIVE)/build.log 2>&1 || { grep -m 10 "%Error" $(BENCH_NEGATIVE)/build.log; exit 1; }
+	@echo "bench-negative: running +test=errors, log in $(BENCH_NEGATIVE)/errors.log"
+	@$(BENCH_NEGATIVE)/bench +verilator+seed+1 +test=errors +period_ns=$(BENCH_PERIOD) > $(BENCH_NEGATIVE)/errors.log 2>&1; \
+	  grep -m 3 "FAIL cycle" $(BENCH_NEGATIVE)/errors.log || true
+	$(call negative_verdict,$(BENCH_NEGATIVE)/errors.log,^BENCH FAIL,$(BENCH_NEGATIVE_CASE))
