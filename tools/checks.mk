@@ -188,4 +188,5 @@ targets-negative:
 # All checks and their negative cases
 .PHONY: checks checks-negative
 checks: xcheck scan-shift flat-timing budget-table targets macro-landings
-checks-negative: xcheck-negative scan-shift-negative flat-timing-negative budget-table-negative targets-negative macro-landings-negative
+checks-negative: xcheck-negative scan-shift-negative flat-timing-negative budget-table-negative targets-negative macro-landings-negative \
+  bench-negative
