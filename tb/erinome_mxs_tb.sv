@@ -817,7 +817,7 @@ module erinome_mxs_tb;
     wait_all_done(requests, 3000, what);
     wait_idle(2000, what);
 
-    // Every planned error must have been written, each into its own word
+    // Check that every planned error was written, each into its own word
     for (int p = 0; p < PORTS; p++)
       if (model.egress_sweep[p] != 0 || model.reorder_sweep[p] != 0)
         fail($sformatf("%s: port %0d left %0d queued requests and %0d response flits unswept", what, p,
@@ -894,8 +894,8 @@ module erinome_mxs_tb;
                                                  held.size() - timed_out));
     configure(0, REG_TAG_TIMEOUT, 64);
 
-    // Every tag waits in quarantine for its late flits, so new requests stay
-    // in the queue. A tag freed early would reach the link here.
+    // Send requests while every tag waits in quarantine for its late flits.
+    // They must stay in the queue, since a tag freed early lets one through.
     note($sformatf("%s: new requests while every tag is in quarantine", what));
     for (int p = first_port; p < first_port + count; p++) begin
       base[p] = link[p].received;
