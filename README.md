@@ -32,7 +32,8 @@ they run straight to the partitions' pins 2 um inside the die edge, which
 sign-off's electrical check fails. Flat timing and the budget table (exit
 criteria 1 and 2) are not met either. The testbench meets both latency
 bounds and the two-flit uplink rate (criterion 3), and catches sign-off's
-mutants at both levels. Every miss is listed in `signoff/pending` with its
+mutants at both levels. Its errors run writes soft errors into the
+register-file models at every code position of both queues. Every miss is listed in `signoff/pending` with its
 figure and cause, and the runs are in [runs/](runs/). At the top, sign-off's
 DRC check judges the M4 landings of the partition's macro grid vias without
 the black-box macros' pins, which it draws only in the partition's own run.
@@ -77,8 +78,8 @@ commit is named.
 | Equivalence of the routed netlists with the RTL | proved | both levels equivalent | `make equivalence-final` in CI |
 | Scan shift through every chain of the routed netlists | every chain shifts | partition: 4 chains, 8,237 of 8,237 flops; top: 40 chains, 35,463 of 35,463 own flops | `make scan-shift` |
 | Four-state check, no unknown control output after reset | none unknown | none | `make xcheck` in CI |
-| Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 93.3% and 95% / 96.7% and 90% | sign-off mutant check in CI, commit 000538f |
-| Coverage, top / partition | 90% of lines and branches | 100% and 97.3% / 100% and 98.2% | sign-off coverage check in CI, commit 000538f; the assertion guards' counts have arms that a bench with clean resets never takes |
+| Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 96.7% and 95% / 96.7% and 95% | sign-off mutant check, commit 4bf0cb8 (run record "Third mutant runs"); each survivor is explained there |
+| Coverage, top / partition | 90% of lines and branches | 100% and 97.3% / 100% and 98.2% | sign-off coverage check, commit 4bf0cb8; the assertion guards' counts have arms that a bench with clean resets never takes |
 | Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.51% VDD, 0.57% VSS / 2.06% VDD, 1.70% VSS | sign-off ir check, whole runs of `make signoff` |
 
 ## Using the repository
@@ -108,7 +109,7 @@ Other targets:
 | `make place`, `make route` | both levels to placement, or to GDS |
 | `make signoff` | both levels to GDS, the whole sign-off runs of both levels side by side, then the own checks and the hand-off views beside the top's run |
 | `make handoff` | the hand-off views in `build/handoff`: assembled GDS, both netlists with their SPEF, the partition LEF and Liberty at SS, TT and FF, the constraints, the budget table and the pin order of both levels |
-| `make checks`, `make checks-negative` | the own checks (four-state reset check, scan shift, flat timing, budget table, SLVT share, utilization, channels, the partition's grid landings on the macros' supply pins) and their bad inputs |
+| `make checks`, `make checks-negative` | the own checks (four-state reset check, scan shift, flat timing, budget table, SLVT share, utilization, channels, the partition's grid landings on the macros' supply pins) and their bad inputs, which include a decoder that leaves one code position uncorrected against the errors run (`make bench-negative`) |
 | `make equivalence-final` | the routed netlists against the RTL |
 | `make model` | the protocol models (outside CI) |
 
