@@ -202,7 +202,10 @@ bench build), and the errors run ended with 109 failures:
 
 The four-state reset check (``make xcheck``), whose simulation builds the
 models with the package and no plan, passed on commit d170fd9, and so did its
-negative case.
+negative case. On commit c6d5fac the four-state simulator also passed all 12
+runs of the bench (``make bench-sim``, 12.6 s in all), the errors run with
+the same soft-error lines as above (``6144 planned, 6144 written into the
+models``).
 
 Not run
 -------
@@ -210,8 +213,6 @@ Not run
 - The netlist simulations (sign-off's ``gatesim``) were not run on this
   change. The plan names no instance and the models see the same pins in a
   netlist, but the soft-error step has not been seen to pass there.
-- The four-state simulator's runs (``make bench-sim``) were not repeated. A
-  small case showed that it reads the package and applies a plan.
 - The release run (``signoff run --release``) was not made here.
 - The scan shift simulation, which now also reads the package, was not run,
   because it needs the routed netlists.
