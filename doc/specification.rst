@@ -493,8 +493,8 @@ it with the planned bits inverted, and uses the plan up. The testbench
 computes each stored word from the flit that it sends and the layout above,
 so a plan that is never used shows a stored word that differs from this
 layout. Without a plan the models store exactly the word at their pins, as
-the macros do, so synthesis, equivalence and the netlist simulations see the
-same macros.
+the macros do. Synthesis and the equivalence checks take the macros at their
+pins and never read the models.
 
 Floorplan
 ---------
