@@ -210,9 +210,14 @@ models``).
 Not run
 -------
 
-- The netlist simulations (sign-off's ``gatesim``) were not run on this
-  change. The plan names no instance and the models see the same pins in a
-  netlist, but the soft-error step has not been seen to pass there.
+- Sign-off's netlist simulations (``gatesim``) were not run, since this
+  build folder holds no layout. In their place, the errors run was built by
+  hand with all eight partitions as the synthesized partition netlist
+  (synthesis of commit 48d5a38, 35,175 cells, with the cell models that the
+  scan shift simulation writes from the typical Liberty) and run from two
+  random starts (``+verilator+rand+reset+2``, seeds 1 and 2). Both passed in
+  11,864 cycles with ``6144 planned, 6144 written into the models``. The top's
+  netlist and the routed netlists were not tried.
 - The release run (``signoff run --release``) was not made here.
 - The scan shift simulation, which now also reads the package, was not run,
   because it needs the routed netlists.
