@@ -527,7 +527,8 @@ Die and row
 ~~~~~~~~~~~
 
 The eight partitions stand in one row along the south edge, ``u_port0`` in the
-west. Each partition's south edge is 2 um above the die edge.
+west. Each partition's south edge is 5.13 um above the die edge, on the strip
+of rows that holds the link ports' buffers (see "Port buffer strip" below).
 
 .. list-table::
    :header-rows: 1
@@ -558,8 +559,8 @@ the row is nearly symmetric, and the west and east end slices are both about
 Top band
 ~~~~~~~~
 
-The top's band is the strip above the partitions, 310 - 2.16 - 211.14 =
-96.7 um high. It holds the lane inputs, the router, the merge and the configuration
+The top's band is the part of the die above the partitions, 309.96 - 5.13 -
+211.14 = 93.69 um high. It holds the lane inputs, the router, the merge and the configuration
 registers at its center under the upstream pins, one port station above each
 partition, and the request and response buses running east and west on M4 and
 M6.
@@ -619,6 +620,65 @@ merge, and need about 62 um of M5 tracks at the minimum pitch. ``clk`` enters
 at the north center, ``rst_n`` and ``scan_en`` on the west edge, ``scan_in`` on
 the west and ``scan_out`` on the east edge.
 
+Port buffer strip
+~~~~~~~~~~~~~~~~~
+
+Every link pin has a port buffer at the top, placed in a strip of rows
+between the south die edge and the partitions, right under the partition pin
+that it serves. Sign-off's electrical check asks for a buffer or a pad
+between every port and the logic behind it, and the partition's link budgets
+already count one (a BUFx2 with 4 fF and 2 um of wire, 38 ps at SS, in the
+partition's view constraints).
+
+The strip takes the height that the partition gave up when it shrank to the
+die-area goal, so the partitions' north edge, and with it the band, stays
+where it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Strip
+     - Figure
+   * - partition outline before the shrink, south edge at 2.16 um
+     - 793 rows, 214.11 um
+   * - partition outline after the shrink
+     - 782 rows, 211.14 um
+   * - height freed
+     - 11 rows, 2.97 um
+   * - partition south edge, 2.16 + 2.97
+     - 5.13 um (19 rows)
+   * - partition north edge, unchanged
+     - 216.27 um
+   * - band above the partitions, at least 90 um
+     - 93.69 um
+   * - strip rows, without the row on the die edge, whose rails would lie
+       half outside the die, and the 2.16 um halo under the partitions
+     - 10 (0.27 to 2.97 um)
+   * - buffers, 648 a port
+     - 5,184 ``BUFx2_ASAP7_75t_L``
+   * - buffer area, 0.27 x 0.27 um each
+     - 378 um2, 47 um2 a slice
+   * - rows used, in turn along the pins
+     - all 10
+   * - buffers of one row, 10 x 0.096 um apart
+     - 0.96 um pitch
+   * - strip utilization under a 76 um slice
+     - 23%
+
+A partition's 648 link pins lie in two groups on the 0.096 um pin pitch, the
+request pins (326) over 31.2 um in the west half and the response pins (322)
+over 30.8 um in the east half, with 7.9 um between them. Consecutive pins take
+consecutive rows, so the buffers of one row stand 0.96 um apart and each
+leaves room for its wires to the two pins above and below it. A buffer stands
+on the free site nearest its pin, at most 1 um from it, and is fixed there
+with both of its nets, so that placement and repair keep it as the budget
+counts it. No cell of the top but the taps may enter the strip. A link then
+has up to about 3 um of wire from the die pin to the buffer and 5 um from the
+buffer to the partition pin, mostly straight up its pin's M5 column. That is
+about 3 um more than the budget's 2 um, or about 0.5 fF, which costs the BUFx2
+about 1 ps.
+
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -654,6 +714,28 @@ M9 strap of 1.6 um every 20 um. Over each partition an M7 strap of 0.544 um
 every 8 um ties the partition's M6 pins to M8. The M8 pitch keeps the M5 runs
 between M8 straps to about 5 um, because the top's logic is densest along
 the north edge.
+
+The strip of port buffers under the partitions needs a feed of its own,
+because the partitions own M1 to M6 above it and only the first M8 VSS
+strap (3.2 to 4.8 um) crosses its height. Its rails can reach M5 only
+outside the 16 pin groups, where no link wire runs: at the die ends, in the
+channels with the partitions' margins beside them (12 um), and in the 7.9 um
+gap between a partition's two pin groups. The M5 pattern is kept 0.4 um clear
+of the pin groups in the strip, which leaves it 15 drops per net there, and
+only 6 of the VDD drops and 7 of the VSS drops run on up a channel. The
+pattern's 10.8 um pitch does not follow the partitions' 82 um pitch, so it
+leaves some of the 17 windows with one net alone, and that net's rails would
+run 75.6 um between drops. The grid stage therefore copies a strip-only drop
+of the missing net, with its vias, into each such window, at least 1.5 um from
+the other net's drop (7 drops). Each net then has a drop in every window, and
+no rail runs more than 43.2 um between two drops of its net.
+
+A pair of M8 straps along the strip joins the drops to the M9 mesh: VDD at 0.4
+to 2.0 um and VSS at 3.2 to 4.8 um, 1.2 um apart against the 1.0 um that the
+deck asks between long M8 wires. Each crosses every M9 strap of its net, one
+every 20 um, except over the PLL keep-out. The pair is the first M8 set that
+the grid stage lays, and the VSS strap coincides with the first strap of the
+M8 pattern.
 
 The specification's static drop of 3% per rail (18.9 mV at 0.63 V) is shared
 between the levels, because the drop inside a partition adds to the drop on

@@ -40,3 +40,4 @@ top-slvt-gates,2026-12-22,d4e1d0e,erinome_mxs,routed and extracted,-0.7,-3,-8.1,
 top-stacks,2026-12-22,99ec34a,erinome_mxs,routed and extracted,-12.5,-224,0.7,,0,152676,,M5-to-M8 power stacks kept to eight rows of cuts for the M6 width rule; sign-off func SS setup -18.6 ps on 317 endpoints; 9.0% SLVT
 slvt-tree-1,2026-12-22,ec432c3+slvt-tree,erinome_mxs,routed and extracted,0.9,0,7.3,,0,,126271,SLVT tree cells at both levels; flat func SS setup +0.9 ps; shift hold from scan_in -26.5 ps at FF; not adopted
 slvt-tree-2,2026-12-22,ec432c3+slvt-tree+shift-hold,erinome_mxs,routed and extracted,-19.3,-68,7.4,,0,152050,126480,adds a shift-mode hold pass to the routed repair; partition clock pins 130 ps later after alignment; flat func SS setup -46.3 ps; not adopted
+port-strip,2026-12-23,7b34cca+align-through-buffers,erinome_mxs,routed and extracted,-11.1,-296,-16.6,,0,151823,146352,a port buffer for each of the 5184 link pins in a strip of 10 rows under the partitions; sign-off port_buffers passes; hold misses on the link inputs of u_port0 after the clock alignment; alignment step changed in the working tree only
