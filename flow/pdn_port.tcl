@@ -32,9 +32,9 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
 # Trim the macro landings
-# pdngen fills the whole height of the 96 nm supply bar with each landing. The
-# vias over the macros are copied with their M4 cut to macro_landing_height
-# about its centre, and every landing is placed again with its copy.
+# pdngen sizes each landing to the whole 96 nm supply bar, and the top's GDS
+# holds the landings without the bars. Each M4-to-M5 via with a taller landing
+# is copied with its M4 cut to macro_landing_height about its centre.
 set block [ord::get_db_block]
 set landing_height [ord::microns_to_dbu $macro_landing_height]
 set trimmed [dict create]
@@ -65,6 +65,7 @@ foreach via [$block getVias] {
   dict set trimmed $via $copy
 }
 
+# Place the landings again with the trimmed vias
 set placed 0
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
