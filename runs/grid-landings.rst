@@ -147,13 +147,18 @@ On commit 2726210 they are BUFx6f, side by side in one row:
 
 The strap offset moves M5 straps that global placement sees, so the
 placement differs from global placement on. The landing trim alone leaves
-it unchanged (the same global placement as commit ec432c3 on that outline).
-The builds with the grid change also have larger macro clock buffers: 8 and
-11 of the 12 are BUFx12f or BUFx16f, against 7 on commit 2726210 and none on
-commit ec432c3. Whether the new strap positions cause that, through the
-routes to the macros' clock pins, or only the new placement does, is not
-known. The ir miss therefore stands against this change until a run shows
-otherwise.
+global placement unchanged (the same as commit ec432c3 on that outline),
+but the routes, the repairs and the fill differ after it. A trial with the
+trim alone and the offset left at 0.6 um (commit 3f15f0c, on 782 rows,
+not for the main line) passes ir at 0.542% on VDD and 0.567% on VSS,
+although 10 of its 12 macro clock buffers are BUFx12f. The builds with the
+full change have 8 and 11 such buffers, commit 2726210 has 7, and commit
+ec432c3 none. So the size of those buffers does not decide the drop alone,
+and where a pair lands does. Two layouts with the centred straps failed and
+three without them passed, which is too few to tell a cause from chance.
+The ir miss therefore stands against the strap offset until a run shows
+otherwise. The trial keeps the M4.S.2 cause (the eighth strap across the
+128x64 bar ends), so it is no fix on its own.
 
 The top of the current outline was not routed, so its drc was not run on
 782 rows. The top's drc ran on 465 of its 2,325 windows, as every top run
