@@ -211,8 +211,9 @@ layout or sign-off run says whether that run has been made.
      - Both nets are fed along the strip, for example by M5 drops in every
        channel, at the die ends and in the gap between a partition's pin
        groups, joined by an M6 pair along the strip.
-     - sign-off ir check of the top on the layout with the strip, run
-       before its link nets are routed (not run yet)
+     - sign-off ir check of the top on the layout with the strip (run
+       record "Port buffer strip"), and after routing on the layouts of
+       commit 50e2b34: 2.01% on VDD and 1.71% on VSS against 2.3%
    * - P3
      - The register files have no layout in the kit, so the assembled GDS
        carries each 0.408 x 0.096 um M4 landing of the partition's

@@ -1,6 +1,61 @@
 Whole sign-off runs
 ===================
 
+Sign-off runs on the layouts of commit 50e2b34
+---------------------------------------------
+
+The layouts of commit 50e2b34 (the partition at 782 rows, both SLVT trees
+with the partitions' clock chains, the clock plan's budgets, the shift hold
+repair, the top's port buffer strip and the trimmed grid landings) were
+built with ``make route THREADS=8`` and copied to a checkout of their own,
+where these runs read them while the project's build went on. Later commits
+change comments, documents and ``signoff/pending`` only, so a rebuild gives
+the same layouts. The top's whole run takes about five hours, so it was split
+into runs of its checks, side by side, each with its own ``--out``:
+
+.. code-block:: text
+
+   signoff run signoff/mxs_port.toml -j 4 --record
+   signoff run signoff/erinome_mxs.toml -j 1 --only slack,electrical,clocks
+   signoff run signoff/erinome_mxs.toml -j 3 --only drc
+   signoff run signoff/erinome_mxs.toml -j 2 --only power,ir
+   signoff run signoff/erinome_mxs.toml -j 2 --only placement,routing,grid,macros,lvs
+
+The partition's run ended with 27 checks passed and ir failed:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 1880 s
+         fail drop/VSS: 0.71371 % (at most 0.7), 5 mV at macro_clock_3_buffer (21.168, 41.04)
+   SIGNOFF FAIL mxs_port (not signed off): 27 passed; failed: ir; not applicable:
+     frozen, antenna, rebuilt, levels, faults, record
+
+Its VDD drop is 0.555%. The worst point is a macro's clock buffer beside a
+leaf buffer of the register tree, both SLVT, at a macro halo. A trial that
+stood each macro clock buffer three rows from its leaf gave 0.735% at another
+such pair (``--only power,ir``), so it was not taken. The record check wrote
+the partition's figures to ``runs/signoff.csv`` again, for the new outline.
+
+The top's checks:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 2602 s
+         fail setup/func/SS: -0.007801 ns (at least 0), up_req_flit[568] to
+         g_lane[1].u_lane.lane_flit[248]$_DFF_P_/D; 18 of 76384 endpoints miss
+   FAIL  electrical   13 of 14 items passed, 2599 s
+         fail pending/*: nothing fails under the pending row erinome_mxs:electrical
+   PASS  power        3 of 3 items passed, 1118 s
+   PASS  ir           2 of 2 items passed, 1937 s
+         drop/VDD 2.0144 % (at most 2.3), 14.1 mV at clkbuf_leaf_4__038149_ (305.154, 305.37)
+         drop/VSS 1.7147 % (at most 2.3), 12 mV at output25772 (406.701, 307.8)
+
+Setup misses by 7.8 ps on 18 endpoints, all ``up_req_flit`` inputs into the
+lane registers, where the previous run missed by 18.6 ps on 317. Hold passes
+in both modes at every corner, the shift hold from ``scan_in`` included. The
+electrical check's only failing item is the ``signoff/pending`` row of the
+unbuffered link ports, which this layout no longer has; the row is removed.
+
 Runs of make signoff on the layouts of commit ec432c3
 -----------------------------------------------------
 

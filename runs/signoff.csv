@@ -28,15 +28,15 @@ mxs_port,bench_request_latency_cycles,8
 mxs_port,bench_response_latency_cycles,10
 mxs_port,bench_uplink_flits_per_cycle,2
 mxs_port,bench_write_stream_flits_per_cycle,0.501
-mxs_port,cell_area_um2,6932.48
-mxs_port,core_area_um2,16103.5
-mxs_port,die_area_um2,16267.6
+mxs_port,cell_area_um2,6885.17
+mxs_port,core_area_um2,15877.9
+mxs_port,die_area_um2,16042
 mxs_port,excepted_endpoints,0
 mxs_port,exceptions,2
-mxs_port,hold_slack_ns,0.010092
+mxs_port,hold_slack_ns,0.011614
 mxs_port,period_ns,0.6667
-mxs_port,power_mw,129.765
-mxs_port,setup_slack_ns,0.017238
-mxs_port,synth_cells,35163
+mxs_port,power_mw,129.413
+mxs_port,setup_slack_ns,0.007912
+mxs_port,synth_cells,34852
 mxs_port,timed_endpoints,36352
-mxs_port,wire_length_um,393030
+mxs_port,wire_length_um,383515

@@ -21,44 +21,46 @@ above the partitions and the band of top logic along the north edge.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS at full size
-with no router violation, and the RTL is frozen (run record "RTL freeze",
-with three later changes, each made for a failing sign-off run). The
-partition meets timing at both corners and passed both whole sign-off runs
-on its current layout (SIGNOFF PASS, 28 checks passed in the run of its own
-and 27 in the run of `make signoff`, whose record check had nothing to
-judge). The top misses setup by
-12.5 ps at SS in the flow's report, on 73 endpoints (`up_req_flit` inputs
-into the lanes, staging-to-uplink and router-to-station paths), and meets
-hold (+0.7 ps). Its 5,184 link ports have no buffer of their own, because
-they run straight to the partitions' pins 2 um inside the die edge, which
-sign-off's electrical check fails. Flat timing and the budget table (exit
-criteria 1 and 2) are not met either. The testbench meets both latency
-bounds and the two-flit uplink rate (criterion 3), and catches sign-off's
-mutants at both levels. Its errors run writes soft errors into the
-register-file models at every code position of both queues. Every miss is listed in `signoff/pending` with its
-figure and cause, and the runs are in [runs/](runs/). At the top, sign-off's
-DRC check judges the M4 landings of the partition's macro grid vias without
-the black-box macros' pins, which it draws only in the partition's own run.
-That item stands in `signoff/pending` as a tool item, and `make
-macro-landings` stands in for it (all 3,000 landings lie on a supply pin).
+with no router violation, the partition is at the locked outline (782 rows,
+75.978 x 211.14 um, 16,042 um2), and the top buffers each of its 5,184 link
+ports in a strip of rows under the partitions. Both clock trees follow the
+clock tree plan of the specification: the partitions' registers stand within
+15 ps of the top's mean register arrival on the extracted wires, and the
+partition's port budgets carry that offset and the derate on the clock paths
+that the levels do not share. The routed repair also repairs hold in the
+shift mode. The run records "Clock plan, port budgets and shift hold", "Port
+buffer strip" and "Grid landings" give the runs.
 
-`make signoff` was run once on the layouts of commit 99ec34a (run record
-"Whole sign-off runs", section on commit ec432c3), with the build already
-current. The partition passed (SIGNOFF PASS, 27 checks passed). The top's run
-reached a verdict in every check for the first time: drc, slack and
-electrical are open on listed items, and levels failed on a stale partition
-run left in the build folder (it passed once that folder was removed). The
-top's IR drop is 2.06% on VDD and 1.70% on VSS. The own checks gave the
-figures below, and the hand-off views were built (19 files). A trial of an
-SLVT clock tree and a shift-mode hold pass (run record "Trial of an SLVT
-clock tree and a shift hold pass") cut the insertion delay by a third but
-showed that the link window alignment decides the top's timing; neither
-change is taken yet.
+On the layouts of commit 50e2b34 (built with `make route THREADS=8`):
+
+- The partition's whole sign-off run passed every check but two: ir (VSS
+  0.714% against 0.7%, at a macro clock buffer beside a leaf buffer of the
+  register tree) and record, whose recorded figures were of the old outline
+  and which this run wrote again with `--record`.
+- The top's runs of sign-off checks in groups (timing, drc, power and ir,
+  layout) are recorded in the run record "Whole sign-off runs". The top's IR
+  drop passed. The landings of the partition's macro grid are now 72 nm tall
+  and centred on the bars, and the drc check of an earlier top with them found
+  no M4.W.3 or M4.S.2 marker.
+- The top misses setup by 8.1 ps at SS in the flow's report (`up_req_flit`
+  into the lane registers, whose inputs carry hold buffers that cost twice as
+  much at SS as they give at FF).
+- Flat timing passes hold in both modes at SS (+16.8 ps) and FF (+5.3 ps)
+  and misses func setup at SS by 14.3 ps on the same lane inputs. 7,154 of
+  the 42,528 budget-table entries are negative (exit criteria 1 and 2 are
+  not met).
+
+The testbench meets both latency bounds and the two-flit uplink rate
+(criterion 3). Its errors run writes soft errors into the register-file
+models at every code position of both queues, which catches the top's mutant
+30. Every miss is listed in `signoff/pending` with its figure and cause.
+`make signoff` was not run as one command on these layouts, and no release
+was made.
 
 ## Targets and results
 
-Figures of commit 99ec34a (the last change to the layouts) unless another
-commit is named.
+Each figure names the commit whose layouts made it. Commit 50e2b34 is the
+last build whose layouts sign-off judged.
 
 | Target | Specification | Measured | Made by |
 |---|---|---|---|
@@ -70,20 +72,20 @@ commit is named.
 | Top cells of its own at synthesis | about 35,000 (estimate) | 71,291, because the merge staging is 8 ports x 8 slots x 320 bits in flops (20,480 of the top's 35,463 flops); the specification now plans 70,000 | sign-off size check, run of `make signoff` on commit ec432c3 |
 | Cells of the whole design as placed | about 300,000 (estimate) | 528,219 in the routed layouts (134,299 of the top's own and 8 x 49,240 in the partitions), because the top is twice its estimate and hold repair added 42,879 buffers at the top and 8,161 in each partition; 409,865 at placement | count of the routed and placed DEF of commit ec432c3, fillers and taps left out |
 | Router violations, partition / top | none | 0 / 0 | `make route` |
-| Setup at SS after routing, partition / top | no negative slack | +12.3 / -12.5 ps (sign-off: partition +17.2 ps, top -18.6 ps on 317 endpoints) | flow's final report on extracted wires; sign-off slack check |
-| Hold after routing, partition / top | no negative slack | +11.4 / +0.7 ps (sign-off: partition +10.1 ps; top func met, shift -17.1 ps at FF from `scan_in[32]`) | flow's final report on extracted wires; sign-off slack check |
-| Flat timing, both levels, func SS setup / func hold SS, FF / shift hold SS, FF | no negative slack | -18.4 / +16.2, -0.5 / +6.6, -18.5 ps | `make flat-timing` |
-| Flat slack against the partition budgets, all eight placements | none negative | 30,348 of 42,528 entries negative | `make budget-table` |
-| Clock latency at the top's registers, SS / FF | port registers within 30 ps of the mean (sign-off clocks check) | 658 to 703 ps / 381 to 428 ps | `make flat-timing` |
-| Partition utilization, routed | 64% | 62.9% on 76 x 214 um | `make targets` |
+| Setup at SS after routing, partition / top | no negative slack | +2.9 / -8.1 ps (sign-off: partition passed) | flow's final report on extracted wires, layouts of commit 50e2b34; sign-off slack check |
+| Hold after routing, partition / top | no negative slack | +11.9 / +5.1 ps, shift mode the same (sign-off: partition passed) | flow's final report on extracted wires, commit 50e2b34; sign-off slack check |
+| Flat timing, both levels, func SS setup / func hold SS, FF / shift hold SS, FF | no negative slack | -14.3 / +16.8, +5.3 / +16.8, +5.3 ps | `make flat-timing`, commit 50e2b34 |
+| Flat slack against the partition budgets, all eight placements | none negative | 7,154 of 42,528 entries negative | `make budget-table`, commit 50e2b34 |
+| Clock latency at the top's registers, SS / FF | the clock tree plan: mean at most 500 / 340 ps, partitions' registers within 15 / 10 ps of it | 476 to 543 ps, mean 506 / 318 to 387 ps, mean 347; partitions within 14.6 ps at SS on the routed repair's reading | `make flat-timing`, routed repair, commit 50e2b34 |
+| Partition utilization, routed | 64% | 63.4% (10,061 um2 of cells on the 15,878 um2 core of 75.978 x 211.14 um, die 16,042 um2 against the goal of 16,050) | flow's final report, floorplan check, commit 50e2b34 |
 | Channels between partitions | at most 12 um | 6.0 um | `make targets` |
-| SLVT share of cells, partition / top | at most 35% | 16.4% / 9.0% | `make targets` |
+| SLVT share of cells, partition / top | at most 35% | 13.5% / 12.4% | `make targets`, commit 50e2b34 |
 | Equivalence of the routed netlists with the RTL | proved | both levels equivalent | `make equivalence-final` in CI |
 | Scan shift through every chain of the routed netlists | every chain shifts | partition: 4 chains, 8,237 of 8,237 flops; top: 40 chains, 35,463 of 35,463 own flops | `make scan-shift` |
 | Four-state check, no unknown control output after reset | none unknown | none | `make xcheck` in CI |
 | Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 96.7% and 95% / 96.7% and 95% | sign-off mutant check, commit 4bf0cb8 (run record "Third mutant runs"); each survivor is explained there |
 | Coverage, top / partition | 90% of lines and branches | 100% and 97.3% / 100% and 98.2% | sign-off coverage check, commit 4bf0cb8; the assertion guards' counts have arms that a bench with clean resets never takes |
-| Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.51% VDD, 0.57% VSS / 2.06% VDD, 1.70% VSS | sign-off ir check, whole runs of `make signoff` |
+| Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.55% VDD, 0.71% VSS (fails) / 2.01% VDD, 1.71% VSS | sign-off ir check, commit 50e2b34 (partition whole run, top power and ir run) |
 
 ## Using the repository
 
