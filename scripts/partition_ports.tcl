@@ -11,16 +11,7 @@ if {[info commands set_thread_count] ne ""} {
 puts "partition ports: $mode mode at the $corner corner"
 
 # Read the corner's libraries
-source flow/settings/mxs_port.tcl
-set pvt [dict get {slow SS fast FF} $corner]
-foreach vt $vt_flavors {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_2*.lib*]] 0]
-  }
-}
-foreach master $macro_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
-}
+source scripts/read_libraries.tcl
 
 # Load the partition with its wires and its own constraints
 read_verilog $::env(PORT_NETLIST)
