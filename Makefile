@@ -85,7 +85,8 @@ test-flow: place check-floorplan check-floorplan-negative early route check-rout
 
 # Grid landings on the macros' supply pins
 # The top's DRC run does not draw the macros inside the partition, so it
-# judges these landings alone. This check stands in for it there.
+# judges these landings alone, and they must be legal on their own. This
+# check confirms that each still lies on a supply pin.
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 landings = $(PYTHON) scripts/macro_landings.py --gds $(BUILD)/mxs_port/final.gds $(addprefix --lef ,$(MACRO_LEFS))
 
