@@ -227,5 +227,5 @@ layout or sign-off run says whether that run has been made.
        macro's 0.096 um supply bar, and the M4.S.2 spacing is fixed at the
        cause that the markers' places show. The tool item is removed.
      - sign-off drc check of the top on the assembled GDS, and
-       ``make macro-landings`` (every landing on a supply pin); open until
-       a top layout with the new landings is run
+       ``make macro-landings`` (every landing on a supply pin); the top's
+       drc passed on the layouts of commit 50e2b34

@@ -50,6 +50,23 @@ The top's checks:
          drop/VDD 2.0144 % (at most 2.3), 14.1 mV at clkbuf_leaf_4__038149_ (305.154, 305.37)
          drop/VSS 1.7147 % (at most 2.3), 12 mV at output25772 (406.701, 307.8)
 
+The drc and layout runs were stopped by the machine's out-of-memory killer
+while CI ran beside them, and were run again alone:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3265 s
+   PASS  grid         7 of 7 items passed, 545 s
+   PASS  macros       7 of 7 items passed, 690 s
+   ERROR placement    3 of 4 items passed, 701 s
+         error legal: check_placement gave no verdict (vector range error, 882 >= 868)
+   PASS  routing      6 of 6 items passed, 1539 s
+
+The drc check finds no marker outside the stock rules, so the trimmed grid
+landings hold at the top and the tool row is removed. lvs, the clocks, sdc,
+constrained and exceptions audits and the levels check were not completed on
+these layouts.
+
 Setup misses by 7.8 ps on 18 endpoints, all ``up_req_flit`` inputs into the
 lane registers, where the previous run missed by 18.6 ps on 317. Hold passes
 in both modes at every corner, the shift hold from ``scan_in`` included. The

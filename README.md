@@ -37,11 +37,12 @@ On the layouts of commit 50e2b34 (built with `make route THREADS=8`):
   0.714% against 0.7%, at a macro clock buffer beside a leaf buffer of the
   register tree) and record, whose recorded figures were of the old outline
   and which this run wrote again with `--record`.
-- The top's runs of sign-off checks in groups (timing, drc, power and ir,
-  layout) are recorded in the run record "Whole sign-off runs". The top's IR
-  drop passed. The landings of the partition's macro grid are now 72 nm tall
-  and centred on the bars, and the drc check of an earlier top with them found
-  no M4.W.3 or M4.S.2 marker.
+- The top was judged by runs of its sign-off checks in groups (run record
+  "Whole sign-off runs"). Its slack check misses setup by 7.8 ps on 18
+  endpoints and passes hold in both modes, electrical finds every link port
+  buffered, and power and ir pass (2.01% VDD, 1.71% VSS). drc passes (no M4.W.3 or M4.S.2 marker; 465 of 2,325 windows, as the command samples), and routing, grid and macros pass; placement gives no verdict on its legal item (a tool item), and lvs was not run.
+- The landings of the partition's macro grid are now 72 nm tall and centred
+  on the bars. The tool item for the top's drc is removed.
 - The top misses setup by 8.1 ps at SS in the flow's report (`up_req_flit`
   into the lane registers, whose inputs carry hold buffers that cost twice as
   much at SS as they give at FF).
