@@ -31,8 +31,8 @@ without a credit is not specified, so your testbench must not make one.
 The flit outputs (``up_rsp_flit`` for each lane and ``dn_req_flit`` for each
 port) change only in a cycle in which their valid is high. While the valid is
 low, a flit output keeps the last flit sent on it, so the 320-bit buses do not
-toggle between transfers. Before the first flit after a reset the value of a
-flit output is not specified.
+toggle between transfers. From the fall of ``rst_n`` until the first flit
+after the reset, the value of a flit output is not specified.
 
 Top ports
 ---------
@@ -257,8 +257,8 @@ each request and does one of three things.
      - 4 to 7
      - Refused with error code 3.
 
-A configuration access whose attribute bits 63:52 are not all 0 is refused
-with error code 5.
+A configuration access of this switch (hops 0) whose attribute bits 63:52
+are not all 0 is refused with error code 5. A steered one passes unchanged.
 
 Steering
 ~~~~~~~~
@@ -353,9 +353,9 @@ What goes upward
 A complete response goes upward with its header unchanged except for two
 fields. The tag becomes the requester's tag, and poison is set if the switch
 found an uncorrectable error in a data word of the flit. Within one port,
-complete responses leave in the order in which their tags were allocated
-(oldest first), and the two flits of a read leave in index order, flit 0 in
-an earlier cycle than flit 1. Each flit can leave on either uplink lane.
+the oldest complete response leaves first, by tag allocation. A complete
+response does not wait for an older one that is not complete. The two flits
+of a read leave in index order, flit 0 in an earlier cycle than flit 1. Each flit can leave on either uplink lane.
 
 Responses made by the switch
 ----------------------------
@@ -389,6 +389,10 @@ and poison 0, and it carries the class and the tag of the request it answers.
    * - Code
      - Cause
      - Counted in
+   * - 0
+     - An error response from a link layer whose header was lost to an
+       uncorrectable error (see Memory errors).
+     - not counted
    * - 1
      - Port disabled, or not ready (in reset or in a link restart).
      - ``refused``
@@ -428,7 +432,8 @@ peer of the switch must keep to the same rule.
      - ``up_ready``
      - The switch holds 8 entries per lane. After ``up_ready`` rises it
        pulses ``up_req_credit[l]`` 8 times per lane, one per cycle, and then
-       once for each entry freed.
+       once for each entry freed. A request waiting at the head of its lane
+       holds its entry until it is admitted or refused.
    * - switch to fabric, responses
      - ``up_ready``
      - After each rise of ``up_ready`` the fabric grants its initial credits
@@ -464,10 +469,10 @@ Reset
 -----
 
 Hold ``rst_n`` low for at least 4 cycles with ``clk`` running. The reset
-passes a two-stage synchronizer and a pipelined reset tree, so ``up_ready``
-and ``dn_ready`` fall a few cycles after ``rst_n`` falls and rise a few cycles
-after it rises. Your testbench must wait for the readies and not for a fixed
-number of cycles.
+passes a two-stage synchronizer and a pipelined reset tree. ``up_ready`` and
+``dn_ready`` fall 6 to 7 cycles after ``rst_n`` falls. ``dn_ready`` rises 21
+to 22 cycles and ``up_ready`` 24 to 25 cycles after ``rst_n`` rises. Your
+testbench must wait for the readies and not for a fixed number of cycles.
 
 A reset of the switch alone, with the fabric and the link layers running, has
 the following effect:
@@ -549,20 +554,20 @@ register value zero extended in the same bits.
      - ``counter[p][k]``
      - 15:0
      - 0
-     - Error counter k of port p, k from 0 to 6. A write clears it.
+     - Error counter k of port p, k from 0 to 6.
    * - 0x60
      - ``refused``
      - 15:0
      - 0
-     - Requests refused with codes 1 to 3. A write clears it.
+     - Requests refused with codes 1 to 3.
 
 Any other address is refused with error code 5, including 0x04 to 0x07 and
 the addresses with k equal to 7. A write is checked against the whole 32-bit
 value. A value outside the register's range (an injection word of 6 or 7
 included), or with a bit set above its field, is refused with code 5 and
-changes nothing. A write of any value to a
-counter clears it. A read of an injection register returns the last value
-accepted.
+changes nothing. A write of any value to a counter or to ``refused`` clears
+it and is never refused. A read of an injection register returns the last
+value accepted.
 
 .. list-table::
    :header-rows: 1
@@ -623,9 +628,11 @@ Link restart
 
 A port is restarted when its ``port_enable`` bit changes from 0 to 1. From the
 write that sets the bit until the restart ends, the port's ``up_ready`` inside
-the switch is low, so requests for the port are refused with code 1, and the
-port sends no more requests to its link layer. The restart goes through these
-steps:
+the switch is low, so requests for the port are refused with code 1. Requests
+that the port has already taken from its egress queue still go to the link
+layer, at most 3 cycles after the write's answer leaves. After that the port
+sends nothing to its link layer until the restart ends. The restart goes
+through these steps:
 
 1. The port waits until no tag is active (each tag is free or quarantined),
    every complete response of the port has left the switch, and the merge has
@@ -635,17 +642,23 @@ steps:
    answer for them, so their requesters' own timeouts answer them), drops its
    link credits, and frees all quarantined tags with their generations
    advanced.
-3. ``dn_ready[p]`` rises, the link layer grants its initial credits and the
-   switch its 8 response credits, as after a reset, and requests for the port
-   are admitted again.
+3. ``dn_ready[p]`` rises, and the link layer grants its initial credits and
+   the switch its 8 response credits, as after a reset. Requests for the port
+   that arrive from the cycle after ``dn_ready[p]`` rises are admitted again.
+   One that arrives earlier, or reaches the head of its lane earlier, is
+   refused with code 1.
 
-The wait in step 1 ends at the latest one tag timeout after the restart
-starts, because active tags either complete or time out, and no new tag is
-taken. The link layer must act on a fall of ``dn_ready[p]`` within 8 cycles.
+The port's active tags complete or time out at the latest 16T + 32 cycles
+after the restart starts (T is ``tag_timeout``), because no new tag is taken.
+Step 1 then waits until the port's remaining response flits have left, each
+within the arbiter's bound (see Ordering). There are at most 2 x TAGS + 14 of
+them (two per tag, six in the skid buffer and eight staged). The link layer
+must act on a fall of ``dn_ready[p]`` within 8 cycles.
 
 A further 0-to-1 change of the bit during a restart is ignored. Clearing the
 bit during the restart does not cancel it. A restart does not touch the
-configuration registers or the counters.
+configuration registers or the counters. An injection that is armed and has
+not hit stays armed through a restart.
 
 Tag timeout and quarantine
 --------------------------
@@ -706,7 +719,9 @@ depends on the queue and the word.
      - 0 or 1
      - The header is rebuilt from the tag: expected opcode, flit index and
        last, the request's class and the requester's tag, hops 0, path 0,
-       attributes 0 and poison 1. The data goes up as read.
+       attributes 0 and poison 1. The data goes up as read. For a tag
+       completed by an error response, the rebuilt header has opcode 6, flit
+       index 0, last 1 and attributes 0, so its error code reads 0.
    * - reorder buffer
      - 2 to 5
      - The flit goes up with poison set and its data as read.
@@ -742,7 +757,7 @@ Ordering
    * - requests of different lanes, classes or ports
      - Not specified.
    * - complete responses of one port
-     - Oldest tag allocation first.
+     - Oldest complete first, by tag allocation.
    * - the two flits of one response
      - Flit 0 in an earlier cycle than flit 1.
    * - responses of different ports
@@ -754,10 +769,12 @@ The uplink arbiter serves nine requesters, the eight ports and the switch's
 own responses, by weight. It grants at most two flits per cycle, to two
 different requesters, each on a lane that holds a credit. A port sends at
 most one flit per cycle, and which lane a flit takes is not specified.
-While the fabric keeps returning credits, each requester with a flit waiting
-is granted within 2 S cycles, where S is the sum of the nine weights (18
-cycles at the reset weights). The exact grant order is not specified and
-your testbench must not check it.
+Each requester with a flit waiting is granted before the others have been
+granted 4 S flits, so within 2 S cycles while both lanes hold credits, where
+S is the sum of the nine weights (18 cycles at the reset weights). While
+every requester has flits waiting, each gets a share of the grants in
+proportion to its weight, up to one flit per cycle. The exact grant order is
+not specified and your testbench must not check it.
 
 Latency and throughput
 ----------------------

@@ -170,14 +170,19 @@ meaning as the top's ports of the same names for one port.
 Inside the switch the credit rule of the interface document applies as well.
 The merge grants its 8 staging slots to a partition as pulses on
 ``up_rsp_credit`` after each rise of that partition's ``up_ready``, and one
-more for each slot freed. The router keeps an occupancy count per port and
+more for each slot freed. Once begun, the merge's 8 initial pulses continue
+even if the partition's ``up_ready`` falls again, because step 1 of a link
+restart waits for all 8. The router keeps an occupancy count per port and
 class, holds it at zero while the partition's ``up_ready`` is low, and
 decrements it on each ``up_req_credit`` pulse. The top raises its own
 ``up_ready`` once it is out of reset and all eight partitions have raised
 theirs since the reset.
 
-A partition starts a link restart when ``cfg_port_enable`` rises. It lowers
-``up_ready`` at once, so the router refuses requests for the port and holds
+A partition starts a link restart when ``cfg_port_enable`` rises while it is
+running, and ignores a rise during a restart. The router holds the port out
+of use for 4 cycles after a rise of its ``port_enable`` bit, the time in which
+a restart that the partition begins lowers ``up_ready`` at the router, and
+then follows that ``up_ready``. A partition lowers ``up_ready`` at once, so the router refuses requests for the port and holds
 its counts at zero, and its egress scheduler stops. It then waits until no tag
 is active, its read pipeline and skid buffer are empty, and all 8 merge
 credits are back. The merge keeps taking the port's flits and returning
@@ -398,9 +403,10 @@ modes.
 ``rst_n`` is asynchronous and active low. It passes the two-flop synchronizer
 in ``mxs_reset_sync`` and a pipelined reset tree, so all registers are reset
 synchronously while the clock runs. Each partition takes its branch of the
-tree on its own ``rst_n`` port as a synchronous reset. Partitions on longer
-branches leave reset a few cycles after the top, which is why the router
-admits nothing for a partition until that partition's ``up_ready`` is high.
+tree on its own ``rst_n`` port as a synchronous reset. Every leaf of the
+tree is one stage below its root, so all units leave reset in the same cycle.
+The router admits nothing for a partition until that partition's
+``up_ready`` has risen after its 16 low cycles.
 
 Full scan uses the ASAP7 ``SDFH`` flops, swapped in and stitched by the flow.
 Each partition has four chains and the top has eight, and each chain stays
@@ -731,8 +737,8 @@ Every link pin has a port buffer at the top, placed in a strip of rows
 between the south die edge and the partitions, right under the partition pin
 that it serves. Sign-off's electrical check asks for a buffer or a pad
 between every port and the logic behind it, and the partition's link budgets
-already count one (a BUFx2 with 4 fF and 2 um of wire, 38 ps at SS, in the
-partition's view constraints).
+already count one (``BUFx2_ASAP7_75t_SL`` and 2 um of wire, 20 ps at SS, as
+in "Port budgets" and the partition's view constraints).
 
 The strip takes the height that the partition gave up when it shrank to the
 die-area goal, so the partitions' north edge, and with it the band, stays
@@ -760,7 +766,7 @@ where it was.
        half outside the die, and the 2.16 um halo under the partitions
      - 10 (0.27 to 2.97 um)
    * - buffers, 648 a port
-     - 5,184 ``BUFx2_ASAP7_75t_L``
+     - 5,184 ``BUFx2_ASAP7_75t_SL``
    * - buffer area, 0.27 x 0.27 um each
      - 378 um2, 47 um2 a slice
    * - rows used, in turn along the pins
@@ -780,8 +786,8 @@ with both of its nets, so that placement and repair keep it as the budget
 counts it. No cell of the top but the taps may enter the strip. A link then
 has up to about 3 um of wire from the die pin to the buffer and 5 um from the
 buffer to the partition pin, mostly straight up its pin's M5 column. That is
-about 3 um more than the budget's 2 um, or about 0.5 fF, which costs the BUFx2
-about 1 ps.
+about 3 um more than the budget's 2 um, or about 0.5 fF, which costs the
+buffer at most about 1 ps.
 
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
