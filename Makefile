@@ -63,18 +63,34 @@ early: $(BUILD)/mxs_port/6_place.odb $(BUILD)/erinome_mxs/6_place.odb
 	signoff run signoff/mxs_port.toml --early $(BUILD)/mxs_port/6_place.def --out $(SIGNOFF_OUT)/mxs_port.early
 	signoff run signoff/erinome_mxs.toml --early $(BUILD)/erinome_mxs/6_place.def --out $(SIGNOFF_OUT)/erinome_mxs.early
 
-# Routed levels: no router violation, and negative slack only where signoff/pending lists it
+# Routed levels: no router violation, and negative slack only within a row of signoff/pending
+# that names its check, mode and corner
 .PHONY: check-route check-route-negative check-floorplan-routed
 check-route: route
 	$(PYTHON) scripts/check_route.py --build $(BUILD) --pending signoff/pending $(LEVELS)
 
+# Run the route check on a bad case: it must fail, and on the item that the case spoils.
+# Arguments: case folder, open items, expected message.
+ROUTE_CASES := tests/cases/route
+define route_negative
+	@echo "== $(1) under $(2) must fail"
+	@if $(PYTHON) scripts/check_route.py --build $(ROUTE_CASES)/$(1) --pending $(ROUTE_CASES)/$(2) erinome_mxs \
+	  > $(BUILD)/checks/route/$(1)-$(basename $(2)).log 2>&1; then cat $(BUILD)/checks/route/$(1)-$(basename $(2)).log; \
+	  echo "$@: FAIL, the check passed $(1) under $(2)"; exit 1; fi
+	@cat $(BUILD)/checks/route/$(1)-$(basename $(2)).log
+	$(call negative_verdict,$(BUILD)/checks/route/$(1)-$(basename $(2)).log,$(3),$(1) under $(2))
+endef
+
 check-route-negative:
 	@mkdir -p $(BUILD)/checks/route
-	@if $(PYTHON) scripts/check_route.py --build tests/cases/route --pending tests/cases/route/pending erinome_mxs \
-	  > $(BUILD)/checks/route/negative.log 2>&1; then cat $(BUILD)/checks/route/negative.log; \
-	  echo "$@: FAIL, the check passed a hold miss that nothing lists"; exit 1; fi
-	@cat $(BUILD)/checks/route/negative.log
-	$(call negative_verdict,$(BUILD)/checks/route/negative.log,FAIL. negative hold slack that the open items do not list,tests/cases/route)
+	$(call route_negative,unlisted_hold,no_slack_row.pending,FAIL. hold/func/FF WNS -3.500 ps.* which no open item names)
+	$(call route_negative,wide_misses,bare_slack_row.pending,FAIL. setup/func/SS WNS -8.100 ps.* which no open item names)
+	$(call route_negative,wide_misses,setup_row.pending,FAIL. hold/func/FF WNS -60.000 ps.* which no open item names)
+	$(call route_negative,shift_hold,setup_row.pending,FAIL. hold/shift/FF WNS -12.400 ps.* which no open item names)
+	$(call route_negative,setup_beyond_row,setup_row.pending,FAIL. setup/func/SS WNS -15.200 ps is worse than the -8.1 ps)
+	$(call route_negative,setup_within_row,setup_row_without_figure.pending,FAIL. erinome_mxs:slack:setup/func/SS names setup/func/SS but gives no)
+	@echo "== setup_within_row under setup_row.pending must pass"
+	@$(PYTHON) scripts/check_route.py --build $(ROUTE_CASES)/setup_within_row --pending $(ROUTE_CASES)/setup_row.pending erinome_mxs
 
 # The routed partition against the utilization target
 check-floorplan-routed: route-port

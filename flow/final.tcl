@@ -62,18 +62,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_latency -include_internal_latency -digits 1
 report_clock_skew -include_internal_latency -digits 1
 
-# Write the figures that the route check reads
-set results [open [file dirname $final]/final_results.txt w]
-puts $results "router_violations $violations"
-puts $results "setup_wns_ps [sta::format_time [sta::worst_slack_cmd max] 3]"
-puts $results "setup_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 3]"
-puts $results "hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 3]"
-puts $results "hold_tns_ps [sta::format_time [sta::total_negative_slack_cmd min] 3]"
-close $results
-
 # Report the scan_en tree without its case analysis
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 [get_ports scan_en]
 
 # Report the cells
 report_design_area
@@ -90,3 +82,30 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "== %d of %d cells are SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+# Write the figures that the route check reads
+# Each line is named by check, mode and corner, as sign-off names its slack items.
+set results [open [file dirname $final]/final_results.txt w]
+puts $results "router_violations $violations"
+proc write_slack {results mode} {
+  foreach scene [get_scenes] {
+    set corner [dict get {slow SS typical TT fast FF} [get_name $scene]]
+    foreach {check side} {setup max hold min} {
+      set wns [sta::format_time [sta::worst_slack_scene $scene $side] 3]
+      set tns [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 3]
+      puts $results "${check}_${mode}_${corner}_wns_ps $wns"
+      puts $results "${check}_${mode}_${corner}_tns_ps $tns"
+      puts "== $mode $check at $corner: WNS $wns ps, TNS $tns ps"
+    }
+  }
+}
+write_slack $results func
+
+# Time the shift mode on the same wires
+# set_mode drops every functional constraint, so this step comes last.
+set_mode shift
+read_sdc constraints/$design.shift.sdc
+set_propagated_clock [all_clocks]
+report_stage_timing
+write_slack $results shift
+close $results

@@ -103,9 +103,12 @@ It runs sign-off's lock, design, testbench and mutant checks on both levels,
 then synthesis, placement, clock trees, routing and the routed repair of both
 levels at full size, the floorplan check on the placed levels and on the
 routed partition with its negative cases, sign-off's early checks on each
-placed layout, the route check (no router violation, and negative slack only
-where `signoff/pending` lists it) with its negative case, the equivalence of
-both routed netlists with the RTL, and the four-state reset check.
+placed layout, the route check with its negative cases, the equivalence of
+both routed netlists with the RTL, and the four-state reset check. The route
+check allows no router violation, and a negative setup or hold figure of
+either mode at SS or FF only under a row of `signoff/pending` that names its
+check, mode and corner (`erinome_mxs:slack:setup/func/SS`) with a figure that
+it does not exceed.
 
 Other targets:
 
