@@ -83,9 +83,10 @@ $(PORT_PNR)/10_eco.odb: $(PORT_PNR)/9_route.odb \
 	$(call pnr_stage,mxs_port,flow/eco.tcl,$(PORT_SDC))
 
 # The final stage writes the layout and the netlist itself, ahead of the
-# extraction, and then the parasitics and the reports.
+# extraction, and then the parasitics and the reports. It times the shift
+# mode from that mode's constraints as well.
 $(PORT_PNR)/final.odb: $(PORT_PNR)/10_eco.odb \
-    $(call content,port-final,flow/final.tcl $(PORT_INPUTS))
+    $(call content,port-final,flow/final.tcl $(PORT_INPUTS) constraints/mxs_port.shift.sdc constraints/mxs_port.shift.views.sdc)
 	$(call pnr_run,mxs_port,flow/final.tcl,$(PORT_SDC),slow fast,$@)
 
 $(PORT_PNR)/final.def $(PORT_PNR)/final.v $(PORT_PNR)/final.spef: $(PORT_PNR)/final.odb ;
@@ -151,7 +152,7 @@ $(TOP_PNR)/10_eco.odb: $(TOP_PNR)/9_route.odb \
 	$(call pnr_stage,erinome_mxs,flow/eco.tcl,$(TOP_SDC))
 
 $(TOP_PNR)/final.odb: $(TOP_PNR)/10_eco.odb \
-    $(call content,top-final,flow/final.tcl $(TOP_INPUTS))
+    $(call content,top-final,flow/final.tcl $(TOP_INPUTS) constraints/erinome_mxs.shift.sdc)
 	$(call pnr_run,erinome_mxs,flow/final.tcl,$(TOP_SDC),slow fast,$@)
 
 $(TOP_PNR)/final.def $(TOP_PNR)/final.v $(TOP_PNR)/final.spef: $(TOP_PNR)/final.odb ;
