@@ -45,3 +45,5 @@ clock-plan-2,2026-12-23,74b09cb,erinome_mxs,routed and extracted,0.0,0,6.2,,0,15
 clock-plan-3,2026-12-23,9710237,erinome_mxs,routed and extracted,0.0,0,6.2,,0,150445,129710,chains trimmed after routing; partition offsets within 14.4 ps at SS; flat func SS setup -6.5 ps at up_ready; 6296 negative budget entries
 clock-plan-3,2026-12-23,9710237,mxs_port,routed and extracted,2.5,0,10.3,,0,10118,49087,782 rows at 64%; SLVT tree; budgets of the clock plan
 port-strip,2026-12-23,7b34cca+align-through-buffers,erinome_mxs,routed and extracted,-11.1,-296,-16.6,,0,151823,146352,a port buffer for each of the 5184 link pins in a strip of 10 rows under the partitions; sign-off port_buffers passes; hold misses on the link inputs of u_port0 after the clock alignment; alignment step changed in the working tree only
+route-check-modes,2026-12-23,1187110,erinome_mxs,final stage alone,-8.1,-38,5.1,,0,,,func and shift at SS and FF; worst shift hold +5.3 ps at FF; route check passes under erinome_mxs:slack:setup/func/SS
+route-check-modes,2026-12-23,1187110,mxs_port,final stage alone,2.9,0,11.9,,0,,,func and shift at SS and FF; worst shift hold +11.9 ps at FF
