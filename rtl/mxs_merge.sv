@@ -88,8 +88,10 @@ module mxs_merge
     );
 
 
-    // Keep returning credits while the partition is not ready, because a
-    // link restart waits for all of them; grant a fresh 8 at every rise.
+    // Grant a fresh 8 at every rise of the partition's ready, and pulse all
+    // of them even if the ready falls again, because a link restart waits
+    // for all 8. A restart cannot end while any is owed, so none is left
+    // over at the next rise.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         port_ready_q <= 1'b0;
@@ -97,10 +99,10 @@ module mxs_merge
         staging_credit[port] <= 1'b0;
       end else begin
         port_ready_q <= port_ready[port];
-        staging_credit[port] <= granted[port] || (port_ready[port] && credit_owed != '0);
+        staging_credit[port] <= granted[port] || credit_owed != '0;
         if (port_ready[port] && !port_ready_q) begin
           credit_owed <= FILL_BITS'(STAGING_DEPTH);
-        end else if (port_ready[port] && !granted[port] && credit_owed != '0) begin
+        end else if (!granted[port] && credit_owed != '0) begin
           credit_owed <= credit_owed - FILL_BITS'(1);
         end
       end
@@ -256,10 +258,15 @@ module mxs_merge
   end
 
   // Weighted rounds. A requester with quota left is served first. When none
-  // that asks has quota, every quota is reloaded from its weight.
+  // that asks has quota, every quota is reloaded from its weight, less the
+  // grants that it took without quota in the round before.
   logic [REQUESTERS-1:0][QUOTA_BITS-1:0] quota;
   logic [REQUESTERS-1:0][QUOTA_BITS-1:0] quota_now;
   logic [REQUESTERS-1:0][QUOTA_BITS-1:0] weight;
+  logic [REQUESTERS-1:0][QUOTA_BITS-1:0] debt;
+  logic [REQUESTERS-1:0][QUOTA_BITS-1:0] debt_next;
+  logic [REQUESTERS-1:0][QUOTA_BITS-1:0] fresh;
+  logic [REQUESTERS-1:0]                 spare;
   logic                                  reload;
   logic [REQUESTERS-1:0]                 request_next;
   logic [REQUESTERS-1:0]                 quota_left;
@@ -288,13 +295,14 @@ module mxs_merge
 
   // A round that ends reloads the quotas in the next cycle, so the end of
   // the decision path drives one flag and not every quota.
-  assign quota_now = reload ? weight : quota;
+  assign quota_now = reload ? fresh : quota;
 
   for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_quota
     logic weight_left;
     logic held_left;
 
-    assign weight_left = weight[requester] >= QUOTA_BITS'(2) || (weight[requester] == QUOTA_BITS'(1) && !pregranted[requester]);
+    assign spare[requester] = pregranted[requester] && quota_now[requester] == '0;
+    assign weight_left = fresh[requester] >= QUOTA_BITS'(2) || (fresh[requester] == QUOTA_BITS'(1) && !pregranted[requester]);
     assign held_left = quota[requester] >= QUOTA_BITS'(2) || (quota[requester] == QUOTA_BITS'(1) && !pregranted[requester]);
     assign quota_left[requester] = reload ? weight_left : held_left;
   end
@@ -331,6 +339,21 @@ module mxs_merge
     end
   end
 
+  // Charge a spare grant to the next round. A reload charges at most the
+  // weight, so a requester sits out at most one round. The next reload
+  // value is registered to keep the subtraction off the decision path.
+  always_comb begin
+    for (int requester = 0; requester < REQUESTERS; requester++) begin
+      if (reload) begin
+        debt_next[requester] = QUOTA_BITS'(spare[requester]);
+      end else if (spare[requester] && debt[requester] != '1) begin
+        debt_next[requester] = debt[requester] + QUOTA_BITS'(1);
+      end else begin
+        debt_next[requester] = debt[requester];
+      end
+    end
+  end
+
   // The turn moves a cycle after the grant, from the registered pregrant,
   // to keep the mask off the end of the decision path.
   assign outside_taken = !pool_several && !round_over && |(pregrant_next[1] & outside);
@@ -339,6 +362,8 @@ module mxs_merge
     if (!rst_n) begin
       pregrant <= '0;
       quota <= '0;
+      debt <= '0;
+      fresh <= '0;
       reload <= 1'b1;
       outside_mask <= '1;
       outside_granted <= 1'b0;
@@ -357,6 +382,11 @@ module mxs_merge
         end else begin
           quota[requester] <= quota_now[requester];
         end
+      end
+
+      debt <= debt_next;
+      for (int requester = 0; requester < REQUESTERS; requester++) begin
+        fresh[requester] <= weight[requester] > debt_next[requester] ? weight[requester] - debt_next[requester] : '0;
       end
     end
   end

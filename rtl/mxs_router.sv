@@ -54,14 +54,23 @@ module mxs_router
   logic [PORTS-1:0]              ready_seen;
   logic [PORTS-1:0][CLASSES-1:0] credit_back;
   logic [PORTS-1:0]              enable_before;
-  logic [PORTS-1:0]              restart_pending;
+  logic [PORTS-1:0][1:0]         restart_window;
+  logic [PORTS-1:0]              enable_rise;
   logic [PORTS-1:0]              restart_next;
   logic [PORTS-1:0]              usable;
   logic [PORTS-1:0]              usable_next;
 
-  // A port is out of use from the write that sets its enable bit until its
-  // partition has dropped up_ready for the link restart and raised it again.
-  assign restart_next = (port_enable & ~enable_before) | (restart_pending & ~(ready_seen & ~port_ready));
+  // Keep a port out of use for four cycles from a rise of its enable bit.
+  // The partition sees the rise two cycles later and restarts only if it is
+  // running then, and a restart that it begins lowers port_ready here in the
+  // fourth cycle. From then on port_ready alone shows whether a restart runs,
+  // so a rise that the partition ignores during a restart leaves no trace.
+  assign enable_rise = port_enable & ~enable_before;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_restart
+    assign restart_next[port] = enable_rise[port] || restart_window[port] != 2'd0;
+  end
+
   assign usable_next = port_enable & port_ready & ~restart_next;
 
   always_ff @(posedge clk) begin
@@ -69,13 +78,19 @@ module mxs_router
       ready_seen <= '0;
       credit_back <= '0;
       enable_before <= '1;
-      restart_pending <= '0;
+      restart_window <= '0;
       usable <= '0;
     end else begin
       ready_seen <= port_ready;
       credit_back <= port_credit;
       enable_before <= port_enable;
-      restart_pending <= restart_next;
+      for (int port = 0; port < PORTS; port++) begin
+        if (enable_rise[port]) begin
+          restart_window[port] <= 2'd3;
+        end else if (restart_window[port] != 2'd0) begin
+          restart_window[port] <= restart_window[port] - 2'd1;
+        end
+      end
       usable <= usable_next;
     end
   end
