@@ -63,7 +63,10 @@
       "+test=ordering",
       "+test=config",
       "+test=restart",
-      "+test=window"
+      "+test=window",
+      "+test=restart_rise",
+      "+test=restart_back",
+      "+test=fairness"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2266,6 +2266,307 @@ module erinome_mxs_tb;
     busy_sweep();
   endtask
 
+  // Write port_enable with one bit set or cleared, without waiting for the answer
+  function automatic mxs_request enable_write(int port, bit on);
+    int value = 'hFF;
+    value[port] = on;
+    return config_access(0, OP_CONFIG_WRITE, REG_PORT_ENABLE, value);
+  endfunction
+
+  task automatic configure_enable(int port, bit on);
+    int value = 'hFF;
+    value[port] = on;
+    configure(0, REG_PORT_ENABLE, value);
+  endtask
+
+  task automatic wait_ready_fall(int port, int restarts_before, string what);
+    int start = cycle;
+    while (scoreboard.restart_fall_cycle[port] < 0 && scoreboard.restarts[port] == restarts_before &&
+           cycle - start < 400) @(posedge clk);
+    if (scoreboard.restart_fall_cycle[port] < 0) begin
+      fail($sformatf("%s: dn_ready did not fall within 400 cycles", what));
+      finish_run();
+    end
+  endtask
+
+  // Reads and writes for a port after its restart must all reach the link
+  task automatic check_admitted(int port, string what, output bit working);
+    mxs_request requests[$];
+    int admitted = 0;
+    for (int i = 0; i < 6; i++)
+      if (i < 4) requests.push_back(read(i % LANES, port, (i + port) % CLASSES));
+      else requests.push_back(write(i % LANES, port, (i + port) % CLASSES));
+    wait_all_done(requests, 400, what);
+    foreach (requests[i])
+      if (requests[i].seen_downstream) admitted++;
+    note($sformatf("%s: %0d of %0d requests admitted after the restart", what, admitted, requests.size()));
+    working = admitted == requests.size();
+    if (!working)
+      fail($sformatf("%s: port %0d admitted %0d of %0d requests after its restart", what, port, admitted,
+                     requests.size()));
+  endtask
+
+  // A further 0-to-1 change of a port_enable bit during the restart of that
+  // port must be ignored, and the port must admit requests once it is over.
+  task automatic rise_during_restart(int port, int variant, output bit working);
+    string kinds[4] = '{"0 and 1 again while step 1 waits", "0 and 1 again in the low cycles",
+                        "0 while step 1 waits and 1 in the low cycles", "0, 1, 0 and 1 back to back"};
+    string what = $sformatf("restart_rise: port %0d, %s", port, kinds[variant]);
+    int restarts_before = scoreboard.restarts[port];
+    int base = link[port].received;
+    int delay = 2 * (port % 3);
+    int fall;
+    mxs_request probe;
+    mxs_request last;
+
+    note(what);
+
+    // Hold four writes on the link so that step 1 waits
+    if (variant != 3) begin
+      link[port].hold_requests = 4;
+      for (int i = 0; i < 4; i++) void'(write(i % LANES, port, i % CLASSES));
+      wait_received(port, base + 4, 400, what);
+    end
+
+    // Start the restart
+    if (variant == 3) begin
+      void'(enable_write(port, 0));
+      void'(enable_write(port, 1));
+      void'(enable_write(port, 0));
+      last = enable_write(port, 1);
+      wait_done(last, 600, what);
+    end else begin
+      configure_enable(port, 0);
+      configure_enable(port, 1);
+
+      // Change the bit again while step 1 waits, and probe the port
+      wait_cycles(20);
+      probe = read(1, port, port % CLASSES);
+      if (variant == 0) begin
+        configure_enable(port, 0);
+        configure_enable(port, 1);
+      end else if (variant == 2) begin
+        configure_enable(port, 0);
+      end
+      wait_done(probe, 200, what);
+      if (scoreboard.restart_fall_cycle[port] >= 0 || scoreboard.restarts[port] != restarts_before)
+        fail($sformatf("%s: dn_ready fell while four writes were still on the link", what));
+
+      // Answer the writes so that step 1 ends
+      link[port].release_held();
+    end
+
+    // Change the bit again once dn_ready is low
+    if (variant == 1 || variant == 2) begin
+      wait_ready_fall(port, restarts_before, what);
+      fall = scoreboard.restart_fall_cycle[port];
+      wait_cycles(delay);
+      if (variant == 1) void'(enable_write(port, 0));
+      last = enable_write(port, 1);
+      wait_done(last, 600, what);
+      note($sformatf("%s: the last write went out %0d cycles after dn_ready fell", what, last.sent_cycle - fall));
+    end
+
+    // Check for exactly one restart and a working port
+    wait_restart(port, restarts_before);
+    wait_cycles(100);
+    if (scoreboard.restarts[port] != restarts_before + 1 || scoreboard.restart_fall_cycle[port] >= 0)
+      fail($sformatf("%s: %0d restarts, expected exactly 1", what,
+                     scoreboard.restarts[port] - restarts_before + (scoreboard.restart_fall_cycle[port] >= 0)));
+    check_register(0, REG_PORT_ENABLE);
+    check_admitted(port, what, working);
+  endtask
+
+  // Run each variant on two ports per round, rotating over four rounds so
+  // that every port sees all four. A port that no longer admits requests
+  // sits out the later rounds.
+  task automatic run_restart_rise();
+    bit working[PORTS];
+    int closed = 0;
+    for (int p = 0; p < PORTS; p++) working[p] = 1;
+    for (int round = 0; round < 4; round++)
+      for (int p = 0; p < PORTS; p++)
+        if (working[p]) rise_during_restart(p, (p / 2 + round) % 4, working[p]);
+    for (int p = 0; p < PORTS; p++) closed += !working[p];
+    note($sformatf("restart_rise: %0d ports stopped admitting requests", closed));
+  endtask
+
+  // A restart begun a few cycles after the end of one in which the bit was
+  // cleared must end within the bound, and the port must work afterwards.
+  task automatic restart_after_end(int port, int offset, bit clear_at_fall, output bit working);
+    string what = $sformatf("restart_back: port %0d, write in cycle R+%0d", port, offset);
+    int restarts_before = scoreboard.restarts[port];
+    int bound = 16 * model.tag_timeout + 32 + RESTART_CYCLES + 32;
+    int rise;
+    int start;
+    mxs_request on;
+
+    note($sformatf("%s, bit cleared %s", what, clear_at_fall ? "once dn_ready is low" : "right behind the set"));
+
+    // Restart the port and clear its bit during the restart
+    configure_enable(port, 0);
+    on = enable_write(port, 1);
+    if (clear_at_fall) wait_ready_fall(port, restarts_before, what);
+    void'(enable_write(port, 0));
+
+    // Find cycle R, the first with dn_ready high again
+    start = cycle;
+    while (scoreboard.restarts[port] == restarts_before && cycle - start < 400) @(posedge clk);
+    if (scoreboard.restarts[port] == restarts_before) begin
+      fail($sformatf("%s: the first restart did not end within 400 cycles", what));
+      finish_run();
+    end
+    rise = cycle - 1;
+    wait_cycles(offset - 1);
+    on = enable_write(port, 1);
+    wait_done(on, 600, what);
+    if (on.sent_cycle != rise + offset)
+      fail($sformatf("%s: bench sent the write in cycle R+%0d", what, on.sent_cycle - rise));
+
+    // Wait for the new restart to end
+    while (scoreboard.restarts[port] == restarts_before + 1 && cycle - on.sent_cycle < bound) @(posedge clk);
+    if (scoreboard.restarts[port] == restarts_before + 1) begin
+      fail($sformatf("%s: the restart did not end within %0d cycles, dn_ready %s", what, bound,
+                     scoreboard.restart_fall_cycle[port] >= 0 ? "still low" : "never fell"));
+      working = 0;
+      return;
+    end
+    note($sformatf("%s: restart over %0d cycles after the write", what, cycle - on.sent_cycle));
+
+    // Check the register and the port
+    wait_cycles(8);
+    check_register(0, REG_PORT_ENABLE);
+    check_admitted(port, what, working);
+  endtask
+
+  // Sweep the write from R+1 to R+8 over ports 0 to 7, then back from R+8
+  // to R+1 with the bit cleared right behind the set
+  task automatic run_restart_back();
+    bit working[PORTS];
+    int closed = 0;
+    for (int p = 0; p < PORTS; p++) working[p] = 1;
+    for (int p = 0; p < PORTS; p++) restart_after_end(p, p + 1, 1, working[p]);
+    for (int p = 0; p < PORTS; p++)
+      if (working[p]) restart_after_end(p, PORTS - p, 0, working[p]);
+    for (int p = 0; p < PORTS; p++) closed += !working[p];
+    note($sformatf("restart_back: %0d ports stopped admitting requests", closed));
+  endtask
+
+  // Open requests that the fairness run made
+  mxs_request requester_open[$];
+
+  // Keep 24 reads open on every port and 6 configuration reads at the
+  // switch, so that all nine requesters always have flits for the uplink.
+  // Six answers stay below the switch's own answer queue, so no
+  // configuration read blocks its lane.
+  task automatic keep_requesters(int cycles);
+    repeat (cycles) begin
+      int open[PORTS + 1];
+      mxs_request kept[$];
+
+      @(posedge clk);
+
+      // Count the open requests of each requester, the switch last
+      foreach (open[r]) open[r] = 0;
+      kept.delete();
+      foreach (requester_open[i])
+        if (!requester_open[i].done) begin
+          mxs_request request = requester_open[i];
+          kept.push_back(request);
+          if (request.flit[2:0] == OP_CONFIG_READ) open[PORTS]++;
+          else open[int'(request.flit[22:20])]++;
+        end
+      requester_open = kept;
+
+      // Top up the requester furthest below its target
+      for (int lane = 0; lane < LANES; lane++)
+        while (fabric.pending[lane].size() < 2) begin
+          int pick = -1;
+          int deficit = 0;
+          foreach (open[r]) begin
+            int target = r == PORTS ? 6 : 24;
+            if (target - open[r] > deficit) begin
+              pick = r;
+              deficit = target - open[r];
+            end
+          end
+          if (pick < 0) break;
+          open[pick]++;
+          if (pick == PORTS)
+            requester_open.push_back(config_access(lane, OP_CONFIG_READ, REG_CREDIT_LIMIT + random.range(0, CLASSES - 1),
+                                                   0));
+          else requester_open.push_back(read(lane, pick, random.range(0, CLASSES - 1)));
+        end
+    end
+  endtask
+
+  // Measure the uplink share of every requester against its weight
+  task automatic measure_shares(string name);
+    int weights = model.top_weight;
+    real uplink;
+    for (int p = 0; p < PORTS; p++) weights += model.port_weight[p];
+
+    note($sformatf("fairness: %s weights, warming up", name));
+    keep_requesters(600);
+    note($sformatf("fairness: %s weights, measuring 8000 cycles", name));
+    scoreboard.start_window();
+    keep_requesters(8000);
+    scoreboard.stop_window();
+    uplink = rate(scoreboard.up_flits, scoreboard.measure_cycles);
+    $display("FIGURE %s_uplink_flits_per_cycle %0.3f", name, uplink);
+    if (scoreboard.up_flits < 2 * scoreboard.measure_cycles)
+      fail($sformatf("fairness: the uplink carried %0d flits in %0d cycles, below two per cycle",
+                     scoreboard.up_flits, scoreboard.measure_cycles));
+
+    // A fair arbiter keeps each share within a few flits of 2 w / S over
+    // the window, since only the rounds cut by its ends count against it.
+    // The limit of 0.008 flits per cycle (64 flits in 8000 cycles) leaves
+    // room for moments in which a queue runs dry, and a requester that
+    // misses one grant in every 100 cycles falls outside it.
+    for (int r = 0; r <= PORTS; r++) begin
+      int weight = r == PORTS ? model.top_weight : model.port_weight[r];
+      int flits = r == PORTS ? scoreboard.own_up_flits : scoreboard.port_up_flits[r];
+      string requester = r == PORTS ? "switch" : $sformatf("port_%0d", r);
+      real expected = 2.0 * weight / weights;
+      real share = rate(flits, scoreboard.measure_cycles);
+      $display("FIGURE %s_share_%s %0.3f", name, requester, share);
+      if (share < expected - 0.008 || share > expected + 0.008)
+        fail($sformatf("fairness: with %s weights %s took %0.3f flits per cycle, expected %0.3f +- 0.008", name,
+                       r == PORTS ? "the switch's own answers" : $sformatf("port %0d", r), share, expected));
+    end
+  endtask
+
+  // Uplink shares with every requester busy, first at equal weights and
+  // then at port weights 1 to 8 and switch weight 2
+  task automatic run_fairness();
+    int restarts_before[PORTS];
+
+    note("fairness: 31 link credits per class, link round trip about 10 cycles");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < CLASSES; c++) link[p].initial_credits[c] = 31;
+      link[p].set_round_trip(9, 11);
+      restarts_before[p] = scoreboard.restarts[p];
+    end
+    // Restart every port so that its link grants the new credits
+    configure(0, REG_PORT_ENABLE, 'h00);
+    configure(0, REG_PORT_ENABLE, 'hFF);
+    wait_restarts(restarts_before, "fairness");
+    wait_cycles(8);
+    scoreboard.starvation_check = 1;
+
+    measure_shares("equal");
+
+    for (int p = 0; p < PORTS; p++) configure(0, REG_PORT_WEIGHT + p, p + 1);
+    configure(0, REG_TOP_WEIGHT, 2);
+    measure_shares("unequal");
+
+    note("fairness: draining");
+    wait_idle(4000, "fairness");
+    scoreboard.starvation_check = 0;
+    for (int p = 0; p < PORTS; p++) configure(0, REG_PORT_WEIGHT + p, 1);
+    configure(0, REG_TOP_WEIGHT, 1);
+  endtask
+
   // Test sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2295,6 +2596,9 @@ module erinome_mxs_tb;
       "config": run_config();
       "restart": run_restart();
       "window": run_window();
+      "restart_rise": run_restart_rise();
+      "restart_back": run_restart_back();
+      "fairness": run_fairness();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(2000, "end of test");
