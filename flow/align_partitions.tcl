@@ -50,7 +50,7 @@ proc partition_offset {name} {
 # Weigh a partition's offsets by one delay buffer's delay at each corner
 # A chain in place gives its own buffers' mean delay, because the last one
 # drives the wire to the pin and takes more than the others.
-proc offset_steps {offsets {name ""}} {
+proc corner_steps {offsets {name ""}} {
   global clock_delay_step
   set steps {}
   foreach corner {slow fast} offset $offsets {
@@ -62,6 +62,12 @@ proc offset_steps {offsets {name ""}} {
     }
     lappend steps [expr {$offset / $step}]
   }
+  return $steps
+}
+
+# Average the weighted offsets of both corners
+proc offset_steps {offsets {name ""}} {
+  set steps [corner_steps $offsets $name]
   return [expr {([lindex $steps 0] + [lindex $steps 1]) / 2.0}]
 }
 
@@ -97,14 +103,18 @@ proc delay_buffers {name} {
 # Set each partition's delay chain from its offset
 # The chain grows or shrinks in one step by the number of buffers that the
 # measured offsets ask for, averaged over the two corners. Rounded up, it
-# leaves the partition late by less than a step, for trimming.
+# leaves the partition late at both corners, or early by at most a quarter
+# of a step, for trimming. A buffer's delay grows more from FF to SS than the
+# tree's, so the corner with the fewest steps decides, or else removing a
+# buffer can leave the partition early at SS with no buffer left to trim.
 proc set_partition_chains {{rounding nearest}} {
   global partitions clock_delay_cell
   measure_top_mean
   foreach name $partitions {
     set steps [offset_steps [partition_offset $name] $name]
     if {$rounding eq "up"} {
-      set change [expr {int(ceil(-$steps - 0.25))}]
+      set fewest [tcl::mathfunc::min {*}[corner_steps [partition_offset $name] $name]]
+      set change [expr {int(ceil(-$fewest - 0.25))}]
     } else {
       set change [expr {-round($steps)}]
     }
