@@ -272,12 +272,16 @@ module mxs_merge
   logic [REQUESTERS-1:0]                 quota_left;
   logic [REQUESTERS-1:0]                 in_round;
   logic                                  round_over;
+  logic [REQUESTERS-1:0]                 next_member;
+  logic [REQUESTERS-1:0]                 start_members;
+  logic [REQUESTERS-1:0]                 start_pool;
   logic [REQUESTERS-1:0]                 pool;
   logic [REQUESTERS-1:0]                 pool_first;
   logic [REQUESTERS-1:0]                 pool_last;
   logic                                  pool_several;
+  logic [REQUESTERS-1:0]                 outside_round;
+  logic [REQUESTERS-1:0]                 outside_start;
   logic [REQUESTERS-1:0]                 outside;
-  logic [REQUESTERS-1:0]                 outside_upper;
   logic [REQUESTERS-1:0]                 outside_first;
   logic [REQUESTERS-1:0]                 outside_mask;
   logic                                  outside_taken;
@@ -297,29 +301,47 @@ module mxs_merge
   // the decision path drives one flag and not every quota.
   assign quota_now = reload ? fresh : quota;
 
+  // Tell who reloads above zero, after this cycle's grant without quota
   for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_quota
     logic weight_left;
     logic held_left;
+    logic member_if_spare;
+    logic member_if_not;
 
     assign spare[requester] = pregranted[requester] && quota_now[requester] == '0;
     assign weight_left = fresh[requester] >= QUOTA_BITS'(2) || (fresh[requester] == QUOTA_BITS'(1) && !pregranted[requester]);
     assign held_left = quota[requester] >= QUOTA_BITS'(2) || (quota[requester] == QUOTA_BITS'(1) && !pregranted[requester]);
     assign quota_left[requester] = reload ? weight_left : held_left;
+
+    assign member_if_spare = reload ? weight[requester] >= QUOTA_BITS'(2) : fresh[requester] >= QUOTA_BITS'(2);
+    assign member_if_not = reload || fresh[requester] != '0;
+    assign next_member[requester] = spare[requester] ? member_if_spare : member_if_not;
   end
 
+  // A new round begins with the requesters that reload above zero, or with
+  // every requester if none does, so that a lane is never left idle.
   assign in_round = request_next & quota_left;
   assign round_over = !(|in_round);
-  assign pool = round_over ? request_next : in_round;
+  assign start_members = request_next & next_member;
+  assign start_pool = |start_members ? start_members : request_next;
+  assign pool = round_over ? start_pool : in_round;
   assign pool_first = lowest(pool);
   assign pool_last = highest(pool);
   assign pool_several = |(pool & ~pool_first);
 
   // A lane that the round leaves free goes to a requester without quota,
   // taken in turn so that the spare grants spread evenly.
-  assign outside = request_next & ~in_round;
-  assign outside_upper = outside & outside_mask;
-  assign outside_first = |outside_upper ? lowest(outside_upper) : lowest(outside);
-  assign second = pool_several ? pool_last : (round_over ? '0 : outside_first);
+  assign outside_round = request_next & ~in_round;
+  assign outside_start = request_next & ~start_pool;
+  assign outside = round_over ? outside_start : outside_round;
+
+  function automatic logic [REQUESTERS-1:0] in_turn(input logic [REQUESTERS-1:0] bits,
+                                                    input logic [REQUESTERS-1:0] mask);
+    return |(bits & mask) ? lowest(bits & mask) : lowest(bits);
+  endfunction
+
+  assign outside_first = round_over ? in_turn(outside_start, outside_mask) : in_turn(outside_round, outside_mask);
+  assign second = pool_several ? pool_last : outside_first;
 
   // Count a lane as used now when the late pick could take it, so that the
   // credit a pregrant relies on is always there.
@@ -356,7 +378,7 @@ module mxs_merge
 
   // The turn moves a cycle after the grant, from the registered pregrant,
   // to keep the mask off the end of the decision path.
-  assign outside_taken = !pool_several && !round_over && |(pregrant_next[1] & outside);
+  assign outside_taken = !pool_several && |(pregrant_next[1] & outside);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
