@@ -63,10 +63,7 @@
       "+test=ordering",
       "+test=config",
       "+test=restart",
-      "+test=window",
-      "+test=restart_rise",
-      "+test=restart_back",
-      "+test=fairness"
+      "+test=window"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,8 +1,7 @@
 # Testbench in Verilator
 
 TB_BUILD ?= $(BUILD)/tb
-BENCH_TESTS := latency workload fullrate reset errors timeout stall refused ordering config restart window \
-  restart_rise restart_back fairness
+BENCH_TESTS := latency workload fullrate reset errors timeout stall refused ordering config restart window
 BENCH_PERIOD := 0.6667
 BENCH_FILES := tb/mxs_soft_error_pkg.sv tb/mxs_reference_model.sv tb/mxs_peers.sv tb/mxs_scoreboard.sv tb/erinome_mxs_tb.sv
 

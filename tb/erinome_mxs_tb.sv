@@ -2554,6 +2554,8 @@ module erinome_mxs_tb;
     wait_cycles(8);
     scoreboard.starvation_check = 1;
 
+    for (int p = 0; p < PORTS; p++) configure(0, REG_PORT_WEIGHT + p, 1);
+    configure(0, REG_TOP_WEIGHT, 1);
     measure_shares("equal");
 
     for (int p = 0; p < PORTS; p++) configure(0, REG_PORT_WEIGHT + p, p + 1);
@@ -2592,13 +2594,17 @@ module erinome_mxs_tb;
       "timeout": run_timeout();
       "stall": run_stall();
       "refused": run_refused();
-      "ordering": run_ordering();
+      "ordering": begin
+        run_ordering();
+        run_fairness();
+      end
       "config": run_config();
-      "restart": run_restart();
+      "restart": begin
+        run_restart();
+        run_restart_rise();
+        run_restart_back();
+      end
       "window": run_window();
-      "restart_rise": run_restart_rise();
-      "restart_back": run_restart_back();
-      "fairness": run_fairness();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(2000, "end of test");
