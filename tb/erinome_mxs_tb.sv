@@ -2536,8 +2536,9 @@ module erinome_mxs_tb;
     end
   endtask
 
-  // Uplink shares with every requester busy, first at equal weights and
-  // then at port weights 1 to 8 and switch weight 2
+  // Uplink shares with every requester busy, at equal weights, at port
+  // weights 1 to 8 and switch weight 2, and at port weights 15 and switch
+  // weight 8, the only case here that uses bit 3 of the switch's weight
   task automatic run_fairness();
     int restarts_before[PORTS];
 
@@ -2561,6 +2562,10 @@ module erinome_mxs_tb;
     for (int p = 0; p < PORTS; p++) configure(0, REG_PORT_WEIGHT + p, p + 1);
     configure(0, REG_TOP_WEIGHT, 2);
     measure_shares("unequal");
+
+    for (int p = 0; p < PORTS; p++) configure(0, REG_PORT_WEIGHT + p, 15);
+    configure(0, REG_TOP_WEIGHT, 8);
+    measure_shares("heavy");
 
     note("fairness: draining");
     wait_idle(4000, "fairness");
