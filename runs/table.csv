@@ -47,3 +47,7 @@ clock-plan-3,2026-12-23,9710237,mxs_port,routed and extracted,2.5,0,10.3,,0,1011
 port-strip,2026-12-23,7b34cca+align-through-buffers,erinome_mxs,routed and extracted,-11.1,-296,-16.6,,0,151823,146352,a port buffer for each of the 5184 link pins in a strip of 10 rows under the partitions; sign-off port_buffers passes; hold misses on the link inputs of u_port0 after the clock alignment; alignment step changed in the working tree only
 route-check-modes,2026-12-23,1187110,erinome_mxs,final stage alone,-8.1,-38,5.1,,0,,,func and shift at SS and FF; worst shift hold +5.3 ps at FF; route check passes under erinome_mxs:slack:setup/func/SS
 route-check-modes,2026-12-23,1187110,mxs_port,final stage alone,2.9,0,11.9,,0,,,func and shift at SS and FF; worst shift hold +11.9 ps at FF
+restart-mends-1,2026-12-23,9a46845,erinome_mxs,routed and extracted,-2.0,-5,6.4,,0,150906,134406,first mends; chain of u_port0 and u_port1 removed in the repair; sign-off setup/func/SS -9.0 ps on 55 link inputs; lvs and ir pass
+restart-mends-2,2026-12-23,f41eb2c,erinome_mxs,routed and extracted,2.0,0,6.4,,0,150903,134376,chains rounded at the corner with fewest steps; partitions within 17.2 ps
+restart-mends-3,2026-12-24,7ee6b7f,erinome_mxs,routed and extracted,4.5,0,7.8,,0,151206,135596,round start mended; SLVT 18.3%; sign-off slack passes every item; flat timing passes; 2659 negative budget entries
+restart-mends-3,2026-12-24,7ee6b7f,mxs_port,routed and extracted,2.9,0,11.9,,0,10061,48546,same routed DEF as commit 50e2b34

@@ -3,4 +3,4 @@ Pictures
 
 The pictures in this folder are generated: ``make doc-pictures`` draws each
 routed level with OpenROAD and scales it down. They were last made from the
-routed levels of commit 6089e09.
+routed levels of commit 7ee6b7f.
