@@ -44,9 +44,9 @@ and its routed DEF is the same file as that of commit 50e2b34.
   drc (465 of 2,325 windows, as the command samples), lvs, routing, grid,
   macros, size, structure, equivalence, rtl, crossings, bench, coverage,
   gatesim and mutants pass. Placement gives no verdict on its legal item (a
-  tool item). The clocks, sdc, constrained, exceptions, corners, parasitics,
-  goals, record, levels and faults checks are reported in the run record
-  where they finished; levels cannot pass while the partition fails ir.
+  tool item). corners and parasitics pass. The clocks, sdc, constrained,
+  exceptions, goals, record, levels and faults checks had not ended on these
+  layouts, and levels cannot pass while the partition fails ir.
 - The flow's final report gives the top setup +4.5 ps at SS and hold +7.8 ps
   at FF, in both modes, and the partition +2.9 ps and +11.9 ps.
 - Flat timing of both routed levels passes in both modes (func setup +2.9 ps
@@ -87,7 +87,7 @@ last build whose layouts sign-off judged.
 | Equivalence of the routed netlists with the RTL | proved | both levels equivalent | `make equivalence-final`, commit 7ee6b7f, and in CI |
 | Scan shift through every chain of the routed netlists | every chain shifts | partition: 4 chains, 8,237 of 8,237 flops; top: 40 chains, 35,543 of 35,543 own flops | `make scan-shift`, commit 7ee6b7f |
 | Four-state check, no unknown control output after reset | none unknown | none | `make xcheck` in CI |
-| Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 93.3% and 95% / 96.7% and 95% | sign-off mutant check, top on commit b931bd7, partition on its unchanged RTL (run record "Link restart and uplink share mends"); the top's new survivor in the arbiter's quota got a test after that run |
+| Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 96.7% and 95% / 96.7% and 95% | sign-off mutant check in a CI dry run on commit 8f20893 (run record "Link restart and uplink share mends"); each survivor is explained in the run records |
 | Coverage, top / partition | 90% of lines and branches | 100% and 97.4% / 100% and 98.2% | sign-off coverage check, top on commit b931bd7, partition whole run; the assertion guards' counts have arms that a bench with clean resets never takes |
 | Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.55% VDD, 0.71% VSS (fails) / 2.30% VDD (2.296%), 1.99% VSS | sign-off ir check, commit 7ee6b7f (partition whole run, top power and ir run) |
 
