@@ -469,9 +469,11 @@ Reset
 -----
 
 Hold ``rst_n`` low for at least 4 cycles with ``clk`` running. The reset
-passes a two-stage synchronizer and a pipelined reset tree. ``up_ready`` and
-``dn_ready`` fall 6 to 7 cycles after ``rst_n`` falls. ``dn_ready`` rises 21
-to 22 cycles and ``up_ready`` 24 to 25 cycles after ``rst_n`` rises. Your
+passes a two-stage synchronizer and a pipelined reset tree. Counting the
+cycle in which ``rst_n`` changes as cycle 0, ``up_ready`` and ``dn_ready`` are
+low from cycle 5 or 6 after ``rst_n`` falls, ``dn_ready`` is high from cycle 20
+or 21 and ``up_ready`` from cycle 23 or 24 after it rises. The later cycle
+allows for the synchronizer when ``rst_n`` changes close to a clock edge. Your
 testbench must wait for the readies and not for a fixed number of cycles.
 
 A reset of the switch alone, with the fabric and the link layers running, has
@@ -643,10 +645,11 @@ through these steps:
    link credits, and frees all quarantined tags with their generations
    advanced.
 3. ``dn_ready[p]`` rises, and the link layer grants its initial credits and
-   the switch its 8 response credits, as after a reset. Requests for the port
-   that arrive from the cycle after ``dn_ready[p]`` rises are admitted again.
-   One that arrives earlier, or reaches the head of its lane earlier, is
-   refused with code 1.
+   the switch its 8 response credits, as after a reset. A request for the
+   port is refused with code 1 if it reaches the head of its lane by the cycle
+   in which ``dn_ready[p]`` rises, and admitted if it reaches the head later.
+   A request that arrives with no older request in its lane reaches the head
+   in the cycle in which it arrives.
 
 The port's active tags complete or time out at the latest 16T + 32 cycles
 after the restart starts (T is ``tag_timeout``), because no new tag is taken.
