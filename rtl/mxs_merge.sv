@@ -41,7 +41,7 @@ module mxs_merge
   localparam int FILL_BITS = $clog2(STAGING_DEPTH + 1);
   localparam int ANSWER_FILL_BITS = $clog2(ANSWER_DEPTH + 1);
   localparam int ANSWER_BITS = OPCODE_BITS + CLASS_BITS + TAG_BITS + REG_ADDRESS_BITS + ANSWER_DATA_BITS;
-  localparam int QUOTA_BITS = 4;
+  localparam int QUOTA_BITS = 5;
 
   function automatic logic [REQUESTERS-1:0] lowest(input logic [REQUESTERS-1:0] bits);
     logic [REQUESTERS-1:0] result;
@@ -257,30 +257,43 @@ module mxs_merge
     end
   end
 
-  // Weighted rounds. A requester with quota left is served first. When none
-  // that asks has quota, every quota is reloaded from its weight, less the
-  // grants that it took without quota in the round before.
+  // Weighted rounds. Each cycle grants the requester with the most quota
+  // left and a second one with quota, so that the rounds end with at most
+  // one grant over. A round ends when fewer than two requesters that ask
+  // have quota, and every quota then grows by its weight, so that what a
+  // requester has left or owes is carried into the next round. Quotas are
+  // held plus one, from 0 (owing one grant) to the weight plus 3.
+  localparam int LEVELS = 19;
+
   logic [REQUESTERS-1:0][QUOTA_BITS-1:0] quota;
-  logic [REQUESTERS-1:0][QUOTA_BITS-1:0] quota_now;
-  logic [REQUESTERS-1:0][QUOTA_BITS-1:0] weight;
-  logic [REQUESTERS-1:0][QUOTA_BITS-1:0] debt;
-  logic [REQUESTERS-1:0][QUOTA_BITS-1:0] debt_next;
   logic [REQUESTERS-1:0][QUOTA_BITS-1:0] fresh;
-  logic [REQUESTERS-1:0]                 spare;
+  logic [REQUESTERS-1:0][QUOTA_BITS-1:0] fresh_again;
+  logic [REQUESTERS-1:0][QUOTA_BITS-1:0] quota_now;
+  logic [REQUESTERS-1:0][QUOTA_BITS-1:0] quota_after;
+  logic [REQUESTERS-1:0][QUOTA_BITS-1:0] fresh_next;
+  logic [REQUESTERS-1:0][3:0]            weight;
+  logic [REQUESTERS-1:0]                 waiting;
   logic                                  reload;
+  logic [REQUESTERS-1:0][LEVELS-1:2]     held_level;
+  logic [REQUESTERS-1:0][LEVELS-1:2]     start_level;
   logic [REQUESTERS-1:0]                 request_next;
-  logic [REQUESTERS-1:0]                 quota_left;
-  logic [REQUESTERS-1:0]                 in_round;
-  logic                                  round_over;
-  logic [REQUESTERS-1:0]                 next_member;
+  logic [REQUESTERS-1:0]                 held_members;
   logic [REQUESTERS-1:0]                 start_members;
+  logic [REQUESTERS-1:0]                 held_most;
+  logic [REQUESTERS-1:0]                 start_most;
+  logic [LEVELS-1:3]                     held_top;
+  logic [LEVELS-1:3]                     start_top;
+  logic                                  round_over;
   logic [REQUESTERS-1:0]                 start_pool;
+  logic [REQUESTERS-1:0]                 start_leaders;
   logic [REQUESTERS-1:0]                 pool;
-  logic [REQUESTERS-1:0]                 pool_first;
-  logic [REQUESTERS-1:0]                 pool_last;
+  logic [REQUESTERS-1:0]                 leaders;
+  logic [REQUESTERS-1:0]                 leader_first;
+  logic [REQUESTERS-1:0]                 leader_last;
+  logic                                  leaders_several;
+  logic [REQUESTERS-1:0]                 followers;
+  logic [REQUESTERS-1:0]                 follower_last;
   logic                                  pool_several;
-  logic [REQUESTERS-1:0]                 outside_round;
-  logic [REQUESTERS-1:0]                 outside_start;
   logic [REQUESTERS-1:0]                 outside;
   logic [REQUESTERS-1:0]                 outside_first;
   logic [REQUESTERS-1:0]                 outside_mask;
@@ -292,6 +305,22 @@ module mxs_merge
   logic [LANES-1:0][REQUESTERS-1:0]      pregrant_next;
 
   assign weight = {top_weight, port_weight};
+  assign waiting = holds_one | arrived;
+
+  function automatic logic several(input logic [REQUESTERS-1:0] bits);
+    logic seen = 1'b0;
+    logic result = 1'b0;
+    for (int index = 0; index < REQUESTERS; index++) begin
+      result = result | (seen & bits[index]);
+      seen = seen | bits[index];
+    end
+    return result;
+  endfunction
+
+  // Add a weight, holding at most the weight plus 2 grants
+  function automatic logic [QUOTA_BITS-1:0] grow(input logic [QUOTA_BITS-1:0] held, input logic [3:0] add);
+    return held >= QUOTA_BITS'(3) ? QUOTA_BITS'(add) + QUOTA_BITS'(3) : held + QUOTA_BITS'(add);
+  endfunction
 
   // Predict who holds a flit next cycle. A candidate with one flit may leave
   // now by the late pick, so it waits for the next decision.
@@ -301,47 +330,86 @@ module mxs_merge
   // the decision path drives one flag and not every quota.
   assign quota_now = reload ? fresh : quota;
 
-  // Tell who reloads above zero, after this cycle's grant without quota
-  for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_quota
-    logic weight_left;
-    logic held_left;
-    logic member_if_spare;
-    logic member_if_not;
+  // Compare the quotas as levels, after this cycle's grants. The start of a
+  // round sees them reloaded, from values prepared a cycle ahead so that no
+  // adder lies on the decision path.
+  for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_level
+    logic [QUOTA_BITS-1:0] start_value;
 
-    assign spare[requester] = pregranted[requester] && quota_now[requester] == '0;
-    assign weight_left = fresh[requester] >= QUOTA_BITS'(2) || (fresh[requester] == QUOTA_BITS'(1) && !pregranted[requester]);
-    assign held_left = quota[requester] >= QUOTA_BITS'(2) || (quota[requester] == QUOTA_BITS'(1) && !pregranted[requester]);
-    assign quota_left[requester] = reload ? weight_left : held_left;
+    assign start_value = reload ? fresh_again[requester] : fresh[requester];
 
-    assign member_if_spare = reload ? weight[requester] >= QUOTA_BITS'(2) : fresh[requester] >= QUOTA_BITS'(2);
-    assign member_if_not = reload || fresh[requester] != '0;
-    assign next_member[requester] = spare[requester] ? member_if_spare : member_if_not;
+    for (genvar level = 2; level < LEVELS; level++) begin : g_value
+      logic held_here;
+      logic held_above;
+      logic start_here;
+      logic start_above;
+
+      assign held_here = quota_now[requester] >= QUOTA_BITS'(level);
+      assign held_above = quota_now[requester] >= QUOTA_BITS'(level + 1);
+      assign start_here = start_value >= QUOTA_BITS'(level);
+      assign start_above = start_value >= QUOTA_BITS'(level + 1);
+      assign held_level[requester][level] = pregranted[requester] ? held_above : held_here;
+      assign start_level[requester][level] = pregranted[requester] ? start_above : start_here;
+    end
+
+    assign held_members[requester] = request_next[requester] && held_level[requester][2];
+    assign start_members[requester] = request_next[requester] && start_level[requester][2];
+  end
+
+  // Find the requesters with the most quota
+  always_comb begin
+    held_top = '0;
+    start_top = '0;
+    for (int level = 3; level < LEVELS; level++) begin
+      for (int requester = 0; requester < REQUESTERS; requester++) begin
+        held_top[level] = held_top[level] | (held_members[requester] & held_level[requester][level]);
+        start_top[level] = start_top[level] | (start_members[requester] & start_level[requester][level]);
+      end
+    end
+    for (int requester = 0; requester < REQUESTERS; requester++) begin
+      held_most[requester] = held_members[requester];
+      start_most[requester] = start_members[requester];
+      for (int level = 3; level < LEVELS; level++) begin
+        held_most[requester] = held_most[requester] & (held_level[requester][level] | !held_top[level]);
+        start_most[requester] = start_most[requester] & (start_level[requester][level] | !start_top[level]);
+      end
+    end
   end
 
   // A new round begins with the requesters that reload above zero, or with
   // every requester if none does, so that a lane is never left idle.
-  assign in_round = request_next & quota_left;
-  assign round_over = !(|in_round);
-  assign start_members = request_next & next_member;
+  assign round_over = !several(held_members);
   assign start_pool = |start_members ? start_members : request_next;
-  assign pool = round_over ? start_pool : in_round;
-  assign pool_first = lowest(pool);
-  assign pool_last = highest(pool);
-  assign pool_several = |(pool & ~pool_first);
+  assign start_leaders = |start_members ? start_most : request_next;
+  assign pool = round_over ? start_pool : held_members;
+  assign leaders = round_over ? start_leaders : held_most;
+  assign leader_first = lowest(leaders);
+  assign leader_last = highest(leaders);
+  assign leaders_several = several(leaders);
+  assign followers = pool & ~leaders;
+  assign follower_last = highest(followers);
+  assign pool_several = leaders_several || |followers;
 
-  // A lane that the round leaves free goes to a requester without quota,
-  // taken in turn so that the spare grants spread evenly.
-  assign outside_round = request_next & ~in_round;
-  assign outside_start = request_next & ~start_pool;
-  assign outside = round_over ? outside_start : outside_round;
+  // A lane that the pool leaves free goes to a requester without quota,
+  // taken in turn, and is charged to its quota.
+  assign outside = request_next & ~pool;
 
   function automatic logic [REQUESTERS-1:0] in_turn(input logic [REQUESTERS-1:0] bits,
                                                     input logic [REQUESTERS-1:0] mask);
     return |(bits & mask) ? lowest(bits & mask) : lowest(bits);
   endfunction
 
-  assign outside_first = round_over ? in_turn(outside_start, outside_mask) : in_turn(outside_round, outside_mask);
-  assign second = pool_several ? pool_last : outside_first;
+  assign outside_first = in_turn(outside, outside_mask);
+
+  always_comb begin
+    if (leaders_several) begin
+      second = leader_last;
+    end else if (|followers) begin
+      second = follower_last;
+    end else begin
+      second = outside_first;
+    end
+  end
 
   // Count a lane as used now when the late pick could take it, so that the
   // credit a pregrant relies on is always there.
@@ -351,29 +419,24 @@ module mxs_merge
   end
 
   always_comb begin
-    pregrant_next[0] = credit_ahead[0] ? pool_first : '0;
+    pregrant_next[0] = credit_ahead[0] ? leader_first : '0;
     if (!credit_ahead[1]) begin
       pregrant_next[1] = '0;
     end else if (credit_ahead[0]) begin
       pregrant_next[1] = second;
     end else begin
-      pregrant_next[1] = pool_first;
+      pregrant_next[1] = leader_first;
     end
   end
 
-  // Charge a spare grant to the next round. A reload charges at most the
-  // weight, so a requester sits out at most one round. The next reload
-  // value is registered to keep the subtraction off the decision path.
-  always_comb begin
-    for (int requester = 0; requester < REQUESTERS; requester++) begin
-      if (reload) begin
-        debt_next[requester] = QUOTA_BITS'(spare[requester]);
-      end else if (spare[requester] && debt[requester] != '1) begin
-        debt_next[requester] = debt[requester] + QUOTA_BITS'(1);
-      end else begin
-        debt_next[requester] = debt[requester];
-      end
-    end
+  // Charge each pregrant to the quota, one owed grant at most. The reload
+  // values for the next two rounds are prepared here, off the decision path.
+  // A requester with nothing waiting reloads its bare weight.
+  for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_quota
+    assign quota_after[requester] = pregranted[requester] && quota_now[requester] != '0
+                                    ? quota_now[requester] - QUOTA_BITS'(1) : quota_now[requester];
+    assign fresh_next[requester] = waiting[requester] ? grow(quota_after[requester], weight[requester])
+                                                      : QUOTA_BITS'(weight[requester]) + QUOTA_BITS'(1);
   end
 
   // The turn moves a cycle after the grant, from the registered pregrant,
@@ -384,8 +447,8 @@ module mxs_merge
     if (!rst_n) begin
       pregrant <= '0;
       quota <= '0;
-      debt <= '0;
       fresh <= '0;
+      fresh_again <= '0;
       reload <= 1'b1;
       outside_mask <= '1;
       outside_granted <= 1'b0;
@@ -398,17 +461,11 @@ module mxs_merge
           outside_mask[requester] <= |(pregrant[1] & REQUESTERS'((1 << requester) - 1));
         end
       end
+      quota <= quota_after;
+      fresh <= fresh_next;
       for (int requester = 0; requester < REQUESTERS; requester++) begin
-        if (pregranted[requester] && quota_now[requester] != '0) begin
-          quota[requester] <= quota_now[requester] - QUOTA_BITS'(1);
-        end else begin
-          quota[requester] <= quota_now[requester];
-        end
-      end
-
-      debt <= debt_next;
-      for (int requester = 0; requester < REQUESTERS; requester++) begin
-        fresh[requester] <= weight[requester] > debt_next[requester] ? weight[requester] - debt_next[requester] : '0;
+        fresh_again[requester] <= waiting[requester] ? grow(fresh_next[requester], weight[requester])
+                                                     : fresh_next[requester];
       end
     end
   end
