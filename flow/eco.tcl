@@ -74,7 +74,7 @@ if {$missed} {
     set_partition_chains up
   }
   repair_limits
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
   # Repair hold in the shift mode

@@ -268,7 +268,6 @@ module mxs_merge
   logic [REQUESTERS-1:0][QUOTA_BITS-1:0] quota;
   logic [REQUESTERS-1:0][QUOTA_BITS-1:0] fresh;
   logic [REQUESTERS-1:0][QUOTA_BITS-1:0] fresh_again;
-  logic [REQUESTERS-1:0][QUOTA_BITS-1:0] quota_now;
   logic [REQUESTERS-1:0][QUOTA_BITS-1:0] quota_after;
   logic [REQUESTERS-1:0][QUOTA_BITS-1:0] fresh_next;
   logic [REQUESTERS-1:0][3:0]            weight;
@@ -298,7 +297,7 @@ module mxs_merge
   logic [REQUESTERS-1:0]                 outside_first;
   logic [REQUESTERS-1:0]                 outside_mask;
   logic                                  outside_taken;
-  logic                                  outside_granted;
+  logic [REQUESTERS-1:0]                 outside_offered;
   logic [REQUESTERS-1:0]                 second;
   logic [LANES-1:0]                      lane_busy;
   logic [LANES-1:0]                      credit_ahead;
@@ -317,37 +316,28 @@ module mxs_merge
     return result;
   endfunction
 
-  // Add a weight, holding at most the weight plus 2 grants
-  function automatic logic [QUOTA_BITS-1:0] grow(input logic [QUOTA_BITS-1:0] held, input logic [3:0] add);
-    return held >= QUOTA_BITS'(3) ? QUOTA_BITS'(add) + QUOTA_BITS'(3) : held + QUOTA_BITS'(add);
-  endfunction
-
   // Predict who holds a flit next cycle. A candidate with one flit may leave
   // now by the late pick, so it waits for the next decision.
   assign request_next = holds_two | (holds_one & ~pregranted & ~candidate);
 
-  // A round that ends reloads the quotas in the next cycle, so the end of
-  // the decision path drives one flag and not every quota.
-  assign quota_now = reload ? fresh : quota;
-
   // Compare the quotas as levels, after this cycle's grants. The start of a
   // round sees them reloaded, from values prepared a cycle ahead so that no
-  // adder lies on the decision path.
+  // adder lies on the decision path. Each register is compared before the
+  // reload picks one, to keep the compares off the late reload flag.
   for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_level
-    logic [QUOTA_BITS-1:0] start_value;
-
-    assign start_value = reload ? fresh_again[requester] : fresh[requester];
-
     for (genvar level = 2; level < LEVELS; level++) begin : g_value
       logic held_here;
       logic held_above;
       logic start_here;
       logic start_above;
 
-      assign held_here = quota_now[requester] >= QUOTA_BITS'(level);
-      assign held_above = quota_now[requester] >= QUOTA_BITS'(level + 1);
-      assign start_here = start_value >= QUOTA_BITS'(level);
-      assign start_above = start_value >= QUOTA_BITS'(level + 1);
+      assign held_here = reload ? fresh[requester] >= QUOTA_BITS'(level) : quota[requester] >= QUOTA_BITS'(level);
+      assign held_above = reload ? fresh[requester] >= QUOTA_BITS'(level + 1)
+                                 : quota[requester] >= QUOTA_BITS'(level + 1);
+      assign start_here = reload ? fresh_again[requester] >= QUOTA_BITS'(level)
+                                 : fresh[requester] >= QUOTA_BITS'(level);
+      assign start_above = reload ? fresh_again[requester] >= QUOTA_BITS'(level + 1)
+                                  : fresh[requester] >= QUOTA_BITS'(level + 1);
       assign held_level[requester][level] = pregranted[requester] ? held_above : held_here;
       assign start_level[requester][level] = pregranted[requester] ? start_above : start_here;
     end
@@ -429,19 +419,52 @@ module mxs_merge
     end
   end
 
-  // Charge each pregrant to the quota, one owed grant at most. The reload
-  // values for the next two rounds are prepared here, off the decision path.
-  // A requester with nothing waiting reloads its bare weight.
+  // Charge each pregrant to the quota, one owed grant at most, and prepare
+  // the reload values for the next two rounds. Both registers are worked
+  // out before the reload flag picks one, and the sums are formed beside the
+  // charge, to keep the adders in parallel and off the decision path. A
+  // requester with nothing waiting reloads its bare weight.
+  typedef struct packed {
+    logic [QUOTA_BITS-1:0] after;
+    logic [QUOTA_BITS-1:0] once;
+    logic [QUOTA_BITS-1:0] twice;
+  } charge_t;
+
+  function automatic charge_t charge(input logic [QUOTA_BITS-1:0] held, input logic granted_now,
+                                     input logic [3:0] weight_now);
+    logic [QUOTA_BITS-1:0] add = QUOTA_BITS'(weight_now);
+    logic                  charged = granted_now && held != '0;
+    logic                  full = held >= QUOTA_BITS'(4) || (held == QUOTA_BITS'(3) && !charged);
+    logic [QUOTA_BITS-1:0] once_sum = charged ? held + add - QUOTA_BITS'(1) : held + add;
+    logic [QUOTA_BITS-1:0] twice_sum = charged ? held + 2 * add - QUOTA_BITS'(1) : held + 2 * add;
+    charge_t result;
+
+    // Hold at most the weight plus 2 grants
+    result.after = charged ? held - QUOTA_BITS'(1) : held;
+    result.once = full ? add + QUOTA_BITS'(3) : once_sum;
+    result.twice = full || once_sum >= QUOTA_BITS'(3) ? add + QUOTA_BITS'(3) : twice_sum;
+    return result;
+  endfunction
+
+  logic [REQUESTERS-1:0][QUOTA_BITS-1:0] fresh_again_next;
+
   for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_quota
-    assign quota_after[requester] = pregranted[requester] && quota_now[requester] != '0
-                                    ? quota_now[requester] - QUOTA_BITS'(1) : quota_now[requester];
-    assign fresh_next[requester] = waiting[requester] ? grow(quota_after[requester], weight[requester])
-                                                      : QUOTA_BITS'(weight[requester]) + QUOTA_BITS'(1);
+    charge_t from_fresh;
+    charge_t from_held;
+    charge_t charged;
+
+    assign from_fresh = charge(fresh[requester], pregranted[requester], weight[requester]);
+    assign from_held = charge(quota[requester], pregranted[requester], weight[requester]);
+    assign charged = reload ? from_fresh : from_held;
+    assign quota_after[requester] = charged.after;
+    assign fresh_next[requester] = waiting[requester] ? charged.once : QUOTA_BITS'(weight[requester]) + QUOTA_BITS'(1);
+    assign fresh_again_next[requester] = waiting[requester] ? charged.twice
+                                                            : QUOTA_BITS'(weight[requester]) + QUOTA_BITS'(1);
   end
 
-  // The turn moves a cycle after the grant, from the registered pregrant,
-  // to keep the mask off the end of the decision path.
-  assign outside_taken = !pool_several && |(pregrant_next[1] & outside);
+  // The turn moves a cycle after the grant, from the registered pregrant
+  // and offer, to keep the mask off the end of the decision path.
+  assign outside_taken = |(pregrant[1] & outside_offered);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -451,22 +474,19 @@ module mxs_merge
       fresh_again <= '0;
       reload <= 1'b1;
       outside_mask <= '1;
-      outside_granted <= 1'b0;
+      outside_offered <= '0;
     end else begin
       pregrant <= pregrant_next;
       reload <= round_over;
-      outside_granted <= outside_taken;
-      if (outside_granted) begin
+      outside_offered <= pool_several ? '0 : outside;
+      if (outside_taken) begin
         for (int requester = 0; requester < REQUESTERS; requester++) begin
           outside_mask[requester] <= |(pregrant[1] & REQUESTERS'((1 << requester) - 1));
         end
       end
       quota <= quota_after;
       fresh <= fresh_next;
-      for (int requester = 0; requester < REQUESTERS; requester++) begin
-        fresh_again[requester] <= waiting[requester] ? grow(fresh_next[requester], weight[requester])
-                                                     : fresh_next[requester];
-      end
+      fresh_again <= fresh_again_next;
     end
   end
 

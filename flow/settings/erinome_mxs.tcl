@@ -122,6 +122,11 @@ set clock_ndr full
 set hold_margin 5
 set tree_setup_margin 0
 
+# Routed repair
+# Routing the repair's changes gave back about a ps of the setup that it won,
+# and sign-off reads the top about a ps below the flow, so it keeps 4 ps.
+set eco_setup_margin 4
+
 # The top takes over 40,000 hold buffers, past the repair's default cap.
 set hold_buffer_percent 50
 

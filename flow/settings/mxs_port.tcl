@@ -99,6 +99,7 @@ set hold_margin 10
 # Routing took 10 ps of setup from the global routes, so the repairs after
 # the tree keep 15 ps in hand.
 set tree_setup_margin 15
+set eco_setup_margin 0
 
 
 # Routing
