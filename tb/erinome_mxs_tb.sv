@@ -2455,28 +2455,53 @@ module erinome_mxs_tb;
   // Open requests that the fairness run made
   mxs_request requester_open[$];
 
-  // Keep 24 reads open on every port and 6 configuration reads at the
+  // Fewest flits that each requester, the switch last, had waiting in the window
+  int fewest_waiting[PORTS + 1];
+
+  // Keep 24 reads open on every port and 7 configuration reads at the
   // switch, so that all nine requesters always have flits for the uplink.
-  // Six answers stay below the switch's own answer queue, so no
-  // configuration read blocks its lane.
+  // Seven answers leave one of the switch's 8 answer places for a weight
+  // write between phases, so no configuration read holds its lane.
   task automatic keep_requesters(int cycles);
     repeat (cycles) begin
       int open[PORTS + 1];
+      int waiting[PORTS + 1];
       mxs_request kept[$];
 
       @(posedge clk);
 
       // Count the open requests of each requester, the switch last
-      foreach (open[r]) open[r] = 0;
+      foreach (open[r]) begin
+        open[r] = 0;
+        waiting[r] = 0;
+      end
       kept.delete();
       foreach (requester_open[i])
         if (!requester_open[i].done) begin
           mxs_request request = requester_open[i];
           kept.push_back(request);
-          if (request.flit[2:0] == OP_CONFIG_READ) open[PORTS]++;
-          else open[int'(request.flit[22:20])]++;
+          if (request.flit[2:0] == OP_CONFIG_READ) begin
+            open[PORTS]++;
+            if (request.sent_cycle >= 0 && cycle - request.sent_cycle >= 16) waiting[PORTS]++;
+          end else begin
+            open[int'(request.flit[22:20])]++;
+          end
         end
       requester_open = kept;
+
+      // Count the flits waiting at the merge. A response complete for 12
+      // cycles has reached it, and a configuration read sent 16 cycles ago
+      // has its answer queued unless its lane stalled.
+      if (scoreboard.measuring) begin
+        for (int p = 0; p < PORTS; p++)
+          foreach (model.waiting_upward[p][i]) begin
+            mxs_request response = model.waiting_upward[p][i];
+            if (response.up_count > 0 && !response.timed_out && cycle - response.complete_cycle >= 12)
+              waiting[p] += response.up_count - response.up_seen;
+          end
+        foreach (waiting[r])
+          if (waiting[r] < fewest_waiting[r]) fewest_waiting[r] = waiting[r];
+      end
 
       // Top up the requester furthest below its target
       for (int lane = 0; lane < LANES; lane++)
@@ -2484,7 +2509,7 @@ module erinome_mxs_tb;
           int pick = -1;
           int deficit = 0;
           foreach (open[r]) begin
-            int target = r == PORTS ? 6 : 24;
+            int target = r == PORTS ? 7 : 24;
             if (target - open[r] > deficit) begin
               pick = r;
               deficit = target - open[r];
@@ -2504,11 +2529,13 @@ module erinome_mxs_tb;
   task automatic measure_shares(string name);
     int weights = model.top_weight;
     real uplink;
+    string fewest = "";
     for (int p = 0; p < PORTS; p++) weights += model.port_weight[p];
 
-    note($sformatf("fairness: %s weights, warming up", name));
-    keep_requesters(600);
+    note($sformatf("fairness: %s weights, settling 2000 cycles", name));
+    keep_requesters(2000);
     note($sformatf("fairness: %s weights, measuring 8000 cycles", name));
+    foreach (fewest_waiting[r]) fewest_waiting[r] = 2 * TAGS;
     scoreboard.start_window();
     keep_requesters(8000);
     scoreboard.stop_window();
@@ -2518,29 +2545,41 @@ module erinome_mxs_tb;
       fail($sformatf("fairness: the uplink carried %0d flits in %0d cycles, below two per cycle",
                      scoreboard.up_flits, scoreboard.measure_cycles));
 
-    // A fair arbiter keeps each share within a few flits of 2 w / S over
-    // the window, since only the rounds cut by its ends count against it.
-    // The limit of 0.008 flits per cycle (64 flits in 8000 cycles) leaves
-    // room for moments in which a queue runs dry, and a requester that
-    // misses one grant in every 100 cycles falls outside it.
+    // Check that every requester had a flit waiting throughout
+    foreach (fewest_waiting[r]) begin
+      fewest = {fewest, $sformatf(" %0d", fewest_waiting[r])};
+      if (fewest_waiting[r] == 0)
+        fail($sformatf("fairness: with %s weights %s ran out of flits in the window, so its share is not measured",
+                       name, r == PORTS ? "the switch's own answers" : $sformatf("port %0d", r)));
+    end
+    note($sformatf("fairness: %s weights, fewest flits waiting, ports 0 to 7 and switch:%s", name, fewest));
+
+    // Allow each share the larger of 3% and 12 flits off 2 w / S in the
+    // window. An exact weighted arbiter misses only by the rounds that the
+    // window's ends cut, at most about w flits at each end, which is 30
+    // flits against 56 allowed at weight 15 and 2 against 12 at weight 1.
     for (int r = 0; r <= PORTS; r++) begin
       int weight = r == PORTS ? model.top_weight : model.port_weight[r];
       int flits = r == PORTS ? scoreboard.own_up_flits : scoreboard.port_up_flits[r];
       string requester = r == PORTS ? "switch" : $sformatf("port_%0d", r);
-      real expected = 2.0 * weight / weights;
-      real share = rate(flits, scoreboard.measure_cycles);
-      $display("FIGURE %s_share_%s %0.3f", name, requester, share);
-      if (share < expected - 0.008 || share > expected + 0.008)
-        fail($sformatf("fairness: with %s weights %s took %0.3f flits per cycle, expected %0.3f +- 0.008", name,
-                       r == PORTS ? "the switch's own answers" : $sformatf("port %0d", r), share, expected));
+      real expected = 2.0 * weight * scoreboard.measure_cycles / weights;
+      real allowed = expected * 0.03 > 12.0 ? expected * 0.03 : 12.0;
+      $display("FIGURE %s_share_%s %0.3f", name, requester, rate(flits, scoreboard.measure_cycles));
+      if (flits < expected - allowed || flits > expected + allowed)
+        fail($sformatf("fairness: with %s weights %s took %0d flits in %0d cycles (%0.4f per cycle), expected %0.0f +- %0.0f (%0.4f per cycle)",
+                       name, r == PORTS ? "the switch's own answers" : $sformatf("port %0d", r), flits,
+                       scoreboard.measure_cycles, rate(flits, scoreboard.measure_cycles), expected, allowed,
+                       expected / scoreboard.measure_cycles));
     end
   endtask
 
   // Uplink shares with every requester busy, at equal weights, at port
-  // weights 1 to 8 and switch weight 2, and at port weights 15 and switch
+  // weights 1 to 8 and switch weight 2, at mixed weights where two ports of
+  // weight 1 meet several heavy ones, and at port weights 15 and switch
   // weight 8, the only case here that uses bit 3 of the switch's weight
   task automatic run_fairness();
     int restarts_before[PORTS];
+    int mixed[PORTS] = '{4, 8, 1, 8, 11, 1, 14, 2};
 
     note("fairness: 31 link credits per class, link round trip about 10 cycles");
     for (int p = 0; p < PORTS; p++) begin
@@ -2562,6 +2601,10 @@ module erinome_mxs_tb;
     for (int p = 0; p < PORTS; p++) configure(0, REG_PORT_WEIGHT + p, p + 1);
     configure(0, REG_TOP_WEIGHT, 2);
     measure_shares("unequal");
+
+    for (int p = 0; p < PORTS; p++) configure(0, REG_PORT_WEIGHT + p, mixed[p]);
+    configure(0, REG_TOP_WEIGHT, 4);
+    measure_shares("mixed");
 
     for (int p = 0; p < PORTS; p++) configure(0, REG_PORT_WEIGHT + p, 15);
     configure(0, REG_TOP_WEIGHT, 8);
@@ -2600,6 +2643,8 @@ module erinome_mxs_tb;
       "stall": run_stall();
       "refused": run_refused();
       "ordering": begin
+        // Allow for the four share phases
+        cycle_limit = 60000;
         run_ordering();
         run_fairness();
       end
