@@ -51,3 +51,6 @@ restart-mends-1,2026-12-23,9a46845,erinome_mxs,routed and extracted,-2.0,-5,6.4,
 restart-mends-2,2026-12-23,f41eb2c,erinome_mxs,routed and extracted,2.0,0,6.4,,0,150903,134376,chains rounded at the corner with fewest steps; partitions within 17.2 ps
 restart-mends-3,2026-12-24,7ee6b7f,erinome_mxs,routed and extracted,4.5,0,7.8,,0,151206,135596,round start mended; SLVT 18.3%; sign-off slack passes every item; flat timing passes; 2659 negative budget entries
 restart-mends-3,2026-12-24,7ee6b7f,mxs_port,routed and extracted,2.9,0,11.9,,0,10061,48546,same routed DEF as commit 50e2b34
+uplink-pairing-1,2026-12-24,285a972,erinome_mxs,synthesis,-65.6,,,,,14398,73166,arbiter pairs the largest quotas; worst estimate the reload flag through two adders to the second reload value
+uplink-pairing-2,2026-12-24,a99a238,erinome_mxs,synthesis,-54.7,,,,,14556,74739,compares and sums ahead of the reload flag; worst estimate a staging read to an uplink register
+uplink-pairing-2,2026-12-24,a99a238,erinome_mxs,routed and extracted,3.8,0,7.3,,0,150201,126282,routed repair with a 4 ps setup margin (-0.6 ps with none); SLVT 16.3%; sign-off setup +10.5 ps and hold +6.2 ps; flat timing passes; 3785 negative budget entries

@@ -14,7 +14,7 @@ twelve SRAM macros, 96 in all.
 ![Routed top level](doc/images/erinome_mxs_routed.png)
 
 The picture shows the routed top level (`make doc-pictures`, commit
-7ee6b7f): the eight partitions in one row along the south edge, the PLL
+a99a238): the eight partitions in one row along the south edge, the PLL
 keep-out between `u_port2` and `u_port3`, the port stations in their fences
 above the partitions and the band of top logic along the north edge.
 
@@ -28,10 +28,10 @@ clock tree plan of the specification, and the partition's port budgets carry
 the plan's offset and the derate on the clock paths that the levels do not
 share. The routed repair also repairs hold in the shift mode.
 
-The layouts of commit 7ee6b7f (built with `make route THREADS=8`) hold the
-mends of the link restart and of the uplink arbiter's shares (run record
-"Link restart and uplink share mends"). The partition's RTL did not change,
-and its routed DEF is the same file as that of commit 50e2b34.
+The layouts of commit a99a238 (built with `make route THREADS=8`) hold the
+uplink arbiter that pairs the requesters with the most quota (run record
+"Uplink arbiter pairing"). The partition's RTL did not change, and its
+routed DEF and timing views are the same files as those of commit 50e2b34.
 
 - The partition's whole sign-off run passed 27 checks. Its ir check misses
   on VSS (0.714% against 0.7%, at a macro clock buffer beside a leaf buffer
@@ -47,22 +47,23 @@ and its routed DEF is the same file as that of commit 50e2b34.
   tool item). corners and parasitics pass. The clocks, sdc, constrained,
   exceptions, goals, record, levels and faults checks had not ended on these
   layouts, and levels cannot pass while the partition fails ir.
-- The flow's final report gives the top setup +4.5 ps at SS and hold +7.8 ps
+- The flow's final report gives the top setup +3.8 ps at SS and hold +7.3 ps
   at FF, in both modes, and the partition +2.9 ps and +11.9 ps.
 - Flat timing of both routed levels passes in both modes (func setup +2.9 ps
-  at SS, hold +22.9 ps at SS and +6.3 ps at FF). 2,659 of the 42,528
+  at SS, hold +21.8 ps at SS and +7.3 ps at FF). 3,785 of the 42,528
   budget-table entries are negative, so exit criterion 2 is not met.
 
 The testbench meets both latency bounds and the two-flit uplink rate
-(criterion 3), and gives each of the nine uplink requesters its weight's
-share when all are busy. Its errors run writes soft errors into the
+(criterion 3). With all nine uplink requesters busy, each gets its weight's
+share within 0.001 flits per cycle, at equal weights and at three sets of
+unequal weights, and the testbench holds each to 3% of it. Its errors run writes soft errors into the
 register-file models at every code position of both queues. Every miss is
 listed in `signoff/pending` with its figure and cause. `make signoff` was not
 run as one command on these layouts, and no release was made.
 
 ## Targets and results
 
-Each figure names the commit whose layouts made it. Commit 7ee6b7f is the
+Each figure names the commit whose layouts made it. Commit a99a238 is the
 last build whose layouts sign-off judged.
 
 | Target | Specification | Measured | Made by |
@@ -70,26 +71,26 @@ last build whose layouts sign-off judged.
 | Request latency, upstream to downstream | at most 10 cycles | 8 | sign-off bench check, whole partition run |
 | First flit of a response, downstream to upstream | at most 12 cycles | 10 | sign-off bench check, whole partition run |
 | Uplink rate, all ports busy | 2 flits per cycle | 2.000 | bench run `workload` |
-| Uplink shares, all nine requesters busy | in proportion to the weights | 0.222 each at equal weights; at port weights 1 to 8 and 2 for the switch, within 0.002 of the weight's share but port 0 (0.060 against 0.053) | bench run `ordering`, commit 7ee6b7f |
+| Uplink shares, all nine requesters busy | in proportion to the weights | each within 0.001 flits per cycle of 2 w / S at equal weights, at port weights 1 to 8 with 2 for the switch, at 4, 8, 1, 8, 11, 1, 14, 2 with 4, and at 15 with 8 (port 0 at 1 to 8: 0.053) | bench run `ordering`, commit 9d8d167 |
 | One port at full rate, reads at the 121-cycle link budget | 1 flit per cycle | 1.000 (writes 0.501) | bench run `fullrate` |
 | Partition cells at synthesis (TAGS = 64) | about 33,000 | 35,175 | synthesis |
-| Top cells of its own at synthesis | about 35,000 (estimate) | 71,911, because the merge staging is 8 ports x 8 slots x 320 bits in flops (20,480 of the top's 35,543 flops); the specification now plans 70,000 | synthesis, commit 7ee6b7f |
+| Top cells of its own at synthesis | about 35,000 (estimate) | 74,739, because the merge staging is 8 ports x 8 slots x 320 bits in flops (20,480 of the top's 35,578 flops); the specification now plans 70,000 | synthesis, commit a99a238 |
 | Cells of the whole design as placed | about 300,000 (estimate) | 528,219 in the routed layouts (134,299 of the top's own and 8 x 49,240 in the partitions), because the top is twice its estimate and hold repair added 42,879 buffers at the top and 8,161 in each partition; 409,865 at placement | count of the routed and placed DEF of commit ec432c3, fillers and taps left out |
 | Router violations, partition / top | none | 0 / 0 | `make route` |
-| Setup at SS after routing, partition / top | no negative slack | +2.9 / +4.5 ps (sign-off: both pass, top +3.9 ps) | flow's final report on extracted wires, layouts of commit 7ee6b7f; sign-off slack check |
-| Hold after routing, partition / top | no negative slack | +11.9 / +7.8 ps, shift mode the same (sign-off: both pass, top +8.4 ps) | flow's final report on extracted wires, commit 7ee6b7f; sign-off slack check |
-| Flat timing, both levels, func SS setup / func hold SS, FF / shift hold SS, FF | no negative slack | +2.9 / +22.9, +6.3 / +22.9, +6.3 ps | `make flat-timing`, commit 7ee6b7f |
-| Flat slack against the partition budgets, all eight placements | none negative | 2,659 of 42,528 entries negative | `make budget-table`, commit 7ee6b7f |
-| Clock latency at the top's registers, SS / FF | the clock tree plan: mean at most 500 / 340 ps, partitions' registers within 15 / 10 ps of it | 418 to 468 ps, mean 435 / 279 to 315 ps, mean 295; partitions within 15.9 ps at SS (u_port2, a miss) and 6.5 ps at FF | `make flat-timing`, commit 7ee6b7f |
+| Setup at SS after routing, partition / top | no negative slack | +2.9 / +3.8 ps (sign-off: both pass, top +10.5 ps) | flow's final report on extracted wires, layouts of commit a99a238; sign-off slack check |
+| Hold after routing, partition / top | no negative slack | +11.9 / +7.3 ps, shift mode the same (sign-off: both pass, top +7.2 ps, shift +6.2 ps) | flow's final report on extracted wires, commit a99a238; sign-off slack check |
+| Flat timing, both levels, func SS setup / func hold SS, FF / shift hold SS, FF | no negative slack | +2.9 / +21.8, +7.3 / +21.8, +6.5 ps | `make flat-timing`, commit a99a238 |
+| Flat slack against the partition budgets, all eight placements | none negative | 3,785 of 42,528 entries negative | `make budget-table`, commit a99a238 |
+| Clock latency at the top's registers, SS / FF | the clock tree plan: mean at most 500 / 340 ps, partitions' registers within 15 / 10 ps of it | 458 to 513 ps, mean 479 / 310 to 363 ps, mean 331; partitions within 16.0 ps at SS (u_port6) and 11.2 ps at FF (u_port2), both misses | `make flat-timing`, commit a99a238 |
 | Partition utilization, routed | 64% | 63.4% (10,061 um2 of cells on the 15,878 um2 core of 75.978 x 211.14 um, die 16,042 um2 against the goal of 16,050) | flow's final report, floorplan check, commit 50e2b34 |
 | Channels between partitions | at most 12 um | 6.0 um | `make targets` |
-| SLVT share of cells, partition / top | at most 35% | 13.5% / 18.3% | `make targets`, commit 7ee6b7f |
-| Equivalence of the routed netlists with the RTL | proved | both levels equivalent | `make equivalence-final`, commit 7ee6b7f, and in CI |
-| Scan shift through every chain of the routed netlists | every chain shifts | partition: 4 chains, 8,237 of 8,237 flops; top: 40 chains, 35,543 of 35,543 own flops | `make scan-shift`, commit 7ee6b7f |
+| SLVT share of cells, partition / top | at most 35% | 13.5% / 16.3% | `make targets`, commit a99a238 |
+| Equivalence of the routed netlists with the RTL | proved | both levels equivalent | `make equivalence-final`, commit a99a238, and in CI |
+| Scan shift through every chain of the routed netlists | every chain shifts | partition: 4 chains, 8,237 of 8,237 flops; top: 40 chains, 35,578 of 35,578 own flops | `make scan-shift`, commit a99a238 |
 | Four-state check, no unknown control output after reset | none unknown | none | `make xcheck` in CI |
 | Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 96.7% and 95% / 96.7% and 95% | sign-off mutant check in a CI dry run on commit 8f20893 (run record "Link restart and uplink share mends"); each survivor is explained in the run records |
 | Coverage, top / partition | 90% of lines and branches | 100% and 97.4% / 100% and 98.2% | sign-off coverage check, top on commit b931bd7, partition whole run; the assertion guards' counts have arms that a bench with clean resets never takes |
-| Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.55% VDD, 0.71% VSS (fails) / 2.30% VDD (2.296%), 1.99% VSS | sign-off ir check, commit 7ee6b7f (partition whole run, top power and ir run) |
+| Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.55% VDD, 0.71% VSS (fails) / 2.20% VDD, 1.75% VSS | sign-off ir check, partition whole run on commit 7ee6b7f (the same partition layout), top power and ir run on commit a99a238 |
 
 ## Using the repository
 
