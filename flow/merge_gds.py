@@ -15,6 +15,11 @@ technology = pya.Technology()
 technology.load(technology_file)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_list
+
+# Leave out the fence and blockage outlines, which the platform's map draws
+# on layers of no mask and which would land on a number the chip may use
+options.lefdef_config.produce_regions = False
+options.lefdef_config.produce_placement_blockages = False
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
