@@ -11,8 +11,8 @@ specified in the Erinome-MXS interface document, and the floorplan, clocks
 and budgets are derived in the Erinome-MXS specification.
 
 Unless a section names another run, the figures below come from the routed
-layouts of commit ec432c3, which are those of commit 99ec34a with the
-partition at 75.978 x 214.11 um. They will change with the next layouts.
+layouts of commit 221542a (those of commit a99a238, with the GDS merged
+without the fence outlines). They will change with the next layouts.
 Timing figures whose paths pass through a register file are estimates,
 because the register files have a typical timing model only.
 
@@ -143,21 +143,21 @@ across both levels with extracted parasitics:
      - SS (ps)
      - FF (ps)
    * - top registers, from / mean / to
-     - 657.8 / 677.1 / 702.8
-     - 381.1 / 402.0 / 427.5
+     - 458.0 / 478.8 / 512.6
+     - 310.3 / 331.4 / 362.8
    * - partition clock pins
-     - 322.1 to 366.9
-     - 199.3 to 206.3
+     - 255.5 to 260.6
+     - 169.8 to 173.0
    * - partition trees, clock pin to the registers' mean
-     - 331.1 to 333.4
-     - 187.6 to 189.6
+     - 233.1 to 236.2
+     - 150.4 to 152.6
    * - each partition's mean against the top's mean
-     - -23.4 to +23.2
-     - -13.3 to -7.9
+     - +10.6 to +16.0
+     - -11.2 to -6.1
 
 Every port budget of the block counts from the mean arrival at its port
 registers. Your clock tree must therefore treat the ``clk`` pin as a sink
-whose registers are clocked 677 ps (SS) and 402 ps (FF) after the pin, and
+whose registers are clocked 479 ps (SS) and 331 ps (FF) after the pin, and
 clock the fabric's and the link layers' registers that face the block at that
 time. Any offset between them and the block's mean arrival comes out of the
 port delays below. The constraints assume that each input, ``clk`` included,
@@ -270,13 +270,12 @@ keep the clock plan's 30 ps of hold on both sides, because a die pin has no
 delay of its own to spend.
 
 The budget table of the hand-off gives, for every partition port in all
-eight placements, the flat slack against these budgets. On the layouts of
-commit ec432c3, which were built against the earlier budgets (250 ps at the
-station inputs, 160 ps at its outputs and 275 ps at the link ports), 30,348
-of its 42,528 entries are negative (worst setup -117.8 ps at
-``u_port5/up_rsp_valid``, worst hold -77.6 ps at
-``u_port7/dn_req_flit[312]``), so the budgets do not yet hold in every
-placement.
+eight placements, the flat slack against these budgets. 3,785 of its 42,528
+entries are negative, so the budgets do not yet hold in every placement.
+In ``func`` mode the worst are ``up_req_flit`` setup (-24.1 ps),
+``up_rsp_valid`` setup (-19.3 ps) and ``up_rsp_flit`` hold (-10.5 ps). In
+``shift`` mode most are link ports by a few ps, and ``scan_in`` of
+``u_port7`` misses setup by 180.2 ps.
 
 Resets and the peers
 --------------------
@@ -321,11 +320,11 @@ the east edge. Shift runs at 100 MHz with ``scan_en`` held high, and the
    * - 0 to 31 (partitions)
      - 2,059 or 2,060
    * - 32 to 39 (top)
-     - 4,432 or 4,433
+     - 4,447 or 4,448
 
-A load therefore takes 4,433 shift cycles, 44.3 us. Each scan flop has only
+A load therefore takes 4,448 shift cycles, 44.5 us. Each scan flop has only
 an inverting output, so a chain inverts the pattern once per flop. The chain
-lengths are those of ``make scan-shift`` on the layouts of commit ec432c3,
+lengths are those of ``make scan-shift`` on the layouts of commit a99a238,
 which shifted every chain of both routed netlists.
 
 Power
@@ -365,13 +364,14 @@ partition adds to the drop of the top's grid above it:
      - Measured, VDD / VSS
    * - partition
      - 0.7%
-     - 0.51% / 0.57%
+     - 0.555% / 0.714% (a miss)
    * - top
      - 2.3%
-     - 2.06% / 1.70%
+     - 2.20% / 1.75%
 
-The measured drops are those of sign-off's ir check in the run of
-``make signoff`` on commit ec432c3. They rest on the specification's
+The measured drops are those of sign-off's ir check, in the partition's
+whole run on commit 7ee6b7f (the same partition layout) and the top's run on
+commit a99a238. They rest on the specification's
 analysis power of 1.8 mW for each 128x64 register file and 1.3 mW for each
 64x64 one.
 
@@ -473,7 +473,7 @@ To time the whole design in your own session, set ``kit`` to the
 ``fast`` and ``mode`` to ``func`` or ``shift``, and source
 ``erinome_mxs_flat.tcl``.
 
-Results on the layouts of commit ec432c3:
+Results on the layouts of commit 221542a:
 
 .. list-table::
    :header-rows: 1
@@ -481,25 +481,18 @@ Results on the layouts of commit ec432c3:
    * - Check
      - Result
    * - handoff timing, ``func`` SS / FF
-     - same figures as flat timing: setup -18.4 / +143.1 ps, hold +16.2 /
-       -0.5 ps
+     - same figures as flat timing: setup +2.9 / +149.3 ps, hold +21.8 /
+       +7.3 ps
    * - handoff timing, ``shift`` SS / FF
-     - same figures as flat timing: setup +396.0 / +447.7 ps, hold +6.6 /
-       -18.5 ps
+     - same figures as flat timing: setup +354.8 / +428.8 ps, hold +21.8 /
+       +6.5 ps
    * - handoff check
-     - fails, because the top's M9 straps reach 9 nm below the die edge
-       (y = -0.009 um), outside the top's LEF outline. Every other item
-       passes.
+     - passes
    * - pin order
      - passes, 8 ports of 648 pins
    * - partition views
      - no port path starts or ends at a register file, so no arc rests on
        their model
-   * - sign-off drc and lvs of the top (run of ``make signoff``)
-     - drc open on 2,831 M4.W.3 and 110 M4.S.2 markers at the partition's
-       grid landings (design review, finding P3), lvs passed
-
-The timing views leave out the path exceptions that name a ``-through`` or
-``-to`` point, so the top's views time ``scan_out`` in ``func`` mode, which
-its constraints cut. Flat timing with the whole netlist and parasitics is
-the reference for the block's own timing.
+   * - sign-off drc and lvs of the top
+     - drc passed (465 of the die's 2,325 windows, as the command samples),
+       lvs passed
