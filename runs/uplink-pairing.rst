@@ -154,3 +154,73 @@ Sign-off
 Sign-off ran on the layouts of commit a99a238 in groups of checks, each with
 its own ``--out``, and on commit 9d8d167 for the function checks, whose
 testbench is the only change.
+
+.. code-block:: text
+
+   signoff run signoff/erinome_mxs.toml --only drc
+   signoff run signoff/erinome_mxs.toml --only slack,electrical,corners,parasitics,sdc,constrained,exceptions
+   signoff run signoff/erinome_mxs.toml --only clocks
+   signoff run signoff/erinome_mxs.toml --only power,ir
+   signoff run signoff/erinome_mxs.toml --only size,structure,equiv,rtl,crossings
+   signoff run signoff/erinome_mxs.toml --only placement,macros,grid,routing
+   signoff run signoff/erinome_mxs.toml --only lvs
+   signoff run signoff/erinome_mxs.toml --only lock,design,bench,coverage,mutants,gatesim -j 2
+   signoff run signoff/mxs_port.toml -j 2
+   signoff run signoff/erinome_mxs.toml --only drc,lvs    (commit 221542a)
+
+The first run of the layout group was stopped by the memory watchdog while
+five runs shared the machine, and was run again alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Worst slack, top
+     - setup
+     - hold
+   * - func, SS
+     - +10.5 ps
+     - +20.0 ps
+   * - func, FF
+     - +181.3 ps
+     - +7.2 ps
+   * - shift, SS
+     - +363.4 ps
+     - +20.0 ps
+   * - shift, FF
+     - +432.5 ps
+     - +6.2 ps
+
+Slack passes all 36 items, and electrical, corners, parasitics, power
+(51.8 mW), ir (VDD 2.20%, VSS 1.75%, against 2.3%), drc, lvs, routing, grid,
+macros, size, structure, equiv, rtl, crossings, lock, design, bench,
+coverage and gatesim pass. The placement check's legal item again gives no
+verdict (892 >= 868, the tool row). Coverage is 99.7% of lines and 97.3% of
+branches. The three lines never reached are the update of the merge's turn
+for grants without quota. Such a grant cannot arise with the new arbiter.
+Weights are at least 1, so every requester that asks reloads above zero
+unless it already owes a grant, and only a grant without quota makes it
+owe one. The turn, its mask and the fallback to requesters outside the pool
+are therefore unreachable logic that the mend left in place. Removing them
+needs another layout, and is left for the next change of the RTL.
+
+The mutant check caught 28 of 30 (one more proved equivalent) and 19 of 20
+in control logic. Two survivors are old (8, the reorder buffer's timeout
+choice, and 98, an arm of the tag tracker's fill hit, explained in the
+earlier mutant records). The new one, 3, holds one level compare of the
+round start at 0 (``u_merge.start_level[10]``). It changes only which
+requester leads the first pair of a round, never a quota, so the shares and
+the bound stay as they are: on a scratch bench of the merge alone (not kept
+in the repository) a copy of the RTL with that compare held at 0 gave the
+same shares as the RTL at every weight set above. The interface leaves the
+grant order unspecified, so no test of the testbench can tell the two apart.
+
+The hand-off views were built and checked with ``make handoff-timing`` on
+commit caba44d and again on 221542a. The first build stopped on the top's
+timing views, which read the partition's clock pin slew (mended in commit
+caba44d), and its GDS check then failed on the top's port strip fence,
+which the GDS merge drew on a layer of its own across the PLL keep-out
+(mended in commit 221542a). The top rebuilt in that checkout from the same
+inputs gave the same routed DEF and netlist as the first build, file for
+file, so commits a99a238 to 221542a share one layout. The new GDS passes
+sign-off's drc and lvs.
