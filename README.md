@@ -32,21 +32,28 @@ The layouts of commit a99a238 (built with `make route THREADS=8`) hold the
 uplink arbiter that pairs the requesters with the most quota (run record
 "Uplink arbiter pairing"). The partition's RTL did not change, and its
 routed DEF and timing views are the same files as those of commit 50e2b34.
+Commit 221542a leaves the fence outlines out of the merged GDS, and a
+rebuild at that commit gave the same routed DEF and netlist. `make handoff`
+and `make handoff-timing` pass there, and so do sign-off's drc and lvs on
+its GDS.
 
-- The partition's whole sign-off run passed 27 checks. Its ir check misses
-  on VSS (0.714% against 0.7%, at a macro clock buffer beside a leaf buffer
-  of the register tree; VDD 0.555%). Its gatesim check stopped when its
-  simulation build was killed by mistake, and passed when run again alone.
+- The partition's whole sign-off run on commit 9d8d167 passed 27 checks.
+  Its ir check misses on VSS (0.714% against 0.7%, at a macro clock buffer
+  beside a leaf buffer of the register tree; VDD 0.555%). Its record check
+  failed because the 40 share figures of the ordering run were not yet in
+  `runs/signoff.csv`, which now holds that run's figures.
 - The top was judged by runs of its sign-off checks in groups (run record
-  "Link restart and uplink share mends"). Slack passes every item in both
-  modes at every corner (setup +3.9 ps at SS, hold +8.4 ps at FF), and
-  electrical, power and ir (2.296% VDD, 1.990% VSS against 2.3%) pass.
-  drc (465 of 2,325 windows, as the command samples), lvs, routing, grid,
-  macros, size, structure, equivalence, rtl, crossings, bench, coverage,
-  gatesim and mutants pass. Placement gives no verdict on its legal item (a
-  tool item). corners and parasitics pass. The clocks, sdc, constrained,
-  exceptions, goals, record, levels and faults checks had not ended on these
-  layouts, and levels cannot pass while the partition fails ir.
+  "Uplink arbiter pairing"). Slack passes every item in both modes at every
+  corner (setup +10.5 ps at SS, hold +6.2 ps at FF), and electrical,
+  corners, parasitics, power (51.8 mW) and ir (2.20% VDD, 1.75% VSS against
+  2.3%) pass. drc (465 of 2,325 windows, as the command samples), lvs,
+  routing, grid, macros, size, structure, equivalence, rtl, crossings,
+  lock, design, bench, coverage (99.7% of lines, 97.3% of branches), gatesim
+  and mutants (28 of 30, 19 of 20) pass. Placement gives no verdict on its
+  legal item (a tool item). goals and record pass, in a run with bench,
+  placement and size, and so does the partition's record in such a run.
+  levels fails, because the partition's whole run does. The clocks, sdc,
+  constrained and exceptions checks had not ended when this was written.
 - The flow's final report gives the top setup +3.8 ps at SS and hold +7.3 ps
   at FF, in both modes, and the partition +2.9 ps and +11.9 ps.
 - Flat timing of both routed levels passes in both modes (func setup +2.9 ps
@@ -56,8 +63,9 @@ routed DEF and timing views are the same files as those of commit 50e2b34.
 The testbench meets both latency bounds and the two-flit uplink rate
 (criterion 3). With all nine uplink requesters busy, each gets its weight's
 share within 0.001 flits per cycle, at equal weights and at three sets of
-unequal weights, and the testbench holds each to 3% of it. Its errors run writes soft errors into the
-register-file models at every code position of both queues. Every miss is
+unequal weights, and the testbench holds each to 3% of it. Its errors run
+writes soft errors into the register-file models at every code position of
+both queues. Every miss is
 listed in `signoff/pending` with its figure and cause. `make signoff` was not
 run as one command on these layouts, and no release was made.
 
@@ -88,8 +96,8 @@ last build whose layouts sign-off judged.
 | Equivalence of the routed netlists with the RTL | proved | both levels equivalent | `make equivalence-final`, commit a99a238, and in CI |
 | Scan shift through every chain of the routed netlists | every chain shifts | partition: 4 chains, 8,237 of 8,237 flops; top: 40 chains, 35,578 of 35,578 own flops | `make scan-shift`, commit a99a238 |
 | Four-state check, no unknown control output after reset | none unknown | none | `make xcheck` in CI |
-| Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 96.7% and 95% / 96.7% and 95% | sign-off mutant check in a CI dry run on commit 8f20893 (run record "Link restart and uplink share mends"); each survivor is explained in the run records |
-| Coverage, top / partition | 90% of lines and branches | 100% and 97.4% / 100% and 98.2% | sign-off coverage check, top on commit b931bd7, partition whole run; the assertion guards' counts have arms that a bench with clean resets never takes |
+| Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 93.3% and 95% / 96.7% and 90% | sign-off mutant check, top group run and partition whole run on commit 9d8d167 (run record "Uplink arbiter pairing"); each survivor is explained in the run records |
+| Coverage, top / partition | 90% of lines and branches | 99.7% and 97.3% / 100% and 98.2% | sign-off coverage check on commit 9d8d167, top group run and partition whole run; the top's three lines never reached are the merge's turn for grants without quota, which the arbiter cannot make; the assertion guards' counts have arms that a bench with clean resets never takes |
 | Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.55% VDD, 0.71% VSS (fails) / 2.20% VDD, 1.75% VSS | sign-off ir check, partition whole run on commit 7ee6b7f (the same partition layout), top power and ir run on commit a99a238 |
 
 ## Using the repository
