@@ -792,6 +792,66 @@ module erinome_mxs_tb;
     end
     soft_errors();
     configure(0, REG_ADMISSION_TIMEOUT, 256);
+    misfit_flits();
+  endtask
+
+  // Link flits that a waiting tag does not expect, on every tag of every
+  // port. The ports go two at a time, because the requests dropped in the
+  // egress queue earlier in the run keep their requester tags.
+  task automatic misfit_flits();
+    localparam int GROUP = 2;
+    bit [TAGS-1:0] read_tags = '0;
+    bit [TAGS-1:0] write_tags = '0;
+
+    for (int first = 0; first < PORTS; first += GROUP) begin
+      mxs_request requests[$];
+      int base[PORTS];
+      string what = $sformatf("errors: misfit flits on ports %0d to %0d", first, first + GROUP - 1);
+
+      // Clear the stale counters and hold every tag
+      for (int p = first; p < first + GROUP; p++) begin
+        configure(0, REG_COUNTER + 8 * p + COUNT_STALE, 0);
+        base[p] = link[p].received;
+        link[p].hold_requests = TAGS;
+        link[p].misfits = 0;
+        link[p].misfit_read_tags = '0;
+        link[p].misfit_write_tags = '0;
+      end
+      for (int i = 0; i < TAGS; i++)
+        for (int p = first; p < first + GROUP; p++)
+          requests.push_back((i + p) % 2 ? write(i % LANES, p, i % CLASSES) : read(i % LANES, p, i % CLASSES));
+      for (int p = first; p < first + GROUP; p++) wait_received(p, base[p] + TAGS, 600, what);
+
+      // Answer each tag with three flits that it must drop
+      note($sformatf("%s: every tag held, answers mixed with flits that do not fit", what));
+      for (int p = first; p < first + GROUP; p++) link[p].release_misfits();
+      wait_all_done(requests, 2000, what);
+      wait_idle(2000, what);
+
+      // Check the answers, the coverage and the stale counts
+      foreach (requests[i])
+        if (requests[i].timed_out || requests[i].up_seen != requests[i].up_count)
+          fail($sformatf("%s: %s did not complete with its own response", what, requests[i].name()));
+      for (int p = first; p < first + GROUP; p++) begin
+        mxs_request stale_read;
+        int counted;
+        if ((link[p].misfit_read_tags | link[p].misfit_write_tags) != '1)
+          fail($sformatf("%s: port %0d answered tags 0x%016h only", what, p,
+                         link[p].misfit_read_tags | link[p].misfit_write_tags));
+        read_tags |= link[p].misfit_read_tags;
+        write_tags |= link[p].misfit_write_tags;
+        stale_read = config_access(0, OP_CONFIG_READ, REG_COUNTER + 8 * p + COUNT_STALE, 0);
+        wait_done(stale_read, 600, what);
+        counted = int'(stale_read.seen_flit[0][95:64]);
+        note($sformatf("%s: port %0d dropped %0d stale flits, %0d sent", what, p, counted, link[p].misfits));
+        if (counted != link[p].misfits)
+          fail($sformatf("%s: port %0d counted %0d stale flits, expected %0d", what, p, counted, link[p].misfits));
+      end
+    end
+
+    // The switch picks the tag indexes, so only report which kinds each got
+    note($sformatf("errors: misfit flits reached %0d tag indexes as reads and %0d as writes", $countones(read_tags),
+                   $countones(write_tags)));
   endtask
 
   // Soft errors at every code position of both queues of every port. The

@@ -166,6 +166,11 @@ package mxs_peers_pkg;
     bit stream_stale;
     int stale_sent;
 
+    // Flits sent to waiting tags that must not take them
+    int misfits;
+    bit [TAGS-1:0] misfit_read_tags;
+    bit [TAGS-1:0] misfit_write_tags;
+
     // Round trips and kinds planned for the next requests, in arrival order
     int plan_delay[$];
     bit plan_error[$];
@@ -346,6 +351,56 @@ package mxs_peers_pkg;
             flit[319:64] = response_data(request[319:64], slot);
             schedule(flit, now + random.range(1, 60));
           end
+      end
+    endfunction
+
+    // Queue one response flit for a held request, due at once
+    function void queue_response(flit_t request, logic [2:0] opcode, int slot, bit fits);
+      flit_t flit = header(opcode, class_of(request), slot, opcode != OP_READ_RESPONSE || slot == 1, 1'b0,
+                           tag_of(request), hops_of(request), request[43:20], request[63:44]);
+      flit[319:64] = response_data(request[319:64], fits ? slot : 4 + slot);
+      schedule(flit, now);
+      if (!fits) misfits++;
+    endfunction
+
+    // Answer every held request with its own flits mixed with three that
+    // its tag does not expect. A read alternates between flit 0 first and
+    // flit 1 first, and its second copy of a flit carries other data.
+    function void release_misfits();
+      int reads = 0;
+      while (held.size() > 0) begin
+        flit_t request = held.pop_front();
+        int index = int'(request[13:8]);
+        bit two_flits = opcode_of(request) == OP_READ;
+        logic [2:0] own = (opcode_of(request) == OP_READ || opcode_of(request) == OP_CONFIG_READ) ? OP_READ_RESPONSE
+                                                                                                  : OP_WRITE_RESPONSE;
+        logic [2:0] other = own == OP_READ_RESPONSE ? OP_WRITE_RESPONSE : OP_READ_RESPONSE;
+
+        if (two_flits && reads % 2 == 0) begin
+          queue_response(request, other, 0, 0);
+          queue_response(request, own, 0, 1);
+          queue_response(request, own, 0, 0);
+          queue_response(request, other, 1, 0);
+          queue_response(request, own, 1, 1);
+        end else if (two_flits) begin
+          queue_response(request, other, 1, 0);
+          queue_response(request, own, 1, 1);
+          queue_response(request, own, 1, 0);
+          queue_response(request, other, 0, 0);
+          queue_response(request, own, 0, 1);
+        end else begin
+          queue_response(request, other, 0, 0);
+          queue_response(request, own, 1, 0);
+          queue_response(request, other, 1, 0);
+          queue_response(request, own, 0, 1);
+        end
+
+        if (two_flits) begin
+          reads++;
+          misfit_read_tags[index] = 1'b1;
+        end else begin
+          misfit_write_tags[index] = 1'b1;
+        end
       end
     endfunction
 
