@@ -52,13 +52,13 @@ erinome_mxs,core_area_um2,228376
 erinome_mxs,die_area_um2,229375
 erinome_mxs,excepted_endpoints,84
 erinome_mxs,exceptions,8
-erinome_mxs,hold_slack_ns,-0.017081
+erinome_mxs,hold_slack_ns,0.006199
 erinome_mxs,max_delays_ns,0.5
 erinome_mxs,period_ns,0.6667
 erinome_mxs,power_mw,51.8234
-erinome_mxs,setup_slack_ns,-0.018552
+erinome_mxs,setup_slack_ns,0.010482
 erinome_mxs,synth_cells,74731
-erinome_mxs,timed_endpoints,159306
+erinome_mxs,timed_endpoints,159766
 erinome_mxs,wire_length_um,1.87532e+06
 mxs_port,bench_cycles,2730
 mxs_port,bench_downstream_flits_per_cycle,1

@@ -194,7 +194,12 @@ five runs shared the machine, and was run again alone.
 Slack passes all 36 items, and electrical, corners, parasitics, power
 (51.8 mW), ir (VDD 2.20%, VSS 1.75%, against 2.3%), drc, lvs, routing, grid,
 macros, size, structure, equiv, rtl, crossings, lock, design, bench,
-coverage and gatesim pass. The placement check's legal item again gives no
+coverage and gatesim pass. clocks, sdc, constrained and exceptions pass as
+well, after about four hours each (their constraint audits took 106 minutes
+a mode). goals and record pass in a run with bench, placement and size, at
+both levels, once ``runs/signoff.csv`` took the figures of these runs.
+levels fails, since the partition's whole run fails on its ir check (VSS
+0.714%) and, in that run, on record. The placement check's legal item again gives no
 verdict (892 >= 868, the tool row). Coverage is 99.7% of lines and 97.3% of
 branches. The three lines never reached are the update of the merge's turn
 for grants without quota. Such a grant cannot arise with the new arbiter.
@@ -224,3 +229,17 @@ which the GDS merge drew on a layer of its own across the PLL keep-out
 inputs gave the same routed DEF and netlist as the first build, file for
 file, so commits a99a238 to 221542a share one layout. The new GDS passes
 sign-off's drc and lvs.
+
+Mutant 109 of the partition's draw (the tag tracker's match condition of tag
+25 held at 1) survived the partition's whole run. The errors run now answers
+all 64 tags of every port with flits that do not fit (a second copy of an
+index, a response of the other opcode) around the real ones, and checks
+that each is dropped and counted as stale (commit a0d9471). On a copy of the
+RTL with that mutant the run fails:
+
+.. code-block:: text
+
+   FAIL cycle 12255: errors: misfit flits on ports 0 to 1: port 0 counted 189
+                     stale flits, expected 192
+
+The sign-off mutant check was not run again on that testbench.

@@ -52,8 +52,9 @@ its GDS.
   and mutants (28 of 30, 19 of 20) pass. Placement gives no verdict on its
   legal item (a tool item). goals and record pass, in a run with bench,
   placement and size, and so does the partition's record in such a run.
-  levels fails, because the partition's whole run does. The clocks, sdc,
-  constrained and exceptions checks had not ended when this was written.
+  clocks, sdc, constrained and exceptions pass. levels fails, because the
+  partition's whole run does, so every top check but levels and the
+  placement tool item passes.
 - The flow's final report gives the top setup +3.8 ps at SS and hold +7.3 ps
   at FF, in both modes, and the partition +2.9 ps and +11.9 ps.
 - Flat timing of both routed levels passes in both modes (func setup +2.9 ps
