@@ -427,22 +427,30 @@ Clock tree plan
 
 ``clk`` enters at the north center. The top's tree is built from SLVT
 buffers (``BUFx4`` to ``BUFx24``, the largest at the root), with its trunks
-on M6 and M7 at double spacing. It fans out over the band to the top's
-registers and to the eight partition clock pins, which lie on each
-partition's north edge. Each partition pin is driven through a chain of
-``BUFx2`` delay buffers that sets the partition's registers at the top's
-mean register arrival. The partition builds its own tree from its pin, also
-from SLVT buffers, with a skew limit of 25 ps. The register files hang on
-leaf buffers of the register tree in both levels.
+on M6 and M7 at double spacing and leaf clusters of at most 32 registers. It
+fans out over the band to the top's registers and to the eight partition
+clock pins, which lie on each partition's north edge. Each partition pin is
+driven through a short chain of delay buffers that sets the partition's
+registers at the top's mean register arrival. The partition builds its own
+tree from its pin, also from SLVT buffers, with a skew limit of 25 ps. The
+register files hang on leaf buffers of the register tree in both levels.
 
-The partition's insertion delay is taken from its timing view at a 50 ps
-edge at the clock pin, which is the slew that the top's chain gives there.
-The top computes each chain from that figure and the measured arrivals: a
+While the top is built, each chain is set from the partition's insertion
+delay in its timing view, taken at a 50 ps edge at the clock pin: a
 partition whose registers would stand more than a chain step from the top's
-mean gains or loses buffers, and each buffer's threshold is then trimmed on
-the extracted wires. The offsets are reported per partition and corner after
-the tree, on the global routes and after routing, and flat timing reports
-them again across both levels.
+mean gains or loses ``BUFx2`` buffers after the tree, on the global routes
+and on the extracted wires. The view gives the registers midway between
+early and late at one edge, while the plan is judged in flat timing from
+the late arrivals at every register of both levels, where the chain's last
+buffer sets the edge at the pin. So on the routed top each chain is chosen
+again in flat sessions of both levels, one corner each: every threshold of
+each buffer, every size from ``BUFx2`` to ``BUFx6f`` of the last one, and a
+buffer more or fewer ahead of the last one. The choice meets the plan's
+limits at both corners and, among those that do, leaves the fewest port
+entries whose flat slack falls short of the partition's budgets, taken from
+the routed top before the ECO. A routed ECO builds the chosen
+chains, and a second flat search on its routed wires trims the buffers'
+thresholds, which needs no routing.
 
 .. list-table::
    :header-rows: 1

@@ -72,20 +72,24 @@ proc offset_steps {offsets {name ""}} {
 }
 
 # Report the offsets against the clock plan
+# The view gives the partition's registers midway between early and late at
+# one pin slew, so flat timing reads them a few ps apart from this report.
+# Returns the largest offset as a share of the plan's limit at its corner.
 proc report_partition_clocks {stage} {
-  global partitions clock_offset_limit top_mean insertion
+  global partitions clock_plan_limit top_mean insertion
   measure_top_mean
   set worst 0.0
   foreach name $partitions {
     foreach corner {slow fast} offset [partition_offset $name] {
-      set worst [expr {max($worst, abs($offset))}]
+      set worst [expr {max($worst, abs($offset) / $clock_plan_limit($corner))}]
       set registers [expr {[dict get $top_mean $corner] + $offset}]
       puts [format "== clock plan %s: %s %s top mean %.1f ps, clock pin %.1f ps, registers %.1f ps, offset %+.1f ps" \
         $stage $name $corner [dict get $top_mean $corner] [expr {$registers - [dict get $insertion $corner]}] \
         $registers $offset]
     }
   }
-  puts [format "== clock plan %s: largest offset %.1f ps, the plan allows %.1f ps" $stage $worst $clock_offset_limit]
+  puts [format "== clock plan %s: largest offset %.2f of the plan's %.1f ps at SS and %.1f ps at FF" $stage $worst \
+    $clock_plan_limit(slow) $clock_plan_limit(fast)]
   return $worst
 }
 
@@ -98,6 +102,37 @@ proc delay_buffers {name} {
     }
   }
   return [lsort -dictionary $found]
+}
+
+# Return an instance's signal pin, or stop if it has none
+proc signal_iterm {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $name"
+  }
+  return $iterm
+}
+
+# Return a partition's delay buffers from the first to the last, traced back
+# from its clock pin
+proc chain_of {name} {
+  set block [ord::get_db_block]
+  set chain {}
+  set iterm [signal_iterm [$block findInst $name] clk]
+  while 1 {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "${name}_clock_delay_*" [$driver getName]]} {
+      break
+    }
+    set chain [linsert $chain 0 [$driver getName]]
+    set iterm [signal_iterm $driver A]
+  }
+  return $chain
 }
 
 # Set each partition's delay chain from its offset
@@ -128,31 +163,5 @@ proc set_partition_chains {{rounding nearest}} {
         -buffer_name ${name}_clock_delay_$index -net_name ${name}_clock_delay_$index
     }
     puts "== $name: [llength $chain] delay buffers before, [llength [delay_buffers $name]] after"
-  }
-}
-
-# Trim each chain by its buffers' thresholds
-# A faster threshold shortens a buffer's delay by a fraction of a step
-# without moving it, so each buffer in turn takes the threshold that leaves
-# the smallest weighted offset.
-proc trim_partition_chains {} {
-  global partitions clock_delay_cell
-  regexp {^(.*_ASAP7_75t_)[A-Z]+$} $clock_delay_cell -> base
-  measure_top_mean
-  foreach name $partitions {
-    foreach buffer [delay_buffers $name] {
-      set inst [[ord::get_db_block] findInst $buffer]
-      set best ""
-      foreach vt {R L SL} {
-        $inst swapMaster [[ord::get_db] findMaster ${base}$vt]
-        set cost [expr {abs([offset_steps [partition_offset $name]])}]
-        if {$best eq "" || $cost < $best_cost - 1e-3} {
-          set best $vt
-          set best_cost $cost
-        }
-      }
-      $inst swapMaster [[ord::get_db] findMaster ${base}$best]
-      puts [format "== %s: %s takes %sVT, %.2f steps off" $name $buffer $best $best_cost]
-    }
   }
 }

@@ -136,7 +136,28 @@ set hold_buffer_percent 50
 set clock_delay_cell BUFx2_ASAP7_75t_R
 set clock_delay_step(slow) 30.0
 set clock_delay_step(fast) 13.0
-set clock_offset_limit 15.0
+
+# The clock tree plan holds the partitions' registers within these of the
+# top's mean register arrival.
+set clock_plan_limit(slow) 15.0
+set clock_plan_limit(fast) 10.0
+
+# The link inputs leave the top 50 ps of their budget, of which the port
+# buffer and the pin's wire take 25 ps. At the top, with the partitions'
+# timing views, the rest goes to the derate of the clock paths that the
+# levels do not share, and a partition whose registers stood less than 5 ps
+# after the top's mean at SS missed setup there by up to 7 ps. So the chain
+# plan keeps each partition at least this late at SS.
+set clock_plan_floor(slow) 7.0
+
+# The chain search tries each threshold for each delay buffer, and these sizes
+# for the last one, which drives the wire to the partition's pin.
+set chain_vts {R L SL}
+set chain_last_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f}
+
+# Repeaters on the top's long wires to and from the partitions' scan ports
+set scan_wire_buffer BUFx4f_ASAP7_75t_SL
+set scan_wire_min_repeaters 6
 
 # Routing
 set signal_layers M2-M7
