@@ -43,10 +43,43 @@ if {$handoff eq ""} {
 
   # Apply the mode's constraints. The top's wires are read again afterwards, because the
   # port loads in the constraints are timed wrongly until the parasitics are read anew.
+  # The top's budgets count from the register nearest the mean arrival of the
+  # top's own registers. Here the partitions' registers are registers too, so
+  # the constraints would take the reference from both levels, and a register
+  # inside one copy would share that copy's clock path with its ports. The
+  # routed top names its reference register, which replaces the search.
+  set constraints constraints/erinome_mxs.$mode.sdc
   if {$propagated} {
     set ::clock_tree_built 1
+    set reference ""
+    if {[info exists ::env(FLAT_REFERENCE)] && [file exists $::env(FLAT_REFERENCE)]} {
+      set file [open $::env(FLAT_REFERENCE)]
+      foreach line [split [read $file] \n] {
+        if {[lindex $line 0] eq $mode} {
+          set reference [lindex $line 1]
+        }
+      }
+      close $file
+    }
+    if {$reference eq "" || [get_pins -quiet $reference] eq ""} {
+      puts "flat timing: FAIL, no reference register of the $mode mode in [expr {[info exists ::env(FLAT_REFERENCE)] ? $::env(FLAT_REFERENCE) : {FLAT_REFERENCE}}]"
+      exit 1
+    }
+    set file [open $constraints]
+    set text [read $file]
+    close $file
+    set search {[at_mean_arrival clk]}
+    if {[string first $search $text] < 0} {
+      puts "flat timing: FAIL, $constraints does not search the reference register"
+      exit 1
+    }
+    set constraints $out/erinome_mxs.$mode.input.sdc
+    set file [open $constraints w]
+    puts -nonewline $file [string map [list $search "\[list -clock clk -reference_pin \[get_pins {$reference}\]\]"] $text]
+    close $file
+    puts "flat timing: budgets count from $reference"
   }
-  read_sdc constraints/erinome_mxs.$mode.sdc
+  read_sdc $constraints
   if {$propagated} {
     set_propagated_clock [all_clocks]
   }
