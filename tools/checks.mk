@@ -84,6 +84,8 @@ define flat_level
 	  echo "flat timing: $(1) routed, final.v and final.spef"; \
 	  ln -s $(abspath $(BUILD)/$(1)/final.v) $(FLAT_BUILD)/$(1)/netlist.v; \
 	  ln -s $(abspath $(BUILD)/$(1)/final.spef) $(FLAT_BUILD)/$(1)/parasitics.spef; \
+	  if [ -f $(BUILD)/$(1)/final_reference.txt ]; then \
+	    ln -s $(abspath $(BUILD)/$(1)/final_reference.txt) $(FLAT_BUILD)/$(1)/reference.txt; fi; \
 	  echo routed > $(FLAT_BUILD)/$(1)/stage; \
 	elif [ -f $(BUILD)/$(1)/6_place.def ]; then \
 	  echo "flat timing: $(1) not routed, wires estimated on 6_place.def"; \
@@ -96,13 +98,14 @@ define flat_level
 endef
 
 # Run one timing session. Arguments: script, mode, corner, output folder, partition parasitics, partition SDC,
-# and the hand-off folder, whose views are then read in place of the levels.
+# the hand-off folder, whose views are then read in place of the levels, and a file naming the top's
+# reference register in place of the routed top's.
 define flat_session
 	@rm -rf $(4) && mkdir -p $(4)
 	@FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(4) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) \
 	  FLAT_HANDOFF=$(7) PORT_NETLIST=$(FLAT_BUILD)/mxs_port/netlist.v PORT_SPEF=$(5) PORT_SDC=$(6) \
 	  TOP_NETLIST=$(FLAT_BUILD)/erinome_mxs/netlist.v TOP_SPEF=$(FLAT_BUILD)/erinome_mxs/parasitics.spef \
-	  CLOCK_TREE_BUILT=$$(cat $(FLAT_BUILD)/clock_tree) \
+	  CLOCK_TREE_BUILT=$$(cat $(FLAT_BUILD)/clock_tree) FLAT_REFERENCE=$(or $(8),$(FLAT_BUILD)/erinome_mxs/reference.txt) \
 	  timeout $(FLAT_TIMEOUT) $(TIMER) -exit scripts/$(1).tcl > $(4)/$(1).log 2>&1; \
 	  echo $$? > $(4)/$(1).status; \
 	  grep -h "^flat timing: .*\(WNS\|PASS\|FAIL\|clocks\|clock \|parasitics\)" $(4)/$(1).log; true
@@ -142,13 +145,17 @@ budget-table: flat-sessions partition-sessions
 	done
 	@$(PYTHON) scripts/budget_table.py --flat $(FLAT_BUILD) --partition $(FLAT_BUILD)/partition --out $(FLAT_BUILD)
 
-# Bad inputs: a partition extraction cut off halfway, and configuration inputs that claim the whole cycle
+# Bad inputs: a partition extraction cut off halfway, no file naming the top's reference register, and
+# configuration inputs that claim the whole cycle
 flat-timing-negative: flat-levels
 	@mkdir -p $(FLAT_BUILD)/case
 	@$(PYTHON) tests/cases/flat/truncated_spef.py $(FLAT_BUILD)/mxs_port/parasitics.spef $(FLAT_BUILD)/case/mxs_port.spef
 	$(call flat_session,flat_timing,func,slow,$(FLAT_BUILD)/truncated,$(FLAT_BUILD)/case/mxs_port.spef,)
 	@test "$$(cat $(FLAT_BUILD)/truncated/flat_timing.status)" != 0 || { echo "$@: FAIL, the session passed"; exit 1; }
 	$(call negative_verdict,$(FLAT_BUILD)/truncated/flat_timing.log,^flat timing: FAIL. wires missing,truncated_spef.py)
+	$(call flat_session,flat_timing,func,slow,$(FLAT_BUILD)/unreferenced,$(FLAT_BUILD)/mxs_port/parasitics.spef,,,$(FLAT_BUILD)/case/no_reference.txt)
+	@test "$$(cat $(FLAT_BUILD)/unreferenced/flat_timing.status)" != 0 || { echo "$@: FAIL, the session passed"; exit 1; }
+	$(call negative_verdict,$(FLAT_BUILD)/unreferenced/flat_timing.log,^flat timing: FAIL. no reference register,no reference file)
 
 budget-table-negative: flat-sessions
 	$(call flat_session,partition_ports,func,slow,$(FLAT_BUILD)/greedy/partition/func_slow,$(FLAT_BUILD)/mxs_port/parasitics.spef,tests/cases/budget/greedy_budget.sdc)

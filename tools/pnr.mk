@@ -9,9 +9,13 @@ ROUTER ?= laypnr
 
 # The router's tree builder spends skew on timing unless a limit bounds it.
 # At the top, the 106 ps that it reports as leaving room ended the routed top
-# with a quarter of the negative setup slack that a 25 ps limit left.
+# with a quarter of the negative setup slack that a 25 ps limit left. Leaf
+# clusters of at most 32 registers there put the top's registers 7 ps earlier
+# at SS and 10 ps at FF on the tree's estimates, against 64 by default, and
+# clock the partitions' pins late enough that their chains need one or two
+# buffers.
 PORT_TREE_OPTIONS ?= -max_skew 25
-TOP_TREE_OPTIONS ?= -max_skew 106
+TOP_TREE_OPTIONS ?= -max_skew 106 -sink_clustering_size 32
 VIEWER ?= openroad
 
 PORT_PNR := $(BUILD)/mxs_port
@@ -79,7 +83,7 @@ $(PORT_PNR)/9_route.odb: $(PORT_PNR)/8_groute.odb \
 	$(call pnr_stage,mxs_port,flow/detail_route.tcl,$(PORT_SDC))
 
 $(PORT_PNR)/10_eco.odb: $(PORT_PNR)/9_route.odb \
-    $(call content,port-eco,flow/eco.tcl $(TREE_SCRIPTS) $(PORT_INPUTS))
+    $(call content,port-eco,flow/eco.tcl flow/eco_modes.tcl $(TREE_SCRIPTS) $(PORT_INPUTS))
 	$(call pnr_stage,mxs_port,flow/eco.tcl,$(PORT_SDC))
 
 # The final stage writes the layout and the netlist itself, ahead of the
@@ -148,14 +152,112 @@ $(TOP_PNR)/9_route.odb: $(TOP_PNR)/8_groute.odb \
 	$(call pnr_stage,erinome_mxs,flow/detail_route.tcl,$(TOP_SDC))
 
 $(TOP_PNR)/10_eco.odb: $(TOP_PNR)/9_route.odb \
-    $(call content,top-eco,flow/eco.tcl $(TREE_SCRIPTS) $(TOP_INPUTS))
+    $(call content,top-eco,flow/eco.tcl flow/eco_modes.tcl $(TREE_SCRIPTS) $(TOP_INPUTS))
 	$(call pnr_stage,erinome_mxs,flow/eco.tcl,$(TOP_SDC))
 
-$(TOP_PNR)/final.odb: $(TOP_PNR)/10_eco.odb \
+# Each partition's clock delay chain is chosen in flat sessions of the routed
+# top with the routed partition in every copy, one corner each. The first
+# search, on the routed repair, aligns the partitions with the plan, and a
+# routed ECO builds its chains and speeds up the long wires to the
+# partitions' scan ports. The second search, on those routed wires, weighs
+# its choices by the budget table there, and a second ECO builds them. A
+# third search trims the thresholds on the final wires, by the same table.
+# Arguments: the stage searched, the name of the search, 1 to trim only.
+define chain_search
+$$(TOP_PNR)/$(1).v: $$(TOP_PNR)/$(1).odb $$(PORT_PNR)/views/mxs_port.lef \
+    $$(call content,top-$(2)-netlist,scripts/write_netlist.tcl)
+	@DESIGN=erinome_mxs PLATFORM_DIR=$$(PLATFORM_DIR) NETLIST_DEF=$$(TOP_PNR)/$(1).def \
+	  NETLIST_LEFS=$$(PORT_PNR)/views/mxs_port.lef NETLIST_FILE=$$@ \
+	  $$(VIEWER) -exit scripts/write_netlist.tcl > $$(TOP_PNR)/logs/$(1)_netlist.log 2>&1 \
+	  || { tail -20 $$(TOP_PNR)/logs/$(1)_netlist.log; exit 1; }
+
+$$(TOP_PNR)/$(2)_%.csv: $$(TOP_PNR)/$(1).v $$(PORT_PNR)/final.v \
+    $$(call content,top-$(2)-search,flow/chain_search.tcl scripts/read_libraries.tcl $$(TOP_INPUTS))
+	@echo "== erinome_mxs: $(2) search at the $$* corner"
+	@CHAIN_CORNER=$$* CHAIN_TRIM=$(3) PLATFORM_DIR=$$(PLATFORM_DIR) THREADS=$$(THREADS) \
+	  PORT_NETLIST=$$(PORT_PNR)/final.v PORT_SPEF=$$(PORT_PNR)/final.spef \
+	  TOP_NETLIST=$$(TOP_PNR)/$(1).v TOP_SPEF=$$(TOP_PNR)/$(1).spef CHAIN_OUT=$$@.new \
+	  $$(ROUTER) -exit flow/chain_search.tcl > $$(TOP_PNR)/logs/$(2)_$$*.log 2>&1 \
+	  || { tail -20 $$(TOP_PNR)/logs/$(2)_$$*.log; exit 1; }
+	@grep "^chain search: done" $$(TOP_PNR)/logs/$(2)_$$*.log
+	@mv $$@.new $$@
+endef
+$(eval $(call chain_search,10_eco,chain,0))
+$(eval $(call chain_search,11_plan_eco,chain_budget,0))
+$(eval $(call chain_search,12_budget_eco,chain_trim,1))
+
+# Arguments: the search, budget arguments of the plan.
+define chain_plan
+	@$(PYTHON) flow/chain_plan.py --slow $(TOP_PNR)/$(1)_slow.csv --fast $(TOP_PNR)/$(1)_fast.csv \
+	  --settings flow/settings/erinome_mxs.tcl $(2) --out $@ | tee $(TOP_PNR)/logs/$(1)_plan.log
+endef
+BUDGET_PLAN = --budget $(TOP_PNR)/budget/budget_table.csv \
+  --base-slow $(TOP_PNR)/chain_budget_slow.csv --base-fast $(TOP_PNR)/chain_budget_fast.csv
+PLAN_INPUTS = $(call content,top-chain-plan,flow/chain_plan.py flow/settings/erinome_mxs.tcl)
+
+$(TOP_PNR)/chain_plan.txt: $(TOP_PNR)/chain_slow.csv $(TOP_PNR)/chain_fast.csv $(PLAN_INPUTS)
+	$(call chain_plan,chain,)
+
+$(TOP_PNR)/chain_budget_plan.txt: $(TOP_PNR)/chain_budget_slow.csv $(TOP_PNR)/chain_budget_fast.csv \
+    $(TOP_PNR)/budget/budget_table.csv $(PLAN_INPUTS)
+	$(call chain_plan,chain_budget,$(BUDGET_PLAN))
+
+$(TOP_PNR)/chain_trim_plan.txt: $(TOP_PNR)/chain_trim_slow.csv $(TOP_PNR)/chain_trim_fast.csv \
+    $(TOP_PNR)/chain_budget_slow.csv $(TOP_PNR)/chain_budget_fast.csv \
+    $(TOP_PNR)/budget/budget_table.csv $(PLAN_INPUTS)
+	$(call chain_plan,chain_trim,$(BUDGET_PLAN))
+
+# Flat slack against the partition budgets on the routed wires of the first
+# ECO. The flat sessions run two at a time, the partition's four side by side.
+BUDGET_SESSIONS := func_slow func_fast shift_slow shift_fast
+$(TOP_PNR)/budget/budget_table.csv: $(TOP_PNR)/11_plan_eco.v $(PORT_PNR)/final.v \
+    $(call content,top-budget,scripts/flat_timing.tcl scripts/partition_ports.tcl scripts/budget_table.py \
+      scripts/read_libraries.tcl $(wildcard constraints/*.sdc))
+	@echo "== erinome_mxs: budget table of 11_plan_eco"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@run() { mkdir -p $(@D)/$$1/$$2; \
+	  FLAT_MODE=$${2%_*} FLAT_CORNER=$${2#*_} FLAT_OUT=$(@D)/$$1/$$2 PLATFORM_DIR=$(PLATFORM_DIR) THREADS=2 \
+	    PORT_NETLIST=$(PORT_PNR)/final.v PORT_SPEF=$(PORT_PNR)/final.spef PORT_SDC= FLAT_HANDOFF= \
+	    TOP_NETLIST=$(TOP_PNR)/11_plan_eco.v TOP_SPEF=$(TOP_PNR)/11_plan_eco.spef CLOCK_TREE_BUILT=1 \
+	    FLAT_REFERENCE=$(TOP_PNR)/11_plan_eco_reference.txt \
+	    $(ROUTER) -exit scripts/$$1.tcl > $(@D)/$$1/$$2/$$1.log 2>&1; \
+	  test -s $(@D)/$$1/$$2/partition_ports.csv || { tail -5 $(@D)/$$1/$$2/$$1.log; echo "FAIL, $$1 $$2"; exit 1; }; }; \
+	  run flat_timing func_slow & run flat_timing func_fast & wait; \
+	  run flat_timing shift_slow & run flat_timing shift_fast & \
+	  for session in $(BUDGET_SESSIONS); do run partition_ports $$session & done; wait; \
+	  for session in $(BUDGET_SESSIONS); do for script in flat_timing partition_ports; do \
+	    test -s $(@D)/$$script/$$session/partition_ports.csv || { echo "FAIL, no $$script $$session"; exit 1; }; \
+	  done; done
+	@$(PYTHON) scripts/budget_table.py --flat $(@D)/flat_timing --partition $(@D)/partition_ports \
+	  --out $(@D) > $(@D)/budget_table.log; tail -1 $(@D)/budget_table.log; test -s $@
+
+# The ECO stages, each with the plan that it builds
+ECO_INPUTS = flow/eco_modes.tcl $(TREE_SCRIPTS) $(TOP_INPUTS)
+$(TOP_PNR)/11_plan_eco.odb: export CHAIN_PLAN = $(TOP_PNR)/chain_plan.txt
+$(TOP_PNR)/11_plan_eco.odb: $(TOP_PNR)/10_eco.odb $(TOP_PNR)/chain_plan.txt \
+    $(call content,top-plan-eco,flow/plan_eco.tcl $(ECO_INPUTS))
+	$(call pnr_stage,erinome_mxs,flow/plan_eco.tcl,$(TOP_SDC))
+
+$(TOP_PNR)/12_budget_eco.odb: export CHAIN_PLAN = $(TOP_PNR)/chain_budget_plan.txt
+$(TOP_PNR)/12_budget_eco.odb: $(TOP_PNR)/11_plan_eco.odb $(TOP_PNR)/chain_budget_plan.txt \
+    $(call content,top-budget-eco,flow/plan_eco.tcl $(ECO_INPUTS))
+	$(call pnr_stage,erinome_mxs,flow/plan_eco.tcl,$(TOP_SDC))
+
+$(TOP_PNR)/13_chain_trim.odb: export CHAIN_PLAN = $(TOP_PNR)/chain_trim_plan.txt
+$(TOP_PNR)/13_chain_trim.odb: $(TOP_PNR)/12_budget_eco.odb $(TOP_PNR)/chain_trim_plan.txt \
+    $(call content,top-chain-trim,flow/chain_trim.tcl $(ECO_INPUTS))
+	$(call pnr_stage,erinome_mxs,flow/chain_trim.tcl,$(TOP_SDC))
+
+$(TOP_PNR)/final.odb: $(TOP_PNR)/13_chain_trim.odb \
     $(call content,top-final,flow/final.tcl $(TOP_INPUTS) constraints/erinome_mxs.shift.sdc)
 	$(call pnr_run,erinome_mxs,flow/final.tcl,$(TOP_SDC),slow fast,$@)
 
 $(TOP_PNR)/final.def $(TOP_PNR)/final.v $(TOP_PNR)/final.spef: $(TOP_PNR)/final.odb ;
+
+# The register that the top's budgets count from in each mode, for the flat sessions
+$(TOP_PNR)/final_reference.txt: $(TOP_PNR)/final.odb \
+    $(call content,top-reference,flow/reference.tcl flow/eco_modes.tcl $(TOP_INPUTS))
+	$(call pnr_run,erinome_mxs,flow/reference.tcl,$(TOP_SDC),slow fast,$@)
 
 # GDS of each routed level, merged from the cell layouts. The register files
 # have no layout and stay empty. The top takes the partition's own GDS.
@@ -247,7 +349,7 @@ router_clean = @grep -h "router violations" $(1)/logs/final.log; \
 route-port: $(PORT_PNR)/final.gds $(PORT_VIEWS) $(PORT_PNR)/mxs_port_routed.png
 	$(call router_clean,$(PORT_PNR))
 
-route-top: $(TOP_PNR)/final.gds $(TOP_PNR)/erinome_mxs_routed.png
+route-top: $(TOP_PNR)/final.gds $(TOP_PNR)/erinome_mxs_routed.png $(TOP_PNR)/final_reference.txt
 	$(call router_clean,$(TOP_PNR))
 
 route: route-port route-top
