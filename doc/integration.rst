@@ -11,10 +11,10 @@ specified in the Erinome-MXS interface document, and the floorplan, clocks
 and budgets are derived in the Erinome-MXS specification.
 
 Unless a section names another run, the figures below come from the routed
-layouts of commit 221542a (those of commit a99a238, with the GDS merged
-without the fence outlines). They will change with the next layouts.
-Timing figures whose paths pass through a register file are estimates,
-because the register files have a typical timing model only.
+layouts of commit 8445b5e, built with ``make route THREADS=8``. They will
+change with the next layouts. Timing figures whose paths pass through a
+register file are estimates, because the register files have a typical
+timing model only.
 
 Outline and pins
 ----------------
@@ -143,21 +143,21 @@ across both levels with extracted parasitics:
      - SS (ps)
      - FF (ps)
    * - top registers, from / mean / to
-     - 458.0 / 478.8 / 512.6
-     - 310.3 / 331.4 / 362.8
+     - 444.2 / 471.8 / 510.0
+     - 296.8 / 321.5 / 354.6
    * - partition clock pins
-     - 255.5 to 260.6
-     - 169.8 to 173.0
+     - 248.0 to 254.1
+     - 167.3 to 179.4
    * - partition trees, clock pin to the registers' mean
-     - 233.1 to 236.2
-     - 150.4 to 152.6
+     - 229.1 to 233.3
+     - 149.2 to 151.1
    * - each partition's mean against the top's mean
-     - +10.6 to +16.0
-     - -11.2 to -6.1
+     - +7.9 to +11.7
+     - -3.6 to +7.1
 
 Every port budget of the block counts from the mean arrival at its port
 registers. Your clock tree must therefore treat the ``clk`` pin as a sink
-whose registers are clocked 479 ps (SS) and 331 ps (FF) after the pin, and
+whose registers are clocked 472 ps (SS) and 322 ps (FF) after the pin, and
 clock the fabric's and the link layers' registers that face the block at that
 time. Any offset between them and the block's mean arrival comes out of the
 port delays below. The constraints assume that each input, ``clk`` included,
@@ -270,12 +270,15 @@ keep the clock plan's 30 ps of hold on both sides, because a die pin has no
 delay of its own to spend.
 
 The budget table of the hand-off gives, for every partition port in all
-eight placements, the flat slack against these budgets. 3,785 of its 42,528
-entries are negative, so the budgets do not yet hold in every placement.
-In ``func`` mode the worst are ``up_req_flit`` setup (-24.1 ps),
-``up_rsp_valid`` setup (-19.3 ps) and ``up_rsp_flit`` hold (-10.5 ps). In
-``shift`` mode most are link ports by a few ps, and ``scan_in`` of
-``u_port7`` misses setup by 180.2 ps.
+eight placements, the flat slack against these budgets, counted from the
+register that the top's constraints take as the mean arrival
+(``g_lane[1].u_lane.g_entry[4].flit[13]``). 3,933 of its 42,528 entries are
+negative, so the budgets do not yet hold in every placement. In ``func``
+mode the worst are ``up_req_flit`` setup (-28.5 ps), ``dn_req_flit`` setup
+(-7.3 ps, 1,429 entries), ``up_rsp_flit`` hold (-5.5 ps) and
+``up_rsp_valid`` setup (-4.2 ps). In ``shift`` mode most are ``dn_req_flit``
+setup (2,304 entries, at most -17.3 ps), where the shift budget leaves the
+top 40 ps against the 50 ps of the functional one.
 
 Resets and the peers
 --------------------
@@ -324,7 +327,7 @@ the east edge. Shift runs at 100 MHz with ``scan_en`` held high, and the
 
 A load therefore takes 4,448 shift cycles, 44.5 us. Each scan flop has only
 an inverting output, so a chain inverts the pattern once per flop. The chain
-lengths are those of ``make scan-shift`` on the layouts of commit a99a238,
+lengths are those of ``make scan-shift`` on the layouts of commit 8445b5e,
 which shifted every chain of both routed netlists.
 
 Power
@@ -367,11 +370,10 @@ partition adds to the drop of the top's grid above it:
      - 0.555% / 0.714% (a miss)
    * - top
      - 2.3%
-     - 2.20% / 1.75%
+     - 2.10% / 1.94%
 
 The measured drops are those of sign-off's ir check, in the partition's
-whole run on commit 7ee6b7f (the same partition layout) and the top's run on
-commit a99a238. They rest on the specification's
+whole run and the top's power and ir run on commit 8445b5e. They rest on the specification's
 analysis power of 1.8 mW for each 128x64 register file and 1.3 mW for each
 64x64 one.
 
@@ -473,7 +475,8 @@ To time the whole design in your own session, set ``kit`` to the
 ``fast`` and ``mode`` to ``func`` or ``shift``, and source
 ``erinome_mxs_flat.tcl``.
 
-Results on the layouts of commit 221542a:
+Results on the layouts of commit 8445b5e (``make handoff`` and ``make
+handoff-timing``):
 
 .. list-table::
    :header-rows: 1
@@ -481,11 +484,11 @@ Results on the layouts of commit 221542a:
    * - Check
      - Result
    * - handoff timing, ``func`` SS / FF
-     - same figures as flat timing: setup +2.9 / +149.3 ps, hold +21.8 /
-       +7.3 ps
+     - same figures as flat timing: setup +2.9 / +175.8 ps, hold +10.8 /
+       +5.6 ps
    * - handoff timing, ``shift`` SS / FF
-     - same figures as flat timing: setup +354.8 / +428.8 ps, hold +21.8 /
-       +6.5 ps
+     - same figures as flat timing: setup +349.6 / +426.7 ps, hold +10.8 /
+       +5.6 ps
    * - handoff check
      - passes
    * - pin order

@@ -54,3 +54,5 @@ restart-mends-3,2026-12-24,7ee6b7f,mxs_port,routed and extracted,2.9,0,11.9,,0,1
 uplink-pairing-1,2026-12-24,285a972,erinome_mxs,synthesis,-65.6,,,,,14398,73166,arbiter pairs the largest quotas; worst estimate the reload flag through two adders to the second reload value
 uplink-pairing-2,2026-12-24,a99a238,erinome_mxs,synthesis,-54.7,,,,,14556,74739,compares and sums ahead of the reload flag; worst estimate a staging read to an uplink register
 uplink-pairing-2,2026-12-24,a99a238,erinome_mxs,routed and extracted,3.8,0,7.3,,0,150201,126282,routed repair with a 4 ps setup margin (-0.6 ps with none); SLVT 16.3%; sign-off setup +10.5 ps and hold +6.2 ps; flat timing passes; 3785 negative budget entries
+clock-chain-search-1,2026-12-24,7ee6b7f,erinome_mxs,routed and extracted,4.5,0,7.8,,0,151206,135596,rebuilt with make route THREADS=8 on the commit: same budget table (2659 negative); 3272 negative with the top's reference register
+clock-chain-search-2,2026-12-24,8445b5e,erinome_mxs,routed and extracted,2.1,0,5.6,,0,151512,141310,leaf clusters of 32; chains from flat searches (plan ECO; budget ECO; trim); partitions +7.9 to +11.7 ps SS and -3.6 to +7.1 ps FF; SLVT 15.2%; hold 7.5 ps func and 5.6 ps shift at FF; flat timing passes; 3933 negative budget entries (4803 with the old reference)
