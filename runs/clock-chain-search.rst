@@ -180,3 +180,48 @@ Flat timing passes in both modes (func setup +2.9 ps at SS, hold +10.8 ps at
 SS and +5.6 ps at FF). Both routed netlists are equivalent to the RTL, the
 scan chains shift all 35,578 of the top's own flops and all 8,237 of the
 partition's, and the SLVT share of the top is 15.2%.
+
+Sign-off
+--------
+
+Sign-off ran on the layouts of commit 8445b5e, the partition's whole run
+and the top's checks in groups, each with its own ``--out``. All but the
+two record runs ran in a checkout of commit d2f67d6 on a copy of the
+layouts, so that the build could go on; the RTL, testbench, constraints and
+sign-off configuration are the same at commit 8445b5e.
+
+.. code-block:: text
+
+   signoff run signoff/mxs_port.toml -j 2
+   signoff run signoff/erinome_mxs.toml --only slack,electrical,corners,parasitics
+   signoff run signoff/erinome_mxs.toml --only drc
+   signoff run signoff/erinome_mxs.toml --only size,structure,equiv,rtl,crossings
+   signoff run signoff/erinome_mxs.toml --only lvs
+   signoff run signoff/erinome_mxs.toml --only power,ir
+   signoff run signoff/erinome_mxs.toml --only placement,macros,grid,routing
+   signoff run signoff/erinome_mxs.toml --only lock,design,bench,coverage,mutants,gatesim -j 2
+   signoff run signoff/erinome_mxs.toml --only power,goals,record --record
+   signoff run signoff/erinome_mxs.toml --only slack,bench,size,placement,goals,record --record -j 2
+
+The partition's whole run passed 28 checks, goals and record among them;
+its ir check misses on VSS (0.714%, the open row), as on every layout of
+this partition. Its mutant check caught 29 of 30 and 19 of 20 in control
+logic (survivors 26 and 98, explained in earlier records; 109 is now
+caught), and coverage is 100% of lines and 98.2% of branches.
+
+At the top, slack passes all 36 items (setup +7.7 ps at SS, hold +4.6 ps at
+FF, in both modes), and electrical, corners, parasitics, power (52.4 mW),
+ir (2.10% VDD, 1.94% VSS against 2.3%), drc (465 of 2,325 windows), lvs,
+size, structure, equiv, rtl, crossings, grid, macros, routing, lock,
+design, bench, coverage (99.7% of lines, 97.3% of branches), gatesim and
+mutants (28 of 30, 19 of 20; survivors 3, 8 and 98, as on commit a99a238)
+pass. Placement's legal item again gives no verdict (892 >= 868, the tool
+row). The watchdog stopped the first placement and function runs when the
+machine ran short of memory; both were run again. clocks, sdc, constrained
+and exceptions, about four hours each at the top, were started and then
+stopped to leave memory for the other groups, so they were not judged on
+these layouts. The first record run failed on goals, which need the bench
+and size figures; it wrote the new power figure to ``runs/signoff.csv``.
+The second passed goals and wrote the slack, bench and size figures there;
+a run that writes its figures does not compare them, so the top's record
+check was not judged.

@@ -47,16 +47,16 @@ erinome_mxs,bench_unequal_share_switch,0.105
 erinome_mxs,bench_unequal_uplink_flits_per_cycle,2
 erinome_mxs,bench_uplink_flits_per_cycle,2
 erinome_mxs,bench_write_stream_flits_per_cycle,0.501
-erinome_mxs,cell_area_um2,21651.8
+erinome_mxs,cell_area_um2,22962.3
 erinome_mxs,core_area_um2,228376
 erinome_mxs,die_area_um2,229375
 erinome_mxs,excepted_endpoints,84
 erinome_mxs,exceptions,8
-erinome_mxs,hold_slack_ns,0.006199
+erinome_mxs,hold_slack_ns,0.004598
 erinome_mxs,max_delays_ns,0.5
 erinome_mxs,period_ns,0.6667
-erinome_mxs,power_mw,51.8234
-erinome_mxs,setup_slack_ns,0.010482
+erinome_mxs,power_mw,52.3835
+erinome_mxs,setup_slack_ns,0.007722
 erinome_mxs,synth_cells,74731
 erinome_mxs,timed_endpoints,159766
 erinome_mxs,wire_length_um,1.87532e+06

@@ -14,7 +14,7 @@ twelve SRAM macros, 96 in all.
 ![Routed top level](doc/images/erinome_mxs_routed.png)
 
 The picture shows the routed top level (`make doc-pictures`, commit
-a99a238): the eight partitions in one row along the south edge, the PLL
+8445b5e): the eight partitions in one row along the south edge, the PLL
 keep-out between `u_port2` and `u_port3`, the port stations in their fences
 above the partitions and the band of top logic along the north edge.
 
@@ -28,38 +28,45 @@ clock tree plan of the specification, and the partition's port budgets carry
 the plan's offset and the derate on the clock paths that the levels do not
 share. The routed repair also repairs hold in the shift mode.
 
-The layouts of commit a99a238 (built with `make route THREADS=8`) hold the
+The layouts of commit 8445b5e (built with `make route THREADS=8`) hold the
 uplink arbiter that pairs the requesters with the most quota (run record
-"Uplink arbiter pairing"). The partition's RTL did not change, and its
-routed DEF and timing views are the same files as those of commit 50e2b34.
-Commit 221542a leaves the fence outlines out of the merged GDS, and a
-rebuild at that commit gave the same routed DEF and netlist. `make handoff`
-and `make handoff-timing` pass there, and so do sign-off's drc and lvs on
-its GDS.
+"Uplink arbiter pairing"), and the top's clock delay chains chosen in flat
+sessions of both levels (run record "Partition clock chains searched in
+flat timing"). The partition's RTL and layout did not change: a rebuild gave
+the same routed DEF as commit 50e2b34. The routed repair's threshold trim
+of the chains, which ran up to commit a99a238, is kept out of the build in
+`flow/retired/view_chain_trim.tcl`.
 
-- The partition's whole sign-off run on commit 9d8d167 passed 27 checks.
+- The partition's whole sign-off run on these layouts passed 28 checks, goals and record among them.
   Its ir check misses on VSS (0.714% against 0.7%, at a macro clock buffer
-  beside a leaf buffer of the register tree; VDD 0.555%). Its record check
-  failed because the 40 share figures of the ordering run were not yet in
-  `runs/signoff.csv`, which now holds that run's figures.
+  beside a leaf buffer of the register tree; VDD 0.555%), as before. Its
+  mutant check caught 29 of 30 and 19 of 20 in control logic, and coverage
+  is 100% of lines and 98.2% of branches.
 - The top was judged by runs of its sign-off checks in groups (run record
-  "Uplink arbiter pairing"). Slack passes every item in both modes at every
-  corner (setup +10.5 ps at SS, hold +6.2 ps at FF), and electrical,
-  corners, parasitics, power (51.8 mW) and ir (2.20% VDD, 1.75% VSS against
-  2.3%) pass. drc (465 of 2,325 windows, as the command samples), lvs,
-  routing, grid, macros, size, structure, equivalence, rtl, crossings,
-  lock, design, bench, coverage (99.7% of lines, 97.3% of branches), gatesim
-  and mutants (28 of 30, 19 of 20) pass. Placement gives no verdict on its
-  legal item (a tool item). goals and record pass, in a run with bench,
-  placement and size, and so does the partition's record in such a run.
-  clocks, sdc, constrained and exceptions pass. levels fails, because the
-  partition's whole run does, so every top check but levels and the
-  placement tool item passes.
-- The flow's final report gives the top setup +3.8 ps at SS and hold +7.3 ps
-  at FF, in both modes, and the partition +2.9 ps and +11.9 ps.
+  "Partition clock chains searched in flat timing"). Slack passes every item
+  in both modes at every corner (setup +7.7 ps at SS, hold +4.6 ps at FF),
+  and electrical, corners, parasitics, power (52.4 mW), ir (2.10% VDD,
+  1.94% VSS against 2.3%), drc (465 of 2,325 windows, as the command
+  samples), lvs, size, structure, equivalence, rtl and crossings pass.
+  grid, macros, routing, lock, design, bench, coverage (99.7% of lines,
+  97.3% of branches), gatesim and mutants (28 of 30, 19 of 20; survivors 3,
+  8 and 98 as before) pass, and goals passes in a run with slack, bench,
+  size and placement, which wrote its figures to `runs/signoff.csv`
+  (record is compared only by a run that does not write). Placement again
+  gives no verdict on its legal item (the tool row, 892 >= 868). clocks, sdc, constrained and exceptions, which take
+  about four hours each at the top, were stopped on these layouts to leave
+  memory for the other groups, so they were not judged here; they passed on
+  the layouts of commit a99a238.
+- The flow's final report gives the top setup +2.1 ps at SS and hold
+  +7.5 ps at FF (shift mode +5.6 ps), and the partition +2.9 ps and
+  +11.9 ps.
 - Flat timing of both routed levels passes in both modes (func setup +2.9 ps
-  at SS, hold +21.8 ps at SS and +7.3 ps at FF). 3,785 of the 42,528
-  budget-table entries are negative, so exit criterion 2 is not met.
+  at SS, hold +10.8 ps at SS and +5.6 ps at FF). Every partition's registers
+  stand within the clock tree plan of the top's mean, +7.9 to +11.7 ps at SS
+  and -3.6 to +7.1 ps at FF. 3,933 of the 42,528 budget-table entries are
+  negative, so exit criterion 2 is not met; the table now counts from the
+  top's own reference register, as sign-off's top run does, and so counted
+  the layouts of commit 7ee6b7f have 3,272 and those of commit a99a238 5,169.
 
 The testbench meets both latency bounds and the two-flit uplink rate
 (criterion 3). With all nine uplink requesters busy, each gets its weight's
@@ -72,7 +79,7 @@ run as one command on these layouts, and no release was made.
 
 ## Targets and results
 
-Each figure names the commit whose layouts made it. Commit a99a238 is the
+Each figure names the commit whose layouts made it. Commit 8445b5e is the
 last build whose layouts sign-off judged.
 
 | Target | Specification | Measured | Made by |
@@ -86,20 +93,20 @@ last build whose layouts sign-off judged.
 | Top cells of its own at synthesis | about 35,000 (estimate) | 74,739, because the merge staging is 8 ports x 8 slots x 320 bits in flops (20,480 of the top's 35,578 flops); the specification now plans 70,000 | synthesis, commit a99a238 |
 | Cells of the whole design as placed | about 300,000 (estimate) | 528,219 in the routed layouts (134,299 of the top's own and 8 x 49,240 in the partitions), because the top is twice its estimate and hold repair added 42,879 buffers at the top and 8,161 in each partition; 409,865 at placement | count of the routed and placed DEF of commit ec432c3, fillers and taps left out |
 | Router violations, partition / top | none | 0 / 0 | `make route` |
-| Setup at SS after routing, partition / top | no negative slack | +2.9 / +3.8 ps (sign-off: both pass, top +10.5 ps) | flow's final report on extracted wires, layouts of commit a99a238; sign-off slack check |
-| Hold after routing, partition / top | no negative slack | +11.9 / +7.3 ps, shift mode the same (sign-off: both pass, top +7.2 ps, shift +6.2 ps) | flow's final report on extracted wires, commit a99a238; sign-off slack check |
-| Flat timing, both levels, func SS setup / func hold SS, FF / shift hold SS, FF | no negative slack | +2.9 / +21.8, +7.3 / +21.8, +6.5 ps | `make flat-timing`, commit a99a238 |
-| Flat slack against the partition budgets, all eight placements | none negative | 3,785 of 42,528 entries negative | `make budget-table`, commit a99a238 |
-| Clock latency at the top's registers, SS / FF | the clock tree plan: mean at most 500 / 340 ps, partitions' registers within 15 / 10 ps of it | 458 to 513 ps, mean 479 / 310 to 363 ps, mean 331; partitions within 16.0 ps at SS (u_port6) and 11.2 ps at FF (u_port2), both misses | `make flat-timing`, commit a99a238 |
+| Setup at SS after routing, partition / top | no negative slack | +2.9 / +2.1 ps (sign-off: both pass, top +7.7 ps) | flow's final report on extracted wires, layouts of commit 8445b5e; sign-off slack check |
+| Hold after routing, partition / top | no negative slack | +11.9 / +7.5 ps, shift mode +11.9 / +5.6 ps (sign-off: both pass, top +4.6 ps in both modes) | flow's final report on extracted wires, commit 8445b5e; sign-off slack check |
+| Flat timing, both levels, func SS setup / func hold SS, FF / shift hold SS, FF | no negative slack | +2.9 / +10.8, +5.6 / +10.8, +5.6 ps | `make flat-timing`, commit 8445b5e |
+| Flat slack against the partition budgets, all eight placements | none negative | 3,933 of 42,528 entries negative, counted from the top's reference register (7ee6b7f: 3,272; a99a238: 5,169, counted so) | `make budget-table`, commit 8445b5e |
+| Clock latency at the top's registers, SS / FF | the clock tree plan: mean at most 500 / 340 ps, partitions' registers within 15 / 10 ps of it | 444 to 510 ps, mean 472 / 297 to 355 ps, mean 322; partitions +7.9 to +11.7 ps at SS and -3.6 to +7.1 ps at FF | `make flat-timing`, commit 8445b5e |
 | Partition utilization, routed | 64% | 63.4% (10,061 um2 of cells on the 15,878 um2 core of 75.978 x 211.14 um, die 16,042 um2 against the goal of 16,050) | flow's final report, floorplan check, commit 50e2b34 |
 | Channels between partitions | at most 12 um | 6.0 um | `make targets` |
-| SLVT share of cells, partition / top | at most 35% | 13.5% / 16.3% | `make targets`, commit a99a238 |
-| Equivalence of the routed netlists with the RTL | proved | both levels equivalent | `make equivalence-final`, commit a99a238, and in CI |
-| Scan shift through every chain of the routed netlists | every chain shifts | partition: 4 chains, 8,237 of 8,237 flops; top: 40 chains, 35,578 of 35,578 own flops | `make scan-shift`, commit a99a238 |
+| SLVT share of cells, partition / top | at most 35% | 13.5% / 15.2% | `make targets`, commit 8445b5e |
+| Equivalence of the routed netlists with the RTL | proved | both levels equivalent | `make equivalence-final`, commit 8445b5e, and in CI |
+| Scan shift through every chain of the routed netlists | every chain shifts | partition: 4 chains, 8,237 of 8,237 flops; top: 40 chains, 35,578 of 35,578 own flops | `make scan-shift`, commit 8445b5e |
 | Four-state check, no unknown control output after reset | none unknown | none | `make xcheck` in CI |
-| Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 93.3% and 95% / 96.7% and 90% | sign-off mutant check, top group run and partition whole run on commit 9d8d167 (run record "Uplink arbiter pairing"); each survivor is explained in the run records |
-| Coverage, top / partition | 90% of lines and branches | 99.7% and 97.3% / 100% and 98.2% | sign-off coverage check on commit 9d8d167, top group run and partition whole run; the top's three lines never reached are the merge's turn for grants without quota, which the arbiter cannot make; the assertion guards' counts have arms that a bench with clean resets never takes |
-| Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.55% VDD, 0.71% VSS (fails) / 2.20% VDD, 1.75% VSS | sign-off ir check, partition whole run on commit 7ee6b7f (the same partition layout), top power and ir run on commit a99a238 |
+| Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 93.3% and 95% / 96.7% and 95% | sign-off mutant check, top group run and partition whole run on commit 8445b5e (run record "Partition clock chains searched in flat timing"); each survivor is explained in the run records |
+| Coverage, top / partition | 90% of lines and branches | 99.7% and 97.3% / 100% and 98.2% | sign-off coverage check on commit 8445b5e, top group run and partition whole run; the top's three lines never reached are the merge's turn for grants without quota, which the arbiter cannot make; the assertion guards' counts have arms that a bench with clean resets never takes |
+| Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.55% VDD, 0.71% VSS (fails) / 2.10% VDD, 1.94% VSS | sign-off ir check, partition whole run and top power and ir run on commit 8445b5e |
 
 ## Using the repository
 
