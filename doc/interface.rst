@@ -810,6 +810,13 @@ which the flit is on the input port.
 
 Answers and refusals made by the switch have no fixed latency.
 
+Two ports get the same latency at once. When one-flit responses of two ports
+are on ``dn_rsp_flit`` in the same cycle, with queues empty, credits and tags
+available and no third requester on the uplink, both leave in the same cycle
+and on different lanes, each as early as it would alone, because the arbiter
+grants two requesters in each cycle in which both lanes hold a credit. Which
+port takes which lane is not specified.
+
 Each port moves one flit per cycle each way, and the uplink carries two flits
 per cycle. A port holds one response flit per cycle for a stream of reads
 while each tag's round trip, from the cycle it is allocated to the first

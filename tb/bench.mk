@@ -36,22 +36,30 @@ bench: $(TB_BUILD)/verilator/bench
 	echo "bench: $$failed failed, $$total ms in all, logs in $(TB_BUILD)/verilator"; \
 	test $$failed -eq 0
 
-# Bad input for the soft-error step of the errors run: a decoder that leaves
-# one code position uncorrected must fail it
+# Bad inputs, each with the test that must fail on it: a decoder that leaves
+# one code position uncorrected fails the errors run, and a late pick that
+# sends only one of two new arrivals fails the latency run
 BENCH_NEGATIVE := $(TB_BUILD)/negative
-BENCH_NEGATIVE_CASE := tests/cases/bench/uncorrected_position.patch
+BENCH_CASES := tests/cases/bench
+
+# Build a patched copy of the RTL and run one test on it, which must fail with
+# the expected line. Arguments: case, test, expected line (grep pattern).
+define bench_negative_case
+	@rm -rf $(BENCH_NEGATIVE)/$(1) && mkdir -p $(BENCH_NEGATIVE)/$(1)/rtl
+	@cp $(RTL_FILES) $(BENCH_NEGATIVE)/$(1)/rtl/
+	@echo "bench-negative: applying $(1).patch to a copy of the RTL"
+	@patch -s -p0 -d $(BENCH_NEGATIVE)/$(1) < $(BENCH_CASES)/$(1).patch
+	@echo "bench-negative: building in $(BENCH_NEGATIVE)/$(1), log in $(BENCH_NEGATIVE)/$(1)/build.log"
+	@verilator $(BENCH_VERILATOR_FLAGS) --top-module erinome_mxs_tb --Mdir $(BENCH_NEGATIVE)/$(1)/obj -o ../bench \
+	  $(addprefix $(BENCH_NEGATIVE)/$(1)/rtl/,$(notdir $(RTL_FILES))) $(MACRO_MODELS) $(BENCH_CELLS) $(BENCH_FILES) \
+	  > $(BENCH_NEGATIVE)/$(1)/build.log 2>&1 || { grep -m 10 "%Error" $(BENCH_NEGATIVE)/$(1)/build.log; exit 1; }
+	@echo "bench-negative: running +test=$(2), log in $(BENCH_NEGATIVE)/$(1)/$(2).log"
+	@$(BENCH_NEGATIVE)/$(1)/bench +verilator+seed+1 +test=$(2) +period_ns=$(BENCH_PERIOD) \
+	  > $(BENCH_NEGATIVE)/$(1)/$(2).log 2>&1; grep -m 3 "FAIL cycle" $(BENCH_NEGATIVE)/$(1)/$(2).log || true
+	$(call negative_verdict,$(BENCH_NEGATIVE)/$(1)/$(2).log,$(3),$(1).patch)
+endef
 
 .PHONY: bench-negative
 bench-negative:
-	@rm -rf $(BENCH_NEGATIVE) && mkdir -p $(BENCH_NEGATIVE)/rtl
-	@cp $(RTL_FILES) $(BENCH_NEGATIVE)/rtl/
-	@echo "bench-negative: applying $(notdir $(BENCH_NEGATIVE_CASE)) to a copy of the RTL"
-	@patch -s -p0 -d $(BENCH_NEGATIVE) < $(BENCH_NEGATIVE_CASE)
-	@echo "bench-negative: building in $(BENCH_NEGATIVE), log in $(BENCH_NEGATIVE)/build.log"
-	@verilator $(BENCH_VERILATOR_FLAGS) --top-module erinome_mxs_tb --Mdir $(BENCH_NEGATIVE)/obj -o ../bench \
-	  $(addprefix $(BENCH_NEGATIVE)/rtl/,$(notdir $(RTL_FILES))) $(MACRO_MODELS) $(BENCH_CELLS) $(BENCH_FILES) \
-	  > $(BENCH_NEGATIVE)/build.log 2>&1 || { grep -m 10 "%Error" $(BENCH_NEGATIVE)/build.log; exit 1; }
-	@echo "bench-negative: running +test=errors, log in $(BENCH_NEGATIVE)/errors.log"
-	@$(BENCH_NEGATIVE)/bench +verilator+seed+1 +test=errors +period_ns=$(BENCH_PERIOD) > $(BENCH_NEGATIVE)/errors.log 2>&1; \
-	  grep -m 3 "FAIL cycle" $(BENCH_NEGATIVE)/errors.log || true
-	$(call negative_verdict,$(BENCH_NEGATIVE)/errors.log,^BENCH FAIL,$(BENCH_NEGATIVE_CASE))
+	$(call bench_negative_case,uncorrected_position,errors,^FAIL cycle [0-9]*: port [0-7]: request .* left with a wrong flit)
+	$(call bench_negative_case,single_late_pick,latency,FAIL cycle [0-9]*: latency: ports [0-7] and [0-7] together: the responses left in cycles)

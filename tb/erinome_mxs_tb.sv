@@ -383,11 +383,82 @@ module erinome_mxs_tb;
     return cycles == 0 ? 0.0 : real'(flits) / real'(cycles);
   endfunction
 
+  // Wait for two requests, noting the uplink lane of each one's first flit
+  task automatic wait_pair(mxs_request requests[2], int limit, string what, output int lanes[2]);
+    int start = cycle;
+    lanes = '{-1, -1};
+    while (!(requests[0].done && requests[1].done) && cycle - start < limit) begin
+      @(negedge clk);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int i = 0; i < 2; i++)
+          if (up_rsp_valid[lane] === 1'b1 && up_rsp_flit[FLIT_BITS*lane + 8 +: 8] == requests[i].requester_tag &&
+              lanes[i] < 0)
+            lanes[i] = lane;
+    end
+    if (!(requests[0].done && requests[1].done)) begin
+      fail($sformatf("%s: not both answered within %0d cycles", what, limit));
+      report_open();
+      finish_run();
+    end
+  endtask
+
+  // One-flit responses of two ports on dn_rsp_flit in the same cycle. The
+  // links hold both writes and answer them together, with equal round trips.
+  task automatic pair_latency(int alone[PORTS]);
+    int pairs[4][2] = '{'{0, 7}, '{3, 4}, '{1, 6}, '{2, 5}};
+
+    foreach (pairs[k]) begin
+      mxs_request requests[2];
+      int received[2];
+      int lanes[2];
+      int taken[2];
+      string what = $sformatf("latency: ports %0d and %0d together", pairs[k][0], pairs[k][1]);
+
+      // Hold one write on each port
+      for (int i = 0; i < 2; i++) begin
+        int p = pairs[k][i];
+        received[i] = link[p].received;
+        link[p].hold_requests = 1;
+        requests[i] = write(p % LANES, p, 3 - p % CLASSES);
+      end
+      for (int i = 0; i < 2; i++) wait_received(pairs[k][i], received[i] + 1, 300, what);
+      wait_cycles(8);
+
+      // Answer both at once
+      for (int i = 0; i < 2; i++) link[pairs[k][i]].release_held();
+      wait_pair(requests, 300, what, lanes);
+
+      // Check that the responses really met on dn_rsp_flit
+      if (requests[0].link_cycle[0] != requests[1].link_cycle[0]) begin
+        fail($sformatf("%s: the links answered in cycles %0d and %0d, not in the same cycle", what,
+                       requests[0].link_cycle[0], requests[1].link_cycle[0]));
+        wait_cycles(6);
+        continue;
+      end
+
+      for (int i = 0; i < 2; i++) taken[i] = requests[i].up_cycle[0] - requests[i].link_cycle[0];
+      note($sformatf("%s: up in cycles %0d and %0d on lanes %0d and %0d, %0d and %0d cycles, %0d and %0d alone", what,
+                     requests[0].up_cycle[0], requests[1].up_cycle[0], lanes[0], lanes[1], taken[0], taken[1],
+                     alone[pairs[k][0]], alone[pairs[k][1]]));
+      if (requests[0].up_cycle[0] != requests[1].up_cycle[0])
+        fail($sformatf("%s: the responses left in cycles %0d and %0d, expected in the same cycle", what,
+                       requests[0].up_cycle[0], requests[1].up_cycle[0]));
+      else if (lanes[0] == lanes[1])
+        fail($sformatf("%s: both responses were seen on lane %0d", what, lanes[0]));
+      for (int i = 0; i < 2; i++)
+        if (taken[i] != alone[pairs[k][i]])
+          fail($sformatf("%s: port %0d took %0d cycles, %0d alone", what, pairs[k][i], taken[i],
+                         alone[pairs[k][i]]));
+      wait_cycles(6);
+    end
+  endtask
+
   // Latency without contention
   task automatic run_latency();
     int worst_request = 0;
     int worst_response = 0;
     int worst_single = 0;
+    int alone[PORTS];
 
     for (int p = 0; p < PORTS; p++) link[p].set_round_trip(6, 6);
     for (int p = 0; p < PORTS; p++) begin
@@ -411,6 +482,7 @@ module erinome_mxs_tb;
       request = write(p % LANES, p, 3 - p % CLASSES);
       wait_done(request, 300, "latency");
       single = request.up_cycle[0] - request.link_cycle[0];
+      alone[p] = single;
       if (request.downstream_cycle - request.sent_cycle > port_request)
         port_request = request.downstream_cycle - request.sent_cycle;
       wait_cycles(6);
@@ -433,6 +505,8 @@ module erinome_mxs_tb;
     if (worst_single > RESPONSE_LATENCY_BOUND)
       fail($sformatf("one-flit response latency %0d cycles is over the bound of %0d", worst_single,
                      RESPONSE_LATENCY_BOUND));
+
+    pair_latency(alone);
   endtask
 
   // Sustained traffic on every port
