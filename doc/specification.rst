@@ -833,6 +833,18 @@ every 8 um ties the partition's M6 pins to M8. The M8 pitch keeps the M5 runs
 between M8 straps to about 5 um, because the top's logic is densest along
 the north edge.
 
+The partitions draw most of the top's current (about 1.04 W of 1.09 W), and
+at 1.6 um the drop on the straps above them was 2.41% on VDD. A grid ECO on
+the routed layout therefore lays 2.0 um stretches, the widest that the deck
+allows on either layer, over the M8 straps above each partition and over
+the M9 straps up to 6 um below the partitions' north edge. The M8 stretches
+also keep 6 um inside each partition's south edge. Laid 2.0 um wide in the
+grid stage, the straps changed the top's global placement and clock tree,
+and over the top's station and link wires the wider straps slowed the
+partition ports' paths (the budget table's worst entry by 1 ps), so the
+stretches wait until routing is done and keep clear of those wires. No
+signal runs above M7, and the vias keep their cuts.
+
 The strip of port buffers under the partitions needs a feed of its own,
 because the partitions own M1 to M6 above it and only the first M8 VSS
 strap (3.2 to 4.8 um) crosses its height. Its rails can reach M5 only
@@ -879,9 +891,12 @@ the top's grid above it.
 
 Each partition draws 6 x 1.8 + 6 x 1.3 = 18.6 mW in its macros alone, taking
 the specification's analysis figures. Over 13,200 um2 that is 1.4 W/mm2, and
-with the logic over 3 W/mm2 (estimate). The top is fed at bump sites on its M9
-straps no more than 40 um apart per rail, each modeled as feed points under a
-16 um pad. Each rail's bump rows are 40 um apart and are counted down from the
+with the logic over 3 W/mm2 (estimate). The partition's sign-off run gives
+129.4 mW in all on the testbench's workload, about 8 W/mm2 over its
+16,042 um2, and the top's drop analysis counts each of the eight copies at
+that power, so the partitions carry about 1.04 W of the top's 1.09 W. The
+top is fed at bump sites on its M9 straps no more than 40 um apart per rail,
+each modeled as feed points under a 16 um pad. Each rail's bump rows are 40 um apart and are counted down from the
 north edge, the VDD rows from 10 um and the VSS rows from 30 um below it.
 
 Budgets and timing
