@@ -248,7 +248,11 @@ $(TOP_PNR)/13_chain_trim.odb: $(TOP_PNR)/12_budget_eco.odb $(TOP_PNR)/chain_trim
     $(call content,top-chain-trim,flow/chain_trim.tcl $(ECO_INPUTS))
 	$(call pnr_stage,erinome_mxs,flow/chain_trim.tcl,$(TOP_SDC))
 
-$(TOP_PNR)/final.odb: $(TOP_PNR)/13_chain_trim.odb \
+# The grid ECO widens the top's M8 and M9 straps on the routed layout
+$(TOP_PNR)/14_grid_eco.odb: $(TOP_PNR)/13_chain_trim.odb $(call content,top-grid-eco,flow/grid_eco.tcl $(TOP_INPUTS))
+	$(call pnr_stage,erinome_mxs,flow/grid_eco.tcl,$(TOP_SDC))
+
+$(TOP_PNR)/final.odb: $(TOP_PNR)/14_grid_eco.odb \
     $(call content,top-final,flow/final.tcl $(TOP_INPUTS) constraints/erinome_mxs.shift.sdc)
 	$(call pnr_run,erinome_mxs,flow/final.tcl,$(TOP_SDC),slow fast,$@)
 
