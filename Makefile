@@ -92,6 +92,26 @@ check-route-negative:
 	@echo "== setup_within_row under setup_row.pending must pass"
 	@$(PYTHON) scripts/check_route.py --build $(ROUTE_CASES)/setup_within_row --pending $(ROUTE_CASES)/setup_row.pending erinome_mxs
 
+# Recorded sign-off figures: the top's power counts each partition copy at the
+# partition's own power
+.PHONY: check-record check-record-negative
+record_check = $(PYTHON) scripts/check_record.py --record $(1) --top erinome_mxs --top-rtl rtl/erinome_mxs.sv \
+  --block mxs_port
+
+check-record:
+	$(call record_check,runs/signoff.csv)
+
+# A record whose top power leaves out the copies must fail
+RECORD_CASE := tests/cases/record/top_power_without_copies.csv
+
+check-record-negative:
+	@mkdir -p $(BUILD)/checks/record
+	@echo "== $(notdir $(RECORD_CASE)) must fail"
+	@if $(call record_check,$(RECORD_CASE)) > $(BUILD)/checks/record/negative.log 2>&1; then \
+	  cat $(BUILD)/checks/record/negative.log; echo "$@: FAIL, the check passed $(notdir $(RECORD_CASE))"; exit 1; fi
+	@cat $(BUILD)/checks/record/negative.log
+	$(call negative_verdict,$(BUILD)/checks/record/negative.log,FAIL. the top's recorded power 52.38 mW is below,$(RECORD_CASE))
+
 # The routed partition against the utilization target
 check-floorplan-routed: route-port
 	$(call floorplan_check,mxs_port,$(BUILD)/mxs_port/final.def,,)
@@ -233,7 +253,7 @@ handoff-timing-negative:
 # Run the sign-off checks beside the flow, each target's output kept together
 test: check-tools
 	$(MAKE) -j 3 --output-sync=target test-function-erinome_mxs test-function-mxs_port test-flow
-	$(MAKE) xcheck xcheck-negative
+	$(MAKE) xcheck xcheck-negative check-record check-record-negative
 
 # Protocol models
 model:
@@ -250,13 +270,14 @@ doc-pictures: $(BUILD)/erinome_mxs/erinome_mxs_routed.png $(BUILD)/mxs_port/mxs_
 power-sources: $(BUILD)/erinome_mxs/2_power.odb
 	$(PYTHON) scripts/power_sources.py --sites $(BUILD)/erinome_mxs/bump_sites.txt --out signoff/erinome_mxs.power.toml
 
-# Whole sign-off: both levels to GDS, then the sign-off command on both levels
-# side by side, and the project's own checks and the hand-off views beside the
-# top's run once the partition's run is done (the top's run takes hours, most of
-# them in one single-threaded timing audit a mode). Each run's log is printed
-# when it ends. SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the runs.
-# The top's run takes the most memory (about 16 GB at eight jobs), so it runs
-# fewer checks at once by default.
+# Whole sign-off: both levels to GDS, then the partition's whole run, and the
+# top's run with the project's own checks and the hand-off views beside it.
+# The top's power counts each partition copy at the power of the partition's
+# run in $(SIGNOFF_OUT)/mxs_port, and its levels check reads that run's
+# verdict, so the top starts only once that run has ended. Each run's log is
+# printed when it ends. SIGNOFF_OPTIONS=--record renews runs/signoff.csv from
+# the runs. The top's run takes the most memory (about 16 GB at eight jobs),
+# so it runs fewer checks at once by default.
 SIGNOFF_JOBS_mxs_port ?= 4
 SIGNOFF_JOBS_erinome_mxs ?= 2
 SIGNOFF_OPTIONS ?=
@@ -266,8 +287,8 @@ signoff: route
 	@mkdir -p $(SIGNOFF_OUT); \
 	level_run() { signoff run signoff/$$1.toml -j $$2 $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$$1 \
 	  > $(SIGNOFF_OUT)/$$1.log 2>&1; echo "signoff: $$1 ended, $$(tail -n 1 $(SIGNOFF_OUT)/$$1.log)"; }; \
-	level_run erinome_mxs $(SIGNOFF_JOBS_erinome_mxs) & top=$$!; \
 	level_run mxs_port $(SIGNOFF_JOBS_mxs_port); \
+	level_run erinome_mxs $(SIGNOFF_JOBS_erinome_mxs) & top=$$!; \
 	$(MAKE) -k check-route equivalence-final checks checks-negative handoff handoff-timing handoff-negative \
 	  > $(SIGNOFF_OUT)/own.log 2>&1; own=$$?; \
 	echo "signoff: own checks ended with status $$own, log in $(SIGNOFF_OUT)/own.log"; \

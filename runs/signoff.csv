@@ -55,7 +55,7 @@ erinome_mxs,exceptions,8
 erinome_mxs,hold_slack_ns,0.004598
 erinome_mxs,max_delays_ns,0.5
 erinome_mxs,period_ns,0.6667
-erinome_mxs,power_mw,52.3835
+erinome_mxs,power_mw,1087.74
 erinome_mxs,setup_slack_ns,0.007722
 erinome_mxs,synth_cells,74731
 erinome_mxs,timed_endpoints,159766

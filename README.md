@@ -121,10 +121,12 @@ The test command, which CI runs, is:
 
 It runs sign-off's lock, design, testbench and mutant checks on both levels,
 then synthesis, placement, clock trees, routing and the routed repair of both
-levels at full size, the floorplan check on the placed levels and on the
+levels at full size with the top's grid ECO, the floorplan check on the placed levels and on the
 routed partition with its negative cases, sign-off's early checks on each
 placed layout, the route check with its negative cases, the equivalence of
-both routed netlists with the RTL, and the four-state reset check. The route
+both routed netlists with the RTL, the four-state reset check, and the record
+check, which fails a `runs/signoff.csv` whose top power is below its eight
+partition copies' recorded power, with its negative case. The route
 check allows no router violation, and a negative setup or hold figure of
 either mode at SS or FF only under a row of `signoff/pending` that names its
 check, mode and corner (`erinome_mxs:slack:setup/func/SS`) with a figure that
@@ -136,7 +138,8 @@ Other targets:
 |---|---|
 | `make bench` | every testbench run in Verilator |
 | `make place`, `make route` | both levels to placement, or to GDS |
-| `make signoff` | both levels to GDS, the whole sign-off runs of both levels side by side, then the own checks and the hand-off views beside the top's run |
+| `make signoff` | both levels to GDS, the partition's whole sign-off run, then the top's whole run with the own checks and the hand-off views beside it. The top's power counts each partition copy at the power of the partition's run in `build/signoff/mxs_port`, and its levels check needs that run, so judge the partition first when you run the top's checks by hand too |
+| `make check-record`, `make check-record-negative` | the recorded sign-off figures against each other, and that check on its bad input |
 | `make handoff` | the hand-off views in `build/handoff`, checked against each other: the assembled GDS, the whole netlist with the parasitics of all eight copies and its read order, the constraints by mode, the abstracts and Liberty views of both levels, the budgets and budget table, the link pin order and the bump sites ([integration notes](doc/integration.rst)) |
 | `make handoff-timing`, `make handoff-negative` | flat timing of the hand-off views alone against `make flat-timing`, and the hand-off checks on their bad inputs |
 | `make checks`, `make checks-negative` | the own checks (four-state reset check, scan shift, flat timing, budget table, SLVT share, utilization, channels, the partition's grid landings on the macros' supply pins) and their bad inputs, which include a decoder that leaves one code position uncorrected against the errors run (`make bench-negative`) |
