@@ -11,8 +11,10 @@ specified in the Erinome-MXS interface document, and the floorplan, clocks
 and budgets are derived in the Erinome-MXS specification.
 
 Unless a section names another run, the figures below come from the routed
-layouts of commit 8445b5e, built with ``make route THREADS=8``. They will
-change with the next layouts. Timing figures whose paths pass through a
+layouts of commit 47a3b6f, built with ``make route THREADS=8``. They are the
+layouts of commit 8445b5e with the top's grid ECO, which widens power straps
+above M7 and changes no cell or signal wire. They will change with the next
+layouts. Timing figures whose paths pass through a
 register file are estimates, because the register files have a typical
 timing model only.
 
@@ -370,12 +372,14 @@ partition adds to the drop of the top's grid above it:
      - 0.555% / 0.714% (a miss)
    * - top
      - 2.3%
-     - 2.10% / 1.94%
+     - 2.16% / 2.06%
 
 The measured drops are those of sign-off's ir check, in the partition's
-whole run and the top's power and ir run on commit 8445b5e. They rest on the specification's
-analysis power of 1.8 mW for each 128x64 register file and 1.3 mW for each
-64x64 one.
+whole run and in the top's power and ir run on commit 47a3b6f, which
+followed it. They rest on the specification's analysis power of 1.8 mW for
+each 128x64 register file and 1.3 mW for each 64x64 one. The top's analysis
+counts each partition copy at the partition's own power (129.4 mW), so the
+top draws 1,087.7 mW in all.
 
 Hand-off views
 --------------
@@ -475,8 +479,8 @@ To time the whole design in your own session, set ``kit`` to the
 ``fast`` and ``mode`` to ``func`` or ``shift``, and source
 ``erinome_mxs_flat.tcl``.
 
-Results on the layouts of commit 8445b5e (``make handoff`` and ``make
-handoff-timing``):
+Results on the layouts of commit 47a3b6f (``make handoff`` and ``make
+handoff-timing``), the same as on those of commit 8445b5e:
 
 .. list-table::
    :header-rows: 1

@@ -52,7 +52,7 @@ erinome_mxs,core_area_um2,228376
 erinome_mxs,die_area_um2,229375
 erinome_mxs,excepted_endpoints,84
 erinome_mxs,exceptions,8
-erinome_mxs,hold_slack_ns,0.004598
+erinome_mxs,hold_slack_ns,0.004893
 erinome_mxs,max_delays_ns,0.5
 erinome_mxs,period_ns,0.6667
 erinome_mxs,power_mw,1087.74

@@ -56,3 +56,5 @@ uplink-pairing-2,2026-12-24,a99a238,erinome_mxs,synthesis,-54.7,,,,,14556,74739,
 uplink-pairing-2,2026-12-24,a99a238,erinome_mxs,routed and extracted,3.8,0,7.3,,0,150201,126282,routed repair with a 4 ps setup margin (-0.6 ps with none); SLVT 16.3%; sign-off setup +10.5 ps and hold +6.2 ps; flat timing passes; 3785 negative budget entries
 clock-chain-search-1,2026-12-24,7ee6b7f,erinome_mxs,routed and extracted,4.5,0,7.8,,0,151206,135596,rebuilt with make route THREADS=8 on the commit: same budget table (2659 negative); 3272 negative with the top's reference register
 clock-chain-search-2,2026-12-24,8445b5e,erinome_mxs,routed and extracted,2.1,0,5.6,,0,151512,141310,leaf clusters of 32; chains from flat searches (plan ECO; budget ECO; trim); partitions +7.9 to +11.7 ps SS and -3.6 to +7.1 ps FF; SLVT 15.2%; hold 7.5 ps func and 5.6 ps shift at FF; flat timing passes; 3933 negative budget entries (4803 with the old reference)
+grid-eco-1,2026-12-26,8c79449,erinome_mxs,routed and extracted,1.6,0,5.6,,0,151512,141310,trial (not adopted): grid ECO widening the M8 and M9 straps to 2.0 um over their whole length on the layouts of commit 8445b5e; 4051 negative budget entries; sign-off setup +8.0 ps and hold +4.6 ps
+grid-eco-2,2026-12-26,47a3b6f,erinome_mxs,routed and extracted,2.1,0,5.6,,0,151512,141310,grid ECO laying 2.0 um stretches over the M8 straps above the partitions and the M9 straps below their north edge; 3933 negative budget entries as before; sign-off ir 2.16% VDD and 2.06% VSS with the partitions' power (2.41% VDD without the ECO); sign-off setup +7.7 ps and hold +4.9 ps

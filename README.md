@@ -35,28 +35,42 @@ sessions of both levels (run record "Partition clock chains searched in
 flat timing"). The partition's RTL and layout did not change: a rebuild gave
 the same routed DEF as commit 50e2b34. The routed repair's threshold trim
 of the chains, which ran up to commit a99a238, is kept out of the build in
-`flow/retired/view_chain_trim.tcl`.
+`flow/retired/view_chain_trim.tcl`. The layouts of commit 47a3b6f add the
+top's grid ECO: every stage up to the chain trim gives the same layout as
+commit 8445b5e, and 2.0 um stretches over the M8 and M9 straps above the
+partitions take the top's drop under its share (run record "Top drop with
+the partitions' power"). The figures below are those of commit 47a3b6f
+unless they name another.
 
 - The partition's whole sign-off run on these layouts passed 28 checks, goals and record among them.
   Its ir check misses on VSS (0.714% against 0.7%, at a macro clock buffer
   beside a leaf buffer of the register tree; VDD 0.555%), as before. Its
   mutant check caught 29 of 30 and 19 of 20 in control logic, and coverage
   is 100% of lines and 98.2% of branches.
-- The top was judged by runs of its sign-off checks in groups (run record
-  "Partition clock chains searched in flat timing"). Slack passes every item
-  in both modes at every corner (setup +7.7 ps at SS, hold +4.6 ps at FF),
-  and electrical, corners, parasitics, power (52.4 mW), ir (2.10% VDD,
-  1.94% VSS against 2.3%), drc (465 of 2,325 windows, as the command
-  samples), lvs, size, structure, equivalence, rtl and crossings pass.
-  grid, macros, routing, lock, design, bench, coverage (99.7% of lines,
-  97.3% of branches), gatesim and mutants (28 of 30, 19 of 20; survivors 3,
-  8 and 98 as before) pass, and goals passes in a run with slack, bench,
-  size and placement, which wrote its figures to `runs/signoff.csv`
-  (record is compared only by a run that does not write). Placement again
-  gives no verdict on its legal item (the tool row, 892 >= 868). clocks, sdc, constrained and exceptions, which take
-  about four hours each at the top, were stopped on these layouts to leave
-  memory for the other groups, so they were not judged here; they passed on
-  the layouts of commit a99a238.
+- The top was judged by runs of its sign-off checks in groups, after the
+  partition's whole run, whose power the top counts for each copy. Slack passes every item in
+  both modes at every corner (setup +7.7 ps at SS, hold +4.9 ps at FF), and
+  electrical, corners, parasitics, power (1,087.7 mW, the top's own 52.4 mW
+  and each copy at the partition's 129.4 mW) and ir (2.16% VDD at
+  `u_port3`, 2.06% VSS, against 2.3%) pass. levels is open, because the
+  partition's run is open on its ir row. lvs, routing, grid, macros, size
+  and structure passed on a trial of the ECO over the straps' whole length,
+  with the same cells and signal wires; on the adopted layout those runs
+  were stopped for memory and are not judged. drc had not ended on either
+  layout when these runs were written up, so it is not judged on the grid
+  ECO (it passed on commit 8445b5e). Placement again gives no verdict on
+  its legal item (the tool row, 892 >= 868).
+  Earlier runs of the top's power gave 52.4 mW and 2.10% VDD, because they
+  found no partition run and counted the top's own power alone; `make
+  signoff` now judges the partition first.
+- On the netlist of commit 8445b5e, which the grid ECO does not change,
+  equivalence, rtl, crossings, lock, design, bench, coverage (99.7% of
+  lines, 97.3% of branches), gatesim and mutants (28 of 30, 19 of 20;
+  survivors 3, 8 and 98 as before) passed, and goals passed in a run with
+  slack, bench, size and placement (run record "Partition clock chains
+  searched in flat timing"). clocks, sdc, constrained and exceptions, which
+  take hours at the top, were judged on neither layout; they passed on the
+  layouts of commit a99a238.
 - The flow's final report gives the top setup +2.1 ps at SS and hold
   +7.5 ps at FF (shift mode +5.6 ps), and the partition +2.9 ps and
   +11.9 ps.
@@ -69,7 +83,9 @@ of the chains, which ran up to commit a99a238, is kept out of the build in
   the layouts of commit 7ee6b7f have 3,272 and those of commit a99a238 5,169.
 
 The testbench meets both latency bounds and the two-flit uplink rate
-(criterion 3). With all nine uplink requesters busy, each gets its weight's
+(criterion 3). One-flit responses of two ports that meet on `dn_rsp_flit`
+leave in the same cycle on both uplink lanes, each in the 9 cycles that it
+takes alone. With all nine uplink requesters busy, each gets its weight's
 share within 0.001 flits per cycle, at equal weights and at three sets of
 unequal weights, and the testbench holds each to 3% of it. Its errors run
 writes soft errors into the register-file models at every code position of
@@ -93,20 +109,20 @@ last build whose layouts sign-off judged.
 | Top cells of its own at synthesis | about 35,000 (estimate) | 74,739, because the merge staging is 8 ports x 8 slots x 320 bits in flops (20,480 of the top's 35,578 flops); the specification now plans 70,000 | synthesis, commit a99a238 |
 | Cells of the whole design as placed | about 300,000 (estimate) | 528,219 in the routed layouts (134,299 of the top's own and 8 x 49,240 in the partitions), because the top is twice its estimate and hold repair added 42,879 buffers at the top and 8,161 in each partition; 409,865 at placement | count of the routed and placed DEF of commit ec432c3, fillers and taps left out |
 | Router violations, partition / top | none | 0 / 0 | `make route` |
-| Setup at SS after routing, partition / top | no negative slack | +2.9 / +2.1 ps (sign-off: both pass, top +7.7 ps) | flow's final report on extracted wires, layouts of commit 8445b5e; sign-off slack check |
-| Hold after routing, partition / top | no negative slack | +11.9 / +7.5 ps, shift mode +11.9 / +5.6 ps (sign-off: both pass, top +4.6 ps in both modes) | flow's final report on extracted wires, commit 8445b5e; sign-off slack check |
-| Flat timing, both levels, func SS setup / func hold SS, FF / shift hold SS, FF | no negative slack | +2.9 / +10.8, +5.6 / +10.8, +5.6 ps | `make flat-timing`, commit 8445b5e |
-| Flat slack against the partition budgets, all eight placements | none negative | 3,933 of 42,528 entries negative, counted from the top's reference register (7ee6b7f: 3,272; a99a238: 5,169, counted so) | `make budget-table`, commit 8445b5e |
-| Clock latency at the top's registers, SS / FF | the clock tree plan: mean at most 500 / 340 ps, partitions' registers within 15 / 10 ps of it | 444 to 510 ps, mean 472 / 297 to 355 ps, mean 322; partitions +7.9 to +11.7 ps at SS and -3.6 to +7.1 ps at FF | `make flat-timing`, commit 8445b5e |
+| Setup at SS after routing, partition / top | no negative slack | +2.9 / +2.1 ps (sign-off: both pass, top +7.7 ps) | flow's final report on extracted wires, layouts of commit 47a3b6f; sign-off slack check |
+| Hold after routing, partition / top | no negative slack | +11.9 / +7.5 ps, shift mode +11.9 / +5.6 ps (sign-off: both pass, top +4.9 ps in both modes) | flow's final report on extracted wires, commit 47a3b6f; sign-off slack check |
+| Flat timing, both levels, func SS setup / func hold SS, FF / shift hold SS, FF | no negative slack | +2.9 / +10.8, +5.6 / +10.8, +5.6 ps | `make flat-timing`, commits 8445b5e and 47a3b6f |
+| Flat slack against the partition budgets, all eight placements | none negative | 3,933 of 42,528 entries negative, counted from the top's reference register (7ee6b7f: 3,272; a99a238: 5,169, counted so) | `make budget-table`, commits 8445b5e and 47a3b6f |
+| Clock latency at the top's registers, SS / FF | the clock tree plan: mean at most 500 / 340 ps, partitions' registers within 15 / 10 ps of it | 444 to 510 ps, mean 472 / 297 to 355 ps, mean 322; partitions +7.9 to +11.7 ps at SS and -3.6 to +7.1 ps at FF | `make flat-timing`, commits 8445b5e and 47a3b6f |
 | Partition utilization, routed | 64% | 63.4% (10,061 um2 of cells on the 15,878 um2 core of 75.978 x 211.14 um, die 16,042 um2 against the goal of 16,050) | flow's final report, floorplan check, commit 50e2b34 |
 | Channels between partitions | at most 12 um | 6.0 um | `make targets` |
-| SLVT share of cells, partition / top | at most 35% | 13.5% / 15.2% | `make targets`, commit 8445b5e |
+| SLVT share of cells, partition / top | at most 35% | 13.5% / 15.2% | `make targets`, commits 8445b5e and 47a3b6f |
 | Equivalence of the routed netlists with the RTL | proved | both levels equivalent | `make equivalence-final`, commit 8445b5e, and in CI |
 | Scan shift through every chain of the routed netlists | every chain shifts | partition: 4 chains, 8,237 of 8,237 flops; top: 40 chains, 35,578 of 35,578 own flops | `make scan-shift`, commit 8445b5e |
 | Four-state check, no unknown control output after reset | none unknown | none | `make xcheck` in CI |
 | Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 93.3% and 95% / 96.7% and 95% | sign-off mutant check, top group run and partition whole run on commit 8445b5e (run record "Partition clock chains searched in flat timing"); each survivor is explained in the run records |
 | Coverage, top / partition | 90% of lines and branches | 99.7% and 97.3% / 100% and 98.2% | sign-off coverage check on commit 8445b5e, top group run and partition whole run; the top's three lines never reached are the merge's turn for grants without quota, which the arbiter cannot make; the assertion guards' counts have arms that a bench with clean resets never takes |
-| Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.55% VDD, 0.71% VSS (fails) / 2.10% VDD, 1.94% VSS | sign-off ir check, partition whole run and top power and ir run on commit 8445b5e |
+| Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.55% VDD, 0.71% VSS (fails) / 2.16% VDD, 2.06% VSS with each partition copy at its own 129.4 mW (2.41% VDD without the grid ECO) | sign-off ir check, partition whole run, then the top's power and ir run, commit 47a3b6f |
 
 ## Using the repository
 
