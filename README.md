@@ -42,7 +42,8 @@ partitions take the top's drop under its share (run record "Top drop with
 the partitions' power"). The figures below are those of commit 47a3b6f
 unless they name another.
 
-- The partition's whole sign-off run on these layouts passed 28 checks, goals and record among them.
+- The partition's whole sign-off run, run again on these layouts with the
+  testbench of commit 8c79449, passed 28 checks, goals and record among them.
   Its ir check misses on VSS (0.714% against 0.7%, at a macro clock buffer
   beside a leaf buffer of the register tree; VDD 0.555%), as before. Its
   mutant check caught 29 of 30 and 19 of 20 in control logic, and coverage
@@ -66,7 +67,9 @@ unless they name another.
 - On the netlist of commit 8445b5e, which the grid ECO does not change,
   equivalence, rtl, crossings, lock, design, bench, coverage (99.7% of
   lines, 97.3% of branches), gatesim and mutants (28 of 30, 19 of 20;
-  survivors 3, 8 and 98 as before) passed, and goals passed in a run with
+  survivors 3, 8 and 98 as before; the same counts at both levels with the
+  testbench's new step, in sign-off's function runs in CI) passed, and goals
+  passed in a run with
   slack, bench, size and placement (run record "Partition clock chains
   searched in flat timing"). clocks, sdc, constrained and exceptions, which
   take hours at the top, were judged on neither layout; they passed on the
@@ -95,7 +98,7 @@ run as one command on these layouts, and no release was made.
 
 ## Targets and results
 
-Each figure names the commit whose layouts made it. Commit 8445b5e is the
+Each figure names the commit whose layouts made it. Commit 47a3b6f is the
 last build whose layouts sign-off judged.
 
 | Target | Specification | Measured | Made by |
