@@ -149,13 +149,12 @@ The trial's power and ir run found no partition run on its partition GDS
 partitions. lvs, routing, grid, macros, size and structure passed on the
 trial; placement gave the tool row again.
 
-lvs, grid, macros, size and structure passed on commit 47a3b6f in a run of
-their own.
+lvs, routing, grid, macros, size and structure passed on commit 47a3b6f in
+a run of their own.
 
 Not judged on commit 47a3b6f: drc, which had not ended when this record was
 written (it passed on commit 8445b5e, and ran on neither layout of this
-round to the end), routing, which passed on the trial and had not ended on
-these layouts, and clocks, sdc, constrained and exceptions, which take
+round to the end), and clocks, sdc, constrained and exceptions, which take
 hours at the top. The top's function checks (lock,
 design, bench, coverage, mutants, gatesim, equiv, rtl, crossings) and goals
 were not run again on these layouts, because the netlist is the one of

@@ -54,12 +54,10 @@ unless they name another.
   electrical, corners, parasitics, power (1,087.7 mW, the top's own 52.4 mW
   and each copy at the partition's 129.4 mW) and ir (2.16% VDD at
   `u_port3`, 2.06% VSS, against 2.3%) pass. levels is open, because the
-  partition's run is open on its ir row. lvs, grid, macros, size and
-  structure pass. routing passed on a trial of the ECO over the straps'
-  whole length, with the same cells and signal wires, and had not ended on
-  the adopted layout when these runs were written up; drc had not ended on
-  either layout, so it is not judged on the grid ECO (it passed on commit
-  8445b5e). Placement again gives no verdict on
+  partition's run is open on its ir row. lvs, routing, grid, macros, size
+  and structure pass. drc had not ended on the layouts of this round when
+  they were written up, so it is not judged on the grid ECO (it passed on
+  commit 8445b5e). Placement again gives no verdict on
   its legal item (the tool row, 892 >= 868).
   Earlier runs of the top's power gave 52.4 mW and 2.10% VDD, because they
   found no partition run and counted the top's own power alone; `make
