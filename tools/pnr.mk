@@ -248,11 +248,55 @@ $(TOP_PNR)/13_chain_trim.odb: $(TOP_PNR)/12_budget_eco.odb $(TOP_PNR)/chain_trim
     $(call content,top-chain-trim,flow/chain_trim.tcl $(ECO_INPUTS))
 	$(call pnr_stage,erinome_mxs,flow/chain_trim.tcl,$(TOP_SDC))
 
+# The port ECO changes the top's cells on the partition ports' paths that the
+# port plan names. The plan comes from flat trials on the chain trim's routed
+# wires, one mode and corner each, two at a time, weighed against the
+# partition's own slack at each port as the budget table weighs it.
+$(TOP_PNR)/13_chain_trim.v: $(TOP_PNR)/13_chain_trim.odb $(PORT_PNR)/views/mxs_port.lef \
+    $(call content,top-chain-trim-netlist,scripts/write_netlist.tcl)
+	@DESIGN=erinome_mxs PLATFORM_DIR=$(PLATFORM_DIR) NETLIST_DEF=$(TOP_PNR)/13_chain_trim.def \
+	  NETLIST_LEFS=$(PORT_PNR)/views/mxs_port.lef NETLIST_FILE=$@ \
+	  $(VIEWER) -exit scripts/write_netlist.tcl > $(TOP_PNR)/logs/13_chain_trim_netlist.log 2>&1 \
+	  || { tail -20 $(TOP_PNR)/logs/13_chain_trim_netlist.log; exit 1; }
+
+$(TOP_PNR)/13_chain_trim_reference.txt: $(TOP_PNR)/13_chain_trim.odb \
+    $(call content,top-chain-trim-reference,flow/reference.tcl flow/eco_modes.tcl $(TOP_INPUTS))
+	$(call pnr_run,erinome_mxs,flow/reference.tcl,$(TOP_SDC),slow fast,$@)
+
+$(TOP_PNR)/port_trial/done: $(TOP_PNR)/13_chain_trim.v $(TOP_PNR)/13_chain_trim_reference.txt $(PORT_PNR)/final.v \
+    $(call content,top-port-trial,flow/port_trial.tcl scripts/flat_timing.tcl scripts/read_libraries.tcl \
+      $(wildcard constraints/*.sdc))
+	@echo "== erinome_mxs: port trial on 13_chain_trim"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@run() { mkdir -p $(@D)/$$1; \
+	  FLAT_MODE=$${1%_*} FLAT_CORNER=$${1#*_} FLAT_OUT=$(@D)/$$1 PLATFORM_DIR=$(PLATFORM_DIR) THREADS=4 \
+	    PORT_NETLIST=$(PORT_PNR)/final.v PORT_SPEF=$(PORT_PNR)/final.spef PORT_SDC= FLAT_HANDOFF= \
+	    TOP_NETLIST=$(TOP_PNR)/13_chain_trim.v TOP_SPEF=$(TOP_PNR)/13_chain_trim.spef CLOCK_TREE_BUILT=1 \
+	    FLAT_REFERENCE=$(TOP_PNR)/13_chain_trim_reference.txt \
+	    $(ROUTER) -exit flow/port_trial.tcl > $(@D)/$$1/port_trial.log 2>&1; \
+	  grep -q "^port trial: done" $(@D)/$$1/port_trial.log || { tail -5 $(@D)/$$1/port_trial.log; echo "FAIL, port trial $$1"; exit 1; }; }; \
+	  run func_slow & run func_fast & wait; run shift_slow & run shift_fast & wait; \
+	  for session in $(BUDGET_SESSIONS); do \
+	    grep -h "^port trial: done" $(@D)/$$session/port_trial.log || { echo "FAIL, no port trial $$session"; exit 1; }; \
+	  done
+	@touch $@
+
+$(TOP_PNR)/port_plan.txt: $(TOP_PNR)/port_trial/done $(TOP_PNR)/budget/budget_table.csv \
+    $(call content,top-port-plan,flow/port_plan.py)
+	@$(PYTHON) flow/port_plan.py --trial $(TOP_PNR)/port_trial --partition $(TOP_PNR)/budget/partition_ports \
+	  --out $@ > $(TOP_PNR)/logs/port_plan.log 2>&1 || { cat $(TOP_PNR)/logs/port_plan.log; exit 1; }
+	@cat $(TOP_PNR)/logs/port_plan.log
+
+$(TOP_PNR)/14_port_eco.odb: export PORT_PLAN = $(TOP_PNR)/port_plan.txt
+$(TOP_PNR)/14_port_eco.odb: $(TOP_PNR)/13_chain_trim.odb $(TOP_PNR)/port_plan.txt \
+    $(call content,top-port-eco,flow/port_eco.tcl $(ECO_INPUTS))
+	$(call pnr_stage,erinome_mxs,flow/port_eco.tcl,$(TOP_SDC))
+
 # The grid ECO widens the top's M8 and M9 straps on the routed layout
-$(TOP_PNR)/14_grid_eco.odb: $(TOP_PNR)/13_chain_trim.odb $(call content,top-grid-eco,flow/grid_eco.tcl $(TOP_INPUTS))
+$(TOP_PNR)/15_grid_eco.odb: $(TOP_PNR)/14_port_eco.odb $(call content,top-grid-eco,flow/grid_eco.tcl $(TOP_INPUTS))
 	$(call pnr_stage,erinome_mxs,flow/grid_eco.tcl,$(TOP_SDC))
 
-$(TOP_PNR)/final.odb: $(TOP_PNR)/14_grid_eco.odb \
+$(TOP_PNR)/final.odb: $(TOP_PNR)/15_grid_eco.odb \
     $(call content,top-final,flow/final.tcl $(TOP_INPUTS) constraints/erinome_mxs.shift.sdc)
 	$(call pnr_run,erinome_mxs,flow/final.tcl,$(TOP_SDC),slow fast,$@)
 
