@@ -11,10 +11,11 @@ specified in the Erinome-MXS interface document, and the floorplan, clocks
 and budgets are derived in the Erinome-MXS specification.
 
 Unless a section names another run, the figures below come from the routed
-layouts of commit 47a3b6f, built with ``make route THREADS=8``. They are the
-layouts of commit 8445b5e with the top's grid ECO, which widens power straps
-above M7 and changes no cell or signal wire. They will change with the next
-layouts. Timing figures whose paths pass through a
+layouts of commit 0892191, built with ``make route THREADS=8``. They are the
+layouts of commit 8445b5e with the top's port ECO, which makes 2,036 of the
+top's cells on the partition ports' paths faster and buffers one partition
+output pin, and the grid ECO, which widens power straps above M7. They will
+change with the next layouts. Timing figures whose paths pass through a
 register file are estimates, because the register files have a typical
 timing model only.
 
@@ -274,13 +275,16 @@ delay of its own to spend.
 The budget table of the hand-off gives, for every partition port in all
 eight placements, the flat slack against these budgets, counted from the
 register that the top's constraints take as the mean arrival
-(``g_lane[1].u_lane.g_entry[4].flit[13]``). 3,933 of its 42,528 entries are
-negative, so the budgets do not yet hold in every placement. In ``func``
-mode the worst are ``up_req_flit`` setup (-28.5 ps), ``dn_req_flit`` setup
-(-7.3 ps, 1,429 entries), ``up_rsp_flit`` hold (-5.5 ps) and
-``up_rsp_valid`` setup (-4.2 ps). In ``shift`` mode most are ``dn_req_flit``
-setup (2,304 entries, at most -17.3 ps), where the shift budget leaves the
-top 40 ps against the 50 ps of the functional one.
+(``g_lane[1].u_lane.g_entry[4].flit[13]``). 2,478 of its 42,528 entries are
+negative, so the budgets do not yet hold in every placement. In ``shift``
+mode most are ``dn_req_flit`` setup (1,945 entries, at most -16.6 ps), where
+the shift budget leaves the top 40 ps against the 50 ps of the functional
+one. In ``func`` mode the worst are ``dn_req_flit`` setup (-6.6 ps, 388
+entries, 320 of them at ``u_port3``) and ``up_rsp_flit`` hold (-5.5 ps). The
+top's port buffers in the strip and its drivers of the partition's inputs
+were made faster where that mends a negative margin and leaves each bus's
+hold margin as it was; every ``up_req_flit`` and ``up_rsp_valid`` entry is
+met.
 
 Resets and the peers
 --------------------
@@ -329,7 +333,7 @@ the east edge. Shift runs at 100 MHz with ``scan_en`` held high, and the
 
 A load therefore takes 4,448 shift cycles, 44.5 us. Each scan flop has only
 an inverting output, so a chain inverts the pattern once per flop. The chain
-lengths are those of ``make scan-shift`` on the layouts of commit 8445b5e,
+lengths are those of ``make scan-shift`` on the layouts of commit 0892191,
 which shifted every chain of both routed netlists.
 
 Power
@@ -375,11 +379,11 @@ partition adds to the drop of the top's grid above it:
      - 2.16% / 2.06%
 
 The measured drops are those of sign-off's ir check, in the partition's
-whole run and in the top's power and ir run on commit 47a3b6f, which
+whole run and in the top's power and ir run on commit 0892191, which
 followed it. They rest on the specification's analysis power of 1.8 mW for
 each 128x64 register file and 1.3 mW for each 64x64 one. The top's analysis
 counts each partition copy at the partition's own power (129.4 mW), so the
-top draws 1,087.7 mW in all.
+top draws 1,087.8 mW in all.
 
 Hand-off views
 --------------
@@ -479,8 +483,8 @@ To time the whole design in your own session, set ``kit`` to the
 ``fast`` and ``mode`` to ``func`` or ``shift``, and source
 ``erinome_mxs_flat.tcl``.
 
-Results on the layouts of commit 47a3b6f (``make handoff`` and ``make
-handoff-timing``), the same as on those of commit 8445b5e:
+Results on the layouts of commit 0892191 (``make handoff`` and ``make
+handoff-timing``):
 
 .. list-table::
    :header-rows: 1
@@ -502,4 +506,4 @@ handoff-timing``), the same as on those of commit 8445b5e:
        their model
    * - sign-off drc and lvs of the top
      - drc passed (465 of the die's 2,325 windows, as the command samples),
-       lvs passed
+       lvs passed, on the layouts of commit 0892191

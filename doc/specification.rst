@@ -797,6 +797,17 @@ buffer to the partition pin, mostly straight up its pin's M5 column. That is
 about 3 um more than the budget's 2 um, or about 0.5 fF, which costs the
 buffer at most about 1 ps.
 
+On the routed top a port ECO makes a link output's port buffer a
+``BUFx3_ASAP7_75t_SL`` where that raises a negative budget margin at SS and
+leaves the hold margin of every pin that it serves at or above its bus's
+worst (or zero), from flat trials of both levels in both modes at both
+corners. The top's drivers of the partition's input pins take a faster cell
+of their family (an inverter at least ``INVx3``, a buffer at least
+``BUFx3``, SLVT) by the same rule, and a partition output pin that stays
+negative and drives the top's logic gets a buffer at the pin that drives all
+but its worst load. The larger port buffer is 0.05 um wider, and the strip
+leaves room for it. The grid ECO follows.
+
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
 

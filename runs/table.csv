@@ -58,3 +58,4 @@ clock-chain-search-1,2026-12-24,7ee6b7f,erinome_mxs,routed and extracted,4.5,0,7
 clock-chain-search-2,2026-12-24,8445b5e,erinome_mxs,routed and extracted,2.1,0,5.6,,0,151512,141310,leaf clusters of 32; chains from flat searches (plan ECO; budget ECO; trim); partitions +7.9 to +11.7 ps SS and -3.6 to +7.1 ps FF; SLVT 15.2%; hold 7.5 ps func and 5.6 ps shift at FF; flat timing passes; 3933 negative budget entries (4803 with the old reference)
 grid-eco-1,2026-12-26,8c79449,erinome_mxs,routed and extracted,1.6,0,5.6,,0,151512,141310,trial (not adopted): grid ECO widening the M8 and M9 straps to 2.0 um over their whole length on the layouts of commit 8445b5e; 4051 negative budget entries; sign-off setup +8.0 ps and hold +4.6 ps
 grid-eco-2,2026-12-26,47a3b6f,erinome_mxs,routed and extracted,2.1,0,5.6,,0,151512,141310,grid ECO laying 2.0 um stretches over the M8 straps above the partitions and the M9 straps below their north edge; 3933 negative budget entries as before; sign-off ir 2.16% VDD and 2.06% VSS with the partitions' power (2.41% VDD without the ECO); sign-off setup +7.7 ps and hold +4.9 ps
+port-eco-1,2026-12-26,0892191,erinome_mxs,routed and extracted,2.1,0,5.6,,0,151542,141311,port ECO on the chain trim (2025 link output port buffers to BUFx3 SLVT; 11 up_req_flit drivers to INVx3 or BUFx3 SLVT; a buffer at u_port6/up_rsp_valid) then the grid ECO; 2478 negative budget entries (3933 before); worst up_req_flit +0.9 ps and up_rsp_valid +4.9 ps; no group worse; flat timing and clock plan as before

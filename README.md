@@ -14,7 +14,7 @@ twelve SRAM macros, 96 in all.
 ![Routed top level](doc/images/erinome_mxs_routed.png)
 
 The picture shows the routed top level (`make doc-pictures`, commit
-8445b5e): the eight partitions in one row along the south edge, the PLL
+0892191): the eight partitions in one row along the south edge, the PLL
 keep-out between `u_port2` and `u_port3`, the port stations in their fences
 above the partitions and the band of top logic along the north edge.
 
@@ -28,60 +28,55 @@ clock tree plan of the specification, and the partition's port budgets carry
 the plan's offset and the derate on the clock paths that the levels do not
 share. The routed repair also repairs hold in the shift mode.
 
-The layouts of commit 8445b5e (built with `make route THREADS=8`) hold the
+The layouts of commit 0892191 (built with `make route THREADS=8`) hold the
 uplink arbiter that pairs the requesters with the most quota (run record
-"Uplink arbiter pairing"), and the top's clock delay chains chosen in flat
+"Uplink arbiter pairing") and the top's clock delay chains chosen in flat
 sessions of both levels (run record "Partition clock chains searched in
-flat timing"). The partition's RTL and layout did not change: a rebuild gave
-the same routed DEF as commit 50e2b34. The routed repair's threshold trim
-of the chains, which ran up to commit a99a238, is kept out of the build in
-`flow/retired/view_chain_trim.tcl`. The layouts of commit 47a3b6f add the
-top's grid ECO: every stage up to the chain trim gives the same layout as
-commit 8445b5e, and 2.0 um stretches over the M8 and M9 straps above the
-partitions take the top's drop under its share (run record "Top drop with
-the partitions' power"). The figures below are those of commit 47a3b6f
-unless they name another.
+flat timing"). A port ECO then makes the top's cells on the partition ports'
+paths faster where a flat trial shows that the change mends a negative
+budget margin and leaves every bus's hold margin as it was: 2,025 link
+output port buffers take `BUFx3` SLVT, 11 drivers of `up_req_flit` take
+`INVx3` or `BUFx3` SLVT, and `u_port6/up_rsp_valid` gets a buffer at the
+pin (run record "Port cells mended by a routed ECO"). A grid ECO lays 2.0 um
+stretches over the M8 and M9 straps above the partitions (run record "Top
+drop with the partitions' power"). The partition's layout is that of commit
+50e2b34. The routed repair's threshold trim of the chains is kept out of the
+build in `flow/retired/view_chain_trim.tcl`, and runs at commit a99a238. The
+figures below are those of commit 0892191 unless they name another.
 
-- The partition's whole sign-off run, run again on these layouts with the
-  testbench of commit 8c79449, passed 28 checks, goals and record among them.
-  Its ir check misses on VSS (0.714% against 0.7%, at a macro clock buffer
-  beside a leaf buffer of the register tree; VDD 0.555%), as before. Its
+- The partition's whole sign-off run passed 28 checks, goals and record
+  among them. Its ir check misses on VSS (0.714% against 0.7%, at a macro
+  clock buffer beside a leaf buffer of the register tree; VDD 0.555%). Its
   mutant check caught 29 of 30 and 19 of 20 in control logic, and coverage
   is 100% of lines and 98.2% of branches.
 - The top was judged by runs of its sign-off checks in groups, after the
-  partition's whole run, whose power the top counts for each copy. Slack passes every item in
-  both modes at every corner (setup +7.7 ps at SS, hold +4.9 ps at FF), and
-  electrical, corners, parasitics, power (1,087.7 mW, the top's own 52.4 mW
-  and each copy at the partition's 129.4 mW) and ir (2.16% VDD at
-  `u_port3`, 2.06% VSS, against 2.3%) pass. levels is open, because the
-  partition's run is open on its ir row. lvs, routing, grid, macros, size
-  and structure pass. drc had not ended on the layouts of this round when
-  they were written up, so it is not judged on the grid ECO (it passed on
-  commit 8445b5e). Placement again gives no verdict on
-  its legal item (the tool row, 892 >= 868).
-  Earlier runs of the top's power gave 52.4 mW and 2.10% VDD, because they
-  found no partition run and counted the top's own power alone; `make
-  signoff` now judges the partition first.
-- On the netlist of commit 8445b5e, which the grid ECO does not change,
-  equivalence, rtl, crossings, lock, design, bench, coverage (99.7% of
-  lines, 97.3% of branches), gatesim and mutants (28 of 30, 19 of 20;
-  survivors 3, 8 and 98 as before; the same counts at both levels with the
-  testbench's new step, in sign-off's function runs in CI) passed, and goals
-  passed in a run with
-  slack, bench, size and placement (run record "Partition clock chains
-  searched in flat timing"). clocks, sdc, constrained and exceptions, which
-  take hours at the top, were judged on neither layout; they passed on the
-  layouts of commit a99a238.
+  partition's whole run, whose power the top counts for each copy.
+  Slack passes every item in both modes at every corner (setup +7.7 ps at
+  SS, hold +4.9 ps at FF), and electrical, corners, parasitics, power
+  (1,087.8 mW, each partition copy at the partition's 129.4 mW) and ir
+  (2.16% VDD at `u_port3`, 2.06% VSS, against 2.3%) pass. drc (465 of
+  2,325 windows), size, structure, equiv, rtl, crossings, gatesim, bench,
+  goals and record pass. levels is open, because the partition's run is
+  open on its ir row. Placement gives no verdict on its legal item (the
+  tool row, 892 >= 868, tried again on these layouts).
+  lvs, grid and macros pass. routing, clocks, constrained, sdc and
+  exceptions had not ended when this was written, so they are not judged
+  on these layouts.
+  lock, design, bench, coverage (99.7% of lines, 97.3% of branches) and
+  mutants (28 of 30, 19 of 20) passed in the function runs of a CI run of
+  commit 0892191.
 - The flow's final report gives the top setup +2.1 ps at SS and hold
   +7.5 ps at FF (shift mode +5.6 ps), and the partition +2.9 ps and
   +11.9 ps.
 - Flat timing of both routed levels passes in both modes (func setup +2.9 ps
   at SS, hold +10.8 ps at SS and +5.6 ps at FF). Every partition's registers
   stand within the clock tree plan of the top's mean, +7.9 to +11.7 ps at SS
-  and -3.6 to +7.1 ps at FF. 3,933 of the 42,528 budget-table entries are
-  negative, so exit criterion 2 is not met; the table now counts from the
-  top's own reference register, as sign-off's top run does, and so counted
-  the layouts of commit 7ee6b7f have 3,272 and those of commit a99a238 5,169.
+  and -3.6 to +7.1 ps at FF. 2,478 of the 42,528 budget-table entries are
+  negative, so exit criterion 2 is not met: `dn_req_flit` setup in the shift
+  mode (1,945, at most -16.6 ps) and in the func mode (388, at most
+  -6.6 ps), `up_rsp_flit` hold (124, at most -5.5 ps) and 21 entries of the
+  other link outputs. Both routed netlists are equivalent to the RTL, and
+  every scan chain of both shifts.
 
 The testbench meets both latency bounds and the two-flit uplink rate
 (criterion 3). One-flit responses of two ports that meet on `dn_rsp_flit`
@@ -96,7 +91,7 @@ run as one command on these layouts, and no release was made.
 
 ## Targets and results
 
-Each figure names the commit whose layouts made it. Commit 47a3b6f is the
+Each figure names the commit whose layouts made it. Commit 0892191 is the
 last build whose layouts sign-off judged.
 
 | Target | Specification | Measured | Made by |
@@ -110,20 +105,20 @@ last build whose layouts sign-off judged.
 | Top cells of its own at synthesis | about 35,000 (estimate) | 74,739, because the merge staging is 8 ports x 8 slots x 320 bits in flops (20,480 of the top's 35,578 flops); the specification now plans 70,000 | synthesis, commit a99a238 |
 | Cells of the whole design as placed | about 300,000 (estimate) | 528,219 in the routed layouts (134,299 of the top's own and 8 x 49,240 in the partitions), because the top is twice its estimate and hold repair added 42,879 buffers at the top and 8,161 in each partition; 409,865 at placement | count of the routed and placed DEF of commit ec432c3, fillers and taps left out |
 | Router violations, partition / top | none | 0 / 0 | `make route` |
-| Setup at SS after routing, partition / top | no negative slack | +2.9 / +2.1 ps (sign-off: both pass, top +7.7 ps) | flow's final report on extracted wires, layouts of commit 47a3b6f; sign-off slack check |
-| Hold after routing, partition / top | no negative slack | +11.9 / +7.5 ps, shift mode +11.9 / +5.6 ps (sign-off: both pass, top +4.9 ps in both modes) | flow's final report on extracted wires, commit 47a3b6f; sign-off slack check |
-| Flat timing, both levels, func SS setup / func hold SS, FF / shift hold SS, FF | no negative slack | +2.9 / +10.8, +5.6 / +10.8, +5.6 ps | `make flat-timing`, commits 8445b5e and 47a3b6f |
-| Flat slack against the partition budgets, all eight placements | none negative | 3,933 of 42,528 entries negative, counted from the top's reference register (7ee6b7f: 3,272; a99a238: 5,169, counted so) | `make budget-table`, commits 8445b5e and 47a3b6f |
-| Clock latency at the top's registers, SS / FF | the clock tree plan: mean at most 500 / 340 ps, partitions' registers within 15 / 10 ps of it | 444 to 510 ps, mean 472 / 297 to 355 ps, mean 322; partitions +7.9 to +11.7 ps at SS and -3.6 to +7.1 ps at FF | `make flat-timing`, commits 8445b5e and 47a3b6f |
+| Setup at SS after routing, partition / top | no negative slack | +2.9 / +2.1 ps (sign-off: both pass, top +7.7 ps) | flow's final report on extracted wires, layouts of commit 0892191; sign-off slack check |
+| Hold after routing, partition / top | no negative slack | +11.9 / +7.5 ps, shift mode +11.9 / +5.6 ps (sign-off: both pass, top +4.9 ps in both modes) | flow's final report on extracted wires, commit 0892191; sign-off slack check |
+| Flat timing, both levels, func SS setup / func hold SS, FF / shift hold SS, FF | no negative slack | +2.9 / +10.8, +5.6 / +10.8, +5.6 ps | `make flat-timing`, commit 0892191 |
+| Flat slack against the partition budgets, all eight placements | none negative | 2,478 of 42,528 entries negative (1,945 of them `dn_req_flit` setup in the shift mode, at most -16.6 ps); every `up_req_flit` and `up_rsp_valid` entry met | `make budget-table`, commit 0892191 |
+| Clock latency at the top's registers, SS / FF | the clock tree plan: mean at most 500 / 340 ps, partitions' registers within 15 / 10 ps of it | 444 to 510 ps, mean 472 / 297 to 355 ps, mean 322; partitions +7.9 to +11.7 ps at SS and -3.6 to +7.1 ps at FF | `make flat-timing`, commit 0892191 |
 | Partition utilization, routed | 64% | 63.4% (10,061 um2 of cells on the 15,878 um2 core of 75.978 x 211.14 um, die 16,042 um2 against the goal of 16,050) | flow's final report, floorplan check, commit 50e2b34 |
 | Channels between partitions | at most 12 um | 6.0 um | `make targets` |
-| SLVT share of cells, partition / top | at most 35% | 13.5% / 15.2% | `make targets`, commits 8445b5e and 47a3b6f |
-| Equivalence of the routed netlists with the RTL | proved | both levels equivalent | `make equivalence-final`, commit 8445b5e, and in CI |
-| Scan shift through every chain of the routed netlists | every chain shifts | partition: 4 chains, 8,237 of 8,237 flops; top: 40 chains, 35,578 of 35,578 own flops | `make scan-shift`, commit 8445b5e |
+| SLVT share of cells, partition / top | at most 35% | 13.5% / 15.2% | `make targets`, commit 0892191 |
+| Equivalence of the routed netlists with the RTL | proved | both levels equivalent | `make equivalence-final`, commit 0892191, and in CI |
+| Scan shift through every chain of the routed netlists | every chain shifts | partition: 4 chains, 8,237 of 8,237 flops; top: 40 chains, 35,578 of 35,578 own flops | `make scan-shift`, commit 0892191 |
 | Four-state check, no unknown control output after reset | none unknown | none | `make xcheck` in CI |
-| Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 93.3% and 95% / 96.7% and 95% | sign-off mutant check, top group run and partition whole run on commit 8445b5e (run record "Partition clock chains searched in flat timing"); each survivor is explained in the run records |
-| Coverage, top / partition | 90% of lines and branches | 99.7% and 97.3% / 100% and 98.2% | sign-off coverage check on commit 8445b5e, top group run and partition whole run; the top's three lines never reached are the merge's turn for grants without quota, which the arbiter cannot make; the assertion guards' counts have arms that a bench with clean resets never takes |
-| Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.55% VDD, 0.71% VSS (fails) / 2.16% VDD, 2.06% VSS with each partition copy at its own 129.4 mW (2.41% VDD without the grid ECO) | sign-off ir check, partition whole run, then the top's power and ir run, commit 47a3b6f |
+| Testbench against sign-off's mutants, top / partition | 85% of 30, 70% of 20 in control logic | 93.3% and 95% / 96.7% and 95% | sign-off mutant check, in the function runs of a CI run of commit 0892191 (top) and the partition's whole run on its layouts; each survivor is explained in the run records |
+| Coverage, top / partition | 90% of lines and branches | 99.7% and 97.3% / 100% and 98.2% | sign-off coverage check, in the function runs of a CI run of commit 0892191 (top) and the partition's whole run on its layouts; the top's three lines never reached are the merge's turn for grants without quota, which the arbiter cannot make; the assertion guards' counts have arms that a bench with clean resets never takes |
+| Static IR drop, partition / top | 0.7% / 2.3% per rail | 0.55% VDD, 0.71% VSS (fails) / 2.16% VDD, 2.06% VSS with each partition copy at its own 129.4 mW | sign-off ir check, partition whole run, then the top's power and ir run, commit 0892191 |
 
 ## Using the repository
 
