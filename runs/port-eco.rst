@@ -183,7 +183,7 @@ because the partition's run is. size, structure, equiv, rtl, crossings and
 gatesim pass. Slack passes all 36 items (setup +7.7 ps at SS, hold
 +4.9 ps at FF, in both modes, as before the ECO), and electrical, corners and
 parasitics pass. bench, goals and record pass, the record against the
-figures of ``runs/signoff.csv``. lvs, grid and macros pass. Placement's
+figures of ``runs/signoff.csv``. lvs, routing, grid and macros pass. Placement's
 legal item again gives no verdict (892 >= 868, the tool row). The function
 checks that CI runs (lock, design, bench, coverage and mutants) passed in a
 CI run of commit 0892191 on a clean clone with an empty HOME (38 minutes):
