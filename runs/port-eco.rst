@@ -199,3 +199,12 @@ except ``single_late_pick``, whose build was stopped for memory. The budget
 table fails with 2,478 negative entries, as listed. ``make handoff
 handoff-timing handoff-negative`` passes: the hand-off views give the
 figures of flat timing in all four sessions.
+
+clocks, constrained, sdc and exceptions had not ended when this record was
+written, so they are not judged on these layouts; they passed on the
+layouts of commit a99a238. Each run times six sessions and then audits the
+constraints of one mode after the other. clocks and constrained, in runs of
+their own, had ended their sessions and the func mode's audit (about two
+hours each, beside the other runs) and were in the shift mode's audit; sdc
+and exceptions, in one run started later after two runs of them were
+stopped for memory, were in the func mode's audit.

@@ -60,8 +60,8 @@ figures below are those of commit 0892191 unless they name another.
   open on its ir row. Placement gives no verdict on its legal item (the
   tool row, 892 >= 868, tried again on these layouts).
   lvs, routing, grid and macros pass. clocks, constrained, sdc and
-  exceptions had not ended when this was written, so they are not judged
-  on these layouts; they passed on the layouts of commit a99a238.
+  exceptions had not ended when this was written, so they are not judged on
+  these layouts; they passed on the layouts of commit a99a238.
   lock, design, bench, coverage (99.7% of lines, 97.3% of branches) and
   mutants (28 of 30, 19 of 20) passed in the function runs of a CI run of
   commit 0892191.
